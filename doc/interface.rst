@@ -121,7 +121,8 @@ Header checks and rewrite
 -------------------------
 
 A packet is accepted when all of the following hold. Otherwise it is dropped
-whole and one ``stat_event`` bit counts it.
+whole and one ``stat_event`` bit counts it. When several checks fail, the
+specification gives which event counts.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +140,9 @@ whole and one ``stat_event`` bit counts it.
      - route_miss (4)
    * - a free cell exists for every word of the packet
      - no_buffer (5)
-   * - the delay FIFO and lookup queue have room for the packet's worst wait
+   * - the delay FIFO and lookup queue have room for the packet's worst wait,
+       that is, the port has fewer than ``LOOKUP_CREDITS`` lookups outstanding
+       at the packet's first word
      - no_room (6)
 
 An accepted packet leaves with DLID set to the route's next-hop LID, SLID set
@@ -350,8 +353,9 @@ through the partition.
    * - ``lookup_rsp_valid``, ``lookup_rsp_hit``, ``lookup_rsp_lid[15:0]``,
        ``lookup_rsp_slid[15:0]``, ``lookup_rsp_port[4:0]``
      - in
-     - the result, in request order, into a register, at most eight cycles
-       after the request register
+     - the result, in request order, into a register, eight cycles after the
+       request register when the lookup waits for no bank; the specification
+       bounds the wait
    * - ``buf_wr_valid``, ``buf_wr_addr[8:0]``, ``buf_wr_data[255:0]``
      - out
      - buffer write of cell ``addr[8:3]`` word ``addr[2:0]``, at most one

@@ -1,0 +1,118 @@
+Integration
+===========
+
+The ingress cluster is one hard block with eight hardened port partitions
+inside it. The chip carries four of them, one for each group of eight router
+ports. This page lists what you must provide around the block and what you
+must keep.
+
+Placement and pins
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - north
+     - ``rx_clk{p}``, ``rx{p}_rst_n``, ``rx{p}_lane_*`` and ``credit{p}_*``,
+       centred on partition ``p``, port 0 at the west
+   * - south
+     - ``eg{p}_*`` under the SRAM pair of port ``p``
+   * - east
+     - ``axi_*``, ``cfg_rst_n``, ``cfg_clk_out``
+   * - southwest corner
+     - ``core_clk``, ``rst_n``, ``scan_clk``, ``scan_en``, ``test_mode``,
+       ``scan_in[31:0]``, ``scan_out[31:0]``
+
+Place the block with its north edge toward the PCS. Keep the PCS within the
+receive budget below, and the egress crossbar within the 320 ps port budget
+(the far neighbour). The block uses M1 to M7. Its M7 supply straps must be
+joined to the chip grid, whose own drop comes on top of the block's 2.5%.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - You provide
+   * - ``core_clk``
+     - 1.5625 GHz from the chip PLL at the southwest corner
+   * - ``cfg_clk_out``
+     - generated inside the block (core_clk divided by two); clock your
+       AXI4-Lite master from it, or from its source phase
+   * - ``rx_clk{p}``
+     - the PCS's forwarded clock, 781.25 MHz +/-100 ppm, asynchronous
+   * - ``scan_clk``
+     - 200 MHz in shift mode
+
+The SDC has two modes. In ``func``, core_clk, the generated cfg_clk and the
+eight rx clocks are defined, the rx clocks are asynchronous to everything
+else, and ``test_mode`` and ``scan_en`` are 0. In ``shift``, ``scan_clk``
+drives every root and ``test_mode`` and ``scan_en`` are 1. cfg_clk_out stops
+low while rst_n is low.
+
+Receive timing
+--------------
+
+The PCS launches each lane word on the falling edge of ``rx_clk{p}``. At the
+block pins the data is valid from 300 ps before to 300 ps after each rising
+edge, PCS skew and jitter included. The block captures on the rising edge and
+is constrained as an input delay of -340 to 340 ps on the falling edge,
+against the clock pin. Inside the block every capture flop sees clock minus
+data between -250 and 250 ps at SS and FF, and the per-lane capture-budget
+report shows the spread of data minus clock arrival within each lane (40 ps
+or less) and across a port's lanes (80 ps or less). You must route the lane
+data and its clock to the pins as matched as the PCS figures assume.
+
+Resets and their order
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Order
+   * - ``rst_n``
+     - 4 core_clk cycles
+     - at power-up, with core_clk running; then wait for ``STATUS`` bit 0 or
+       for every ``credit{p}_init`` to fall
+   * - ``cfg_rst_n``
+     - 2 cfg_clk cycles
+     - with or after rst_n; it may be applied alone at any time
+   * - ``rx{p}_rst_n``
+     - 2 rx_clk{p} cycles with rx_clk{p} running
+     - whenever port ``p``'s link restarts; alone or with the others
+
+At power-up you can apply all resets together. Each reset can also be applied
+alone in traffic, with the effects given in the specification. Lane words
+are ignored until the port has aligned on markers, so the PCS may start
+sending at any time after its rx reset.
+
+Hand-off views
+--------------
+
+The Makefile builds, for the block and for the partition: GDS, LEF, Liberty
+timing models at SS and FF, the netlist, SPEF, the SDC of both modes and the
+per-lane capture-budget report at both corners. Read the README for which of
+these are signed off.
+
+What you must keep
+------------------
+
+* The PCS must send alignment markers on all four lanes at the same position,
+  at least once in every 4,096 lane words (``MARKER_INTERVAL``). The deskew
+  relies on this spacing to absorb a lane clock 100 ppm fast.
+* The lane skew of a port must stay within ``DESKEW_DEPTH`` lane words
+  (23.04 ns at the planned depth of 18).
+* The link partner must keep the credit account of the specification: cells
+  of 256 bytes, charged to the packet's VL as sent, with a per-VL reserve and
+  a shared pool. It must send only when the packet's cells fit, stop while
+  ``credit{p}_init`` is 1, and restart its counts from ``VL_RESERVE`` and the
+  shared pool when it falls.
+* Your egress must read every stored packet and free its cells. A port whose
+  link restarts drains its buffer before it returns credit again.
+* The sum of the ``VL_RESERVE`` fields must be 64 cells or less.

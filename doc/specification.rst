@@ -1,0 +1,584 @@
+Specification
+=============
+
+The ingress cluster (``ingress_cluster``) receives eight InfiniBand HDR ports
+from their PCS. For each port it aligns the four lanes, checks and rewrites
+every packet header, looks up the next hop in a route table shared by the
+eight ports, and stores the packet until the egress crossbar reads it. It runs
+on ``core_clk`` at 1.5625 GHz (640 ps) on ASAP7. The port partition
+(``ingress_port``) is hardened once and placed eight times in a row. The top
+level holds the route table, its stash, the route insertion unit, the AXI4-Lite
+slave and all 32 SRAMs.
+
+The ports, registers, packet format and VCRC are given in
+:doc:`interface`. The floorplan and clock trees are in :doc:`floorplan`, and
+route insertion is specified in :doc:`route_insertion`. The reference model
+``model/ingress_model.py`` implements every rule below that decides what you
+see at the ports, and ``python3 model/ingress_model.py --self-test`` checks it.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+   * - Top
+     - ``ingress_cluster``
+     - 1
+     - 32,000 of its own
+   * - Partition
+     - ``ingress_port``
+     - ``u_port0`` (west) to ``u_port7`` (east)
+     - 37,000, see :doc:`floorplan` for the delay FIFO's share
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup / hold uncertainty
+   * - ``core_clk``
+     - top port, southwest corner
+     - 640 ps
+     - 20 / 10 ps
+   * - ``cfg_clk``
+     - ``core_clk`` divided by two beside the AXI4-Lite slave, driven out on
+       ``cfg_clk_out``
+     - 1,280 ps
+     - 35 / 10 ps
+   * - ``rx_clk0`` to ``rx_clk7``
+     - forwarded by each PCS, asynchronous to ``core_clk`` and to each other,
+       +/-100 ppm
+     - 1,280 ps
+     - 35 / 10 ps
+   * - ``scan_clk``
+     - top port, southwest corner
+     - 5 ns
+     - 20 / 10 ps
+
+The block has two modes. In functional mode ``test_mode`` and ``scan_en`` are
+0. In shift mode both are 1, and a clock mux behind a wrapper puts
+``scan_clk`` on every clock root (the core and cfg roots at the top and the rx
+root in each partition). Every flop in the chains has a synchronous reset,
+because the ASAP7 scan flops have none. Reset and data synchronizers are built
+from their own wrapper cells and stay out of the chains.
+
+The cfg_clk divider is held low while the core is in reset and makes its
+first rising edge on the first core_clk edge after the core leaves reset. The
+phase of cfg_clk is therefore fixed by rst_n, and every cfg-to-core path is a
+single-cycle path in both directions.
+
+Data path of one port
+---------------------
+
+Lane capture and deskew
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane word (64 data bits, ``start`` and ``marker``) is captured on the
+rising edge of ``rx_clk`` by a register under the lane's pins and written into
+the lane's deskew FIFO on every rising edge. The writer never refuses a word,
+because the PCS cannot be stalled, so only the write pointer crosses to
+core_clk. The four lanes of a port share one write pointer value.
+
+Each FIFO has ``DESKEW_ENTRIES = DESKEW_DEPTH + 3`` entries. ``DESKEW_DEPTH``
+entries hold the lane skew, and the three others cover the crossing: a
+written word is seen by the reader after the three-stage pointer synchronizer
+and one compare cycle (four core cycles, two lane words), and the word at the
+head waits one more slot for its pop. The skew tolerated is ``DESKEW_DEPTH``
+lane words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``DESKEW_DEPTH``
+     - Entries
+     - Skew tolerated
+   * - 4 (smallest)
+     - 7
+     - 5.12 ns
+   * - 18 (planned)
+     - 21
+     - 23.04 ns
+   * - 20 (largest)
+     - 23
+     - 25.60 ns
+
+Both pointers step through ``2 x DESKEW_ENTRIES`` consecutive codes of the
+6-bit reflected Gray code, from binary ``32 - DESKEW_ENTRIES`` to
+``31 + DESKEW_ENTRIES``. The reflected code is symmetric about its middle, so
+the last and first codes differ only in bit 5 and the wrap changes one bit,
+like every other step. A plain Gray count modulo 42 would change several bits
+at the wrap. The entry addressed is the pointer's offset from the first code,
+modulo ``DESKEW_ENTRIES``. The self-test checks the one-bit rule for every
+depth from 4 to 20.
+
+The reader (core_clk) keeps one read pointer per lane and compares it with
+the synchronized write pointer, so it knows each lane's count. While it is
+unaligned, it pops and discards every lane word whose head is not a marker. A
+lane with a marker at its head waits. When all four heads are markers, the
+reader pops the four markers together and is aligned.
+
+While aligned, the reader pops all four lanes together at most every second
+core cycle and delivers one 256-bit word (lane 0 in bits 63:0). The word
+starts a packet when lane 0's ``start`` is 1. The ``start`` flags of lanes 1
+to 3 are ignored. When the heads of all four lanes are markers, the four
+markers are popped and dropped in the idle cycle after a data pop, or in any
+cycle when no data pop is due. A marker at the head of some lanes but not all
+is a misalignment.
+
+The reader leaves the aligned state, pulses event 7 (lane realignment) and
+flushes the four FIFOs when a lane shows a misalignment, or when a lane's count
+exceeds ``DESKEW_DEPTH + 1`` (overflow). It then hunts for markers again. The
+packet being received at that moment is dropped and counts in no drop event.
+A skew of ``DESKEW_DEPTH`` words or less never causes a realignment. A skew of
+``DESKEW_DEPTH + 3`` words or more always does. In between the outcome depends
+on the phase of the clocks.
+
+Marker spacing
+~~~~~~~~~~~~~~
+
+The marker drop is the only way the reader can take more than one word per two
+core cycles. Let a lane clock be fast by a fraction *e* and let markers come
+every *M* lane words. The lane delivers *M* words in the time of *M* / (1 +
+*e*) nominal lane words, that is 2 *M* / (1 + *e*) core cycles. The reader
+needs 2 (*M* - 1) core cycles for the data words and takes the marker in an
+idle cycle, so it keeps up when *M* / (1 + *e*) >= *M* - 1, which is
+*M* <= 1 + 1 / *e*. At 100 ppm this is *M* <= 10,001 words. Within one marker
+period the count rises by less than one word before the marker drop takes it
+back, which is part of the three crossing entries.
+
+The PCS must send markers at least every ``MARKER_INTERVAL = 4096`` lane
+words. This leaves a factor of 2.4 at 100 ppm, and still meets the limit
+(5,001 words) if core_clk itself is off by 100 ppm in the other direction.
+
+Header parse and checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Word 0 of a packet carries the LRH and the GRH up to the hop limit, and word 1
+carries the destination prefix (bytes 32 to 39). The parse stage decides at
+word 0 whether the packet issues a lookup. It issues one when PktLen is 16 to
+1087, LNH is 3, VL is 0 to 7 or 15, the hop limit is 2 or more, and the port
+has fewer than ``LOOKUP_CREDITS`` lookups outstanding (the room check below).
+The lookup request register is loaded one cycle after word 1 arrives. A packet
+that issues no lookup is not written into the delay FIFO. VCRC is computed on
+the received words of every packet, whether it issues a lookup or not.
+
+A packet ends at its last word by PktLen, or at the word before the next
+start, whichever comes first. Words after its last word and before the next
+start are idle and are dropped. With a PktLen outside 16 to 1087 the packet
+runs to the next start.
+
+Every dropped packet pulses exactly one event, chosen by this priority:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rank
+     - Event
+     - Cause
+   * - 1
+     - header (3)
+     - PktLen outside 16 to 1087, or a start arrives before the last word
+   * - 2
+     - vcrc (1)
+     - the received VCRC differs from the VCRC computed over bytes 0 to
+       4 x PktLen - 1
+   * - 3
+     - header (3)
+     - LNH is not 3, or VL is 8 to 14
+   * - 4
+     - hop_limit (2)
+     - hop limit on arrival is 0 or 1
+   * - 5
+     - no_room (6)
+     - the port had ``LOOKUP_CREDITS`` lookups outstanding at word 0
+   * - 6
+     - route_miss (4)
+     - the lookup found no entry for the prefix
+   * - 7
+     - no_buffer (5)
+     - the packet's cells do not fit on its arrival VL
+   * - 8
+     - accepted (0)
+     - none of the above; the descriptor is sent
+
+The event of a packet dropped at rank 1 to 5 is pulsed with its last word at
+the parse stage. Route_miss and no_buffer are pulsed when the packet's last
+word leaves the delay FIFO. A packet that took cells and then fails VCRC pulses
+vcrc when its last word is stored, and its cells are freed.
+
+Room check
+~~~~~~~~~~
+
+A lookup is outstanding from its request until its result reaches the
+partition. A packet whose word 0 finds ``LOOKUP_CREDITS`` (4) lookups
+outstanding is dropped whole as no_room before its lookup, and its credit is
+returned. This bounds the lookup queue at the top at 32 entries, and with it
+the wait of every lookup, so the delay FIFO sized below can never overflow and
+needs no check of its own.
+
+Lookup request and delay FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every word of a packet that issued a lookup passes through the port's delay
+FIFO, and a packet's first word leaves it only in the cycle after its lookup
+result has reached the partition's result register. Results return in request
+order, one per packet, so the delay FIFO needs no tag. Words leave at most one
+every two cycles, the rate at which they arrive.
+
+The depth follows from the longest time that the first word of a packet can
+wait:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - word 0 written to word 1 written
+     - 2
+   * - word 1 to the request register
+     - 1
+   * - round trip, request register to result register
+     - 8
+   * - worst bank wait (see route lookup)
+     - 34
+   * - result register to the first read of the delay FIFO
+     - 1
+   * - total
+     - 46
+
+At one word every two cycles, 23 words arrive in 46 cycles, and one more
+entry covers the cycle in which the first word is read as the next is
+written. The delay FIFO has 24 entries. A later packet never waits longer
+behind an earlier one, because words leave at the rate that they arrive, so
+the FIFO holds at most the words of the last 46 cycles.
+
+Rewrite
+~~~~~~~
+
+On its way out of the delay FIFO an accepted packet is rewritten:
+
+* DLID becomes the route's next-hop LID.
+* SLID becomes ``PORT_LID[i]``, where ``i`` is the route's egress router port.
+* The hop limit (byte 15) is decreased by one.
+* The LRH VL becomes ``SL2VL[p][SL]``, as configured, even for values 8 to 14.
+* VCRC is computed again over bytes 0 to 4 x PktLen - 1 of the rewritten
+  packet.
+
+Every other byte is unchanged, the padding after the VCRC included. The ICRC
+masks every field that is rewritten here (InfiniBand Architecture
+Specification, Volume 1, chapter 7), so it stays valid. ``PORT_LID`` and
+``SL2VL`` are read once per packet, when its first word leaves the delay FIFO.
+A change reaches packets whose first word leaves four core cycles or more
+after the write's response. Earlier packets may use either value.
+
+Route lookup (top)
+------------------
+
+The prefix is hashed in the stage after the top's receive register. Way
+``w`` (0 to 3) maps the 64-bit prefix to a 10-bit index. The prefix is cut
+into seven chunks ``c0 = prefix[9:0]``, ``c1 = prefix[19:10]``, up to
+``c5 = prefix[59:50]`` and ``c6 = {6'b0, prefix[63:60]}``. Then
+
+   ``index_w = XOR over j = 0 to 6 of rotl10(c_j, (j x k_w) mod 10)``
+
+with ``k = (0, 1, 3, 7)`` for ways 0 to 3, where ``rotl10`` rotates left
+within 10 bits. Index bits 9:8 select the bank ``u_route_w{w}_b{bank}`` and
+bits 7:0 the word. Each index bit is the XOR of at most seven prefix bits,
+three gate levels. The per-chunk rotation makes the ways differ on keys that
+differ only in a few adjacent chunks. A rotation of the whole prefix before a
+10-bit fold would not, because it only permutes the index bits of keys whose
+differences stay clear of bit 63. Filled by the insertion rule below, the
+table takes 3,550 to 3,690 random or subnet-numbered keys before the stash is
+full, as an ideal random hash does (model runs, two seeds each).
+
+An entry holds prefix (bits 63:0), next-hop LID (79:64), egress port (84:80),
+valid (85) and parity (86). Bits 86:0 have even parity. A lookup hits the
+entry whose valid bit is set, whose parity is even and whose prefix is equal,
+in any way or in the stash. An entry with bad parity never hits. A key is held
+once, except for the moment during a displacement when an entry is in its old
+and new slot with equal contents. A lookup that then hits both takes the
+lower way.
+
+Issue
+~~~~~
+
+Lookups queue at the top in arrival order, up to ``LOOKUP_CREDITS`` per port.
+Only the oldest queued lookup of each port is eligible. In each cycle the
+issue stage takes eligible lookups oldest first (ties by lower port number),
+and adds a second one when its four banks differ from the first's. Every
+eligible lookup whose prefix equals that of an issuing lookup shares its reads
+and result. Each port therefore receives its results in request order and at
+most one per cycle. One cycle in every 16 is reserved for the insertion unit,
+which otherwise uses bank slots that lookups leave free.
+
+In every cycle that is not reserved, the oldest queued lookup issues. A lookup
+has at most 31 older ones queued (eight ports with four each, less itself), so
+it issues within the first 32 unreserved cycles. A window of 35 cycles holds
+at most three reserved ones, so the worst bank wait is 34 cycles. Without the
+room check the queue, and this wait, would grow without bound whenever the
+eight ports send different prefixes that meet in one bank.
+
+Route insertion
+---------------
+
+Route insertion is specified in :doc:`route_insertion`. What it does to the
+table, as seen through the registers, is fixed by the reference model:
+
+* A key already present, in a way or in the stash, is rewritten in place
+  (updated) or cleared (deleted). A delete of an absent key reports absent and
+  changes nothing.
+* A new key takes the lowest-numbered way whose candidate slot is free.
+* With no free candidate, the path is found by a fixed-order walk. The first
+  entry displaced is the key's candidate in way 0. For each displaced entry in
+  way ``w``, one access reads its four candidates. If one of its candidates in
+  ways ``w + 1``, ``w + 2``, ``w + 3`` (modulo 4, in that order) is free, the
+  first such is the free end of the path. Otherwise the next entry displaced
+  is its candidate in the first of those ways that is not already on the path.
+  The walk gives up after ``MAX_KICKS`` (8) displaced entries, or when all
+  three ways are on the path.
+* A path is executed from its free end back to the new key, so every entry is
+  written to its new slot before its old slot is overwritten. ROUTE_RESULT
+  reports the entries moved (0 to 8).
+* A key that finds no path goes to the lowest free stash entry, and nothing is
+  moved. With the stash full, the command reports table and stash full and
+  changes nothing.
+
+VL buffer manager and credits
+-----------------------------
+
+Each port owns 64 cells of 256 bytes (eight words) in its two 256x256 SRAMs.
+Bank ``h`` holds cells ``32h`` to ``32h + 31`` and takes writes on even core
+cycles and reads on odd ones, so one write and one read every two cycles never
+meet. Cell links, the free list, per-cell arrival VL and per-VL counts are
+flops.
+
+A packet of ``n`` words is charged ``ceil(n / 8)`` cells on its arrival VL,
+the VL in its LRH as received. Reserves, counts and ``credit_vl`` use the
+arrival VL. The mapped VL appears only in the rewritten header and in the
+egress descriptor. When the packet's first word leaves the delay FIFO the
+manager checks that its cells fit, using the same account as the link
+partner: with ``used[v]`` the cells in use on VL ``v`` and ``R[v]`` its
+reserve, the cells available to VL ``v`` are
+``max(0, R[v] - used[v]) + max(0, 64 - sum(R) - sum over u of max(0, used[u] - R[u]))``,
+and never more than the free cells. If they do not fit, the packet is dropped
+as no_buffer. Otherwise its cells are taken one at a time from the free list
+as its words are written. The free list is a FIFO that holds cells 0 to 63 in
+order after a restart. Follow the links rather than predicting cell numbers.
+
+A descriptor is sent after the packet's last word is stored and its VCRC has
+passed, in arrival order. Descriptors wait while ``eg{p}_desc_ready`` is 0, and
+an accepted packet is never dropped for want of descriptor space.
+
+One credit is one cell. Credit is returned once for every packet, on its
+arrival VL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - Credit returned
+   * - stored, then read by the egress
+     - one credit as each cell is freed by a read with ``eg{p}_rd_free``
+   * - took cells, then dropped (vcrc, or a start before its last word)
+     - one credit as each of its cells is freed, at the drop
+   * - dropped before taking cells (header, vcrc, hop_limit, no_room,
+       route_miss, no_buffer)
+     - ``ceil(n / 8)`` credits, with ``n`` from PktLen, or the words received
+       up to the next start (at most 136) when PktLen is out of range
+   * - arrival VL 8 to 14
+     - none, because the sender holds no credit for it
+   * - arrived while ``credit{p}_init`` is 1
+     - none, because the partner restarts its counts
+
+Credits wait in per-VL counters and leave at most one per cycle. Their order
+is free. A freed cell joins the free list only after the read that freed it
+has been issued to its SRAM, so a cell being freed is always read before it is
+written again. A free on a cell that is already free changes nothing and
+returns no credit.
+
+Restart and credit_init
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``credit{p}_init`` is 1 while the manager is in reset or restarting, and
+``credit{p}_valid`` is 0 while it is 1. The manager restarts after ``rst_n``,
+after ``rx{p}_rst_n`` and after a realignment:
+
+* After ``rst_n`` every cell is already free. ``credit_init`` falls for all
+  ports together in the cycle after the route table clear sweep ends.
+* After ``rx{p}_rst_n`` or a realignment of port ``p``, ``credit{p}_init``
+  rises at once (within four core cycles of the rx reset's assertion). The
+  packet being received is dropped. Complete packets already in the delay
+  FIFO finish as usual, and stored packets stay readable. A packet that
+  starts while ``credit{p}_init`` is 1 issues no lookup and is dropped. It
+  counts as no_buffer unless rank 1 to 4 of the drop priority applies. ``credit{p}_init``
+  falls when the delay FIFO is empty, no lookup is outstanding and all 64
+  cells are free, which needs the egress to read out and free every stored
+  packet.
+
+When ``credit{p}_init`` falls, the manager reads ``VL_RESERVE``, clears its
+counts and pending credits, and restarts the free list. The partner restarts
+from the same reserves and a shared pool of ``64 - sum(VL_RESERVE)`` cells.
+The sum must be 64 or less. A larger sum leaves no shared pool, and packets
+then fit only while free cells remain.
+
+Egress
+------
+
+The egress crossbar reads a stored word by cell and word number. Read data
+comes ``EGRESS_READ_LATENCY`` (8) cycles after the request is taken at the
+pins, in request order, with the cell's link beside it. All ``eg{p}_*``
+signals are registered in the channel of the port's SRAM pair, with a
+two-entry skid buffer on each valid/ready pair. ``eg{p}_rd_ready`` is 1
+whenever the core is out of reset. A read with ``eg{p}_rd_free`` returns the
+stored word and frees the cell after it. A read of a free cell returns
+undefined data and changes nothing.
+
+Configuration and counters
+--------------------------
+
+The AXI4-Lite slave and the configuration registers run on cfg_clk at the
+east end of the top. Every setting is registered into core_clk beside the
+slave and passes two further core_clk stages to the partitions. The
+``PORT_LID`` table is a core_clk register file beside the lookup compare
+stage. Each port's eight events are counted in 32-bit core_clk counters that
+wrap, and ``rst_n`` clears them. A counter read returns its value at one core
+cycle inside the read transfer, so an event in that cycle may or may not be
+included.
+
+The slave takes one write and one read at a time. Writes honour ``wstrb``
+byte by byte. A write to a read-only register answers SLVERR and changes
+nothing. A read of ``ROUTE_CMD`` returns 0. A ``ROUTE_CMD`` write starts a
+command only with ``wstrb[0]`` set and a value of 1 or 2, and any other value
+answers SLVERR. The command copies ``ROUTE_KEY_LO``, ``ROUTE_KEY_HI`` and
+``ROUTE_DATA`` when it starts, so you can write the next key while it runs.
+
+Meeting requests
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - two lookups on one bank in one cycle
+     - the older issues; the younger waits, or shares the result when its
+       prefix is equal
+   * - two queued lookups of one port
+     - only the older is eligible; results return in request order
+   * - a lookup and an insertion access on one entry
+     - see :doc:`route_insertion`; a lookup never misses a key that is
+       present before and after the command
+   * - INSERT of a key already present
+     - updated in place, outcome 2
+   * - DELETE of an absent key
+     - outcome 4, nothing changes
+   * - INSERT with no free candidate, no path and a full stash
+     - outcome 5, nothing changes
+   * - a packet whose cells do not fit
+     - dropped as no_buffer, credit returned
+   * - a read of a cell in the cycle that a read frees it
+     - both return the stored word in order; the cell is free after the
+       freeing read
+   * - an AXI read and write of one register accepted in one cfg cycle
+     - the read returns the value before the write
+   * - a ``ROUTE_CMD`` write while a command is busy
+     - SLVERR, the write changes nothing
+   * - an event in the cycle that its counter is read
+     - order free
+   * - a freed credit and a dropped packet's credit in one cycle
+     - both are returned, order free
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a three-stage
+synchronizer in the domain that it clears. No interface accepts a transfer
+while the logic behind it is in reset: ``eg{p}_rd_ready`` and every AXI ready
+are 0, ``eg{p}_desc_valid``, ``eg{p}_rdata_valid`` and ``credit{p}_valid`` are
+0, ``credit{p}_init`` is 1, and lane words are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does alone
+     - Minimum length
+   * - ``rst_n``
+     - clears the core side of every port, the lookup and insertion pipelines,
+       the stash, the buffer managers, the counters and the configuration
+       registers; flushes every deskew FIFO; holds cfg_clk low; then sweeps
+       the route table clear
+     - 4 core_clk cycles (2 cfg_clk, 2 rx_clk cycles)
+   * - ``cfg_rst_n``
+     - clears the AXI4-Lite handshake and drops the transfer in flight; a
+       write whose address and data were both taken still takes effect, and a
+       route command keeps running; the configuration and the table are kept
+     - 2 cfg_clk cycles (4 core_clk cycles)
+   * - ``rx{p}_rst_n``
+     - clears port ``p``'s capture registers and write pointer; the core side
+       of port ``p`` flushes its FIFOs, drops the packet being received and
+       restarts its credit; other ports are untouched
+     - 2 rx_clk{p} cycles with rx_clk{p} running (4 core_clk cycles)
+
+The lengths are derived as follows.
+
+* ``rst_n``: the deskew flush loads each read pointer from the synchronized
+  write pointer in every cycle of the core reset. The write pointer
+  synchronizer is not reset, because a reset value would not be the pointer,
+  so it needs three core cycles to carry the current pointer and one more
+  for the load (review finding R5). rx_clk need not run, because a still
+  pointer is carried as well. Every other core flop, the eight-cycle lookup
+  pipeline and the egress and credit handshakes clear on the first core edge.
+  The cfg_clk flops that rst_n clears reset in the three cfg_clk edges after
+  the divider restarts, so they add nothing to the length. The clear sweep
+  (256 cycles, all 16 banks in parallel) runs after release.
+* ``cfg_rst_n``: the AXI handshake flops clear on one cfg_clk edge. Two cycles
+  make sure that an edge falls inside the pulse after the synchronizer has
+  seen it.
+* ``rx{p}_rst_n``: the write pointer jumps to its first code on the first
+  rx_clk edge of the reset, up to one rx_clk cycle after assertion, while the
+  core side is already flushing. The core side then needs four core cycles to
+  carry and load the new pointer, of which its synchronizer's release supplies
+  three.
+
+State after release
+~~~~~~~~~~~~~~~~~~~
+
+Count core_clk edges from the first rising edge at which the released reset is
+high (E1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - First cycles after release
+   * - ``rst_n``
+     - The core leaves reset after E3. From E4 ``eg{p}_rd_ready`` is 1, every
+       deskew reader hunts for markers, and the clear sweep runs. cfg_clk
+       rises first at E4, and the AXI slave accepts from the fourth cfg_clk
+       edge (E10). ``STATUS`` bit 0 and the fall of every ``credit{p}_init``
+       follow the sweep, 256 cycles later. The table is empty, every counter
+       is 0, ``SL2VL`` is 0 and ``VL_RESERVE`` is 2.
+   * - ``cfg_rst_n``
+     - The slave accepts from the fourth cfg_clk edge after release. Nothing
+       else changes.
+   * - ``rx{p}_rst_n``
+     - The writer stores lane words from the fourth rx_clk{p} edge after
+       release. The reader of port ``p`` hunts for markers.
+       ``credit{p}_init`` stays 1 until port ``p`` has drained.
+
+Your testbench should wait for the handshakes rather than count these cycles.
+
+Scan chains
+-----------
+
+The top has 32 chains. Chain ``c`` enters at ``scan_in[c]``, passes through
+chain ``c % 4`` of partition ``c / 4`` and then through a share of the top's
+own flops to ``scan_out[c]``. The chains are balanced, and their lengths are
+set at scan insertion. Shift mode runs on ``scan_clk`` at 5 ns.
