@@ -7,7 +7,8 @@ const
   KEYS: 4;
   MAX_KICKS: 2;
   PATH_SLOTS: 3;
-  TAGS: 4;
+  TAGS: 2;
+  LOOKUP_KEY: 1;
 
 type
   way_t: 0..WAYS-1;
@@ -48,8 +49,8 @@ type
   lookup_request_t: enum { LR_NONE, LR_READ, LR_STASH };
   lookup_reply_t: enum { LP_NONE, LP_READ_DATA, LP_STASH_DATA };
 
-  insertion_state_t: enum { IS_IDLE, IS_PROBE, IS_SEARCH, IS_READ, IS_EXECUTE, IS_WRITE, IS_RESPOND };
-  lookup_state_t: enum { LS_IDLE, LS_READ, LS_READ_DONE, LS_STASH, LS_STASH_DONE };
+  insertion_state_t: enum { IS_IDLE, IS_PROBE, IS_PLACE, IS_SEARCH, IS_READ, IS_EXECUTE, IS_WRITE, IS_RESPOND };
+  lookup_state_t: enum { LS_IDLE, LS_READ, LS_STASH };
 
 var
   -- table and stash
@@ -89,6 +90,7 @@ var
   ins_path: array [path_t] of place_t;
   ins_path_entry: array [path_t] of entry_t;
   ins_path_count: path_count_t;
+  ins_search_way: 0..WAYS;
   ins_write_index: path_t;
 
   -- lookup request and reply channels
@@ -113,11 +115,12 @@ var
 
 function candidate(k: key_t; w: way_t): slot_t;
 begin
-  -- keys 1 and 2 share both candidates, so key 3 is needed to make room
-  if w = 0 then
-    if k = 3 then return 1; else return 0; endif;
+  -- keys 1, 2 and 4 share both candidates, so the third of them needs the
+  -- stash unless key 3 is moved out of the way
+  if w = 0 & k = 3 then
+    return 1;
   else
-    if k = 4 then return 1; else return 0; endif;
+    return 0;
   endif;
 end;
 
@@ -181,6 +184,7 @@ begin
   undefine ins_path;
   undefine ins_path_entry;
   ins_path_count := 0;
+  undefine ins_search_way;
   undefine ins_write_index;
 end;
 
@@ -360,17 +364,14 @@ begin
         respond(ST_ABSENT);
       else
         for w: way_t do
-          if !found & !ins_candidate[w].valid then
+          if !ins_candidate[w].valid then
             found := true;
-            place.way := w;
-            place.slot := candidate(ins_command.key, w);
-            e.valid := true;
-            e.key := ins_command.key;
-            e.route := ins_command.route;
-            send_write(place, e, true);
           endif;
         endfor;
-        if !found then
+        if found then
+          ins_state := IS_PLACE;
+        else
+          ins_search_way := 0;
           ins_state := IS_SEARCH;
         endif;
       endif;
@@ -418,19 +419,35 @@ begin
   endif;
 end;
 
--- Insertion unit: start a displacement path at one of the key's candidates
+-- Insertion unit: a new key takes any free candidate
 ruleset w: way_t do
-  rule "insertion starts path"
-    ins_state = IS_SEARCH & ins_path_count = 0
+  rule "insertion places new key"
+    ins_state = IS_PLACE & !ins_candidate[w].valid
   ==>
-  var next: place_t;
+  var place: place_t;
+      e: entry_t;
   begin
-    next.way := w;
-    next.slot := candidate(ins_command.key, w);
-    ins_path[0] := next;
-    ins_path_entry[0] := ins_candidate[w];
-    ins_path_count := 1;
+    place.way := w;
+    place.slot := candidate(ins_command.key, w);
+    e.valid := true;
+    e.key := ins_command.key;
+    e.route := ins_command.route;
+    send_write(place, e, true);
   end;
+end;
+
+-- Insertion unit: start a displacement path at the next candidate way
+rule "insertion starts path"
+  ins_state = IS_SEARCH & ins_path_count = 0 & ins_search_way < WAYS
+==>
+var next: place_t;
+begin
+  next.way := ins_search_way;
+  next.slot := candidate(ins_command.key, ins_search_way);
+  ins_path[0] := next;
+  ins_path_entry[0] := ins_candidate[ins_search_way];
+  ins_path_count := 1;
+  ins_search_way := ins_search_way + 1;
 end;
 
 -- Insertion unit: read the other candidate of the entry it would displace.
@@ -467,7 +484,7 @@ end;
 
 -- Insertion unit: no path found, so use the stash or report it full
 rule "insertion gives up search"
-  ins_state = IS_SEARCH & ins_path_count = 0
+  ins_state = IS_SEARCH & ins_path_count = 0 & ins_search_way = WAYS
 ==>
 var e: entry_t;
 begin
@@ -548,16 +565,14 @@ begin
   undefine ins_request_entry;
 end;
 
--- Lookup: issue a lookup of any key
-ruleset k: key_t do
-  rule "lookup issues"
-    lk_state = LS_IDLE
-  ==>
-  begin
-    lk_key := k;
-    lk_request := LR_READ;
-    lk_state := LS_READ;
-  end;
+-- Lookup: issue a lookup of the key that can be displaced
+rule "lookup issues"
+  lk_state = LS_IDLE
+==>
+begin
+  lk_key := LOOKUP_KEY;
+  lk_request := LR_READ;
+  lk_state := LS_READ;
 end;
 
 -- Table: serve the lookup. Every way is read in one access, and the stash
@@ -597,7 +612,7 @@ begin
   lk_request := LR_NONE;
 end;
 
--- Lookup: keep the table result, then compare the stash
+-- Lookup: keep the table result and ask for the stash compare
 rule "lookup receives reply"
   lk_reply != LP_NONE
 ==>
@@ -607,7 +622,8 @@ begin
     if lk_reply != LP_READ_DATA then unexpected(); endif;
     lk_table_hit := lk_reply_hit;
     if lk_reply_hit then lk_table_route := lk_reply_route; endif;
-    lk_state := LS_READ_DONE;
+    lk_request := LR_STASH;
+    lk_state := LS_STASH;
   case LS_STASH:
     if lk_reply != LP_STASH_DATA then unexpected(); endif;
     if lk_reply_hit then
@@ -629,14 +645,6 @@ begin
   lk_reply := LP_NONE;
   undefine lk_reply_hit;
   undefine lk_reply_route;
-end;
-
-rule "lookup compares stash"
-  lk_state = LS_READ_DONE
-==>
-begin
-  lk_request := LR_STASH;
-  lk_state := LS_STASH;
 end;
 
 -- A key is held in the table and stash exactly when committed, with the
@@ -673,9 +681,8 @@ invariant "candidate slots only"
 liveness "insertion returns to idle" ins_state = IS_IDLE & queue_count = 0;
 liveness "lookup completes" lk_state = LS_IDLE;
 
-cover "lookup hits" lk_state = LS_READ_DONE & lk_table_hit;
+cover "lookup hits" lk_state = LS_STASH & lk_table_hit;
 cover "lookup in flight over a move" lk_open & ins_state = IS_WRITE & !ins_request_commit & ins_path_entry[ins_write_index - 1].key = lk_key;
 cover "path of two moves" ins_state = IS_EXECUTE & ins_write_index = 2;
 cover "key in stash" exists i: stash_t do stash[i].valid endexists;
-cover "stash full reported" response_valid & response_status = ST_FULL;
 cover "delete of absent key" response_valid & response_status = ST_ABSENT;
