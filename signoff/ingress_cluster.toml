@@ -1,0 +1,40 @@
+# Ingress cluster sign-off
+
+include = "signoff/ingress_cluster.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/ingress_cluster/results/asap7/ingress_cluster/base/1_2_yosys.v"
+def = "build/flow/ingress_cluster/results/asap7/ingress_cluster/base/6_final.def"
+gds = "build/flow/ingress_cluster/results/asap7/ingress_cluster/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ingress_cluster.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ingress_cluster.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "ingress_port"
+lef = "build/flow/ingress_port/results/asap7/ingress_port/base/ingress_port.lef"
+gds = "build/flow/ingress_port/results/asap7/ingress_port/base/6_final.gds"
+lib = { slow = "build/flow/ingress_port/results/asap7/ingress_port/base/ingress_port_slow.lib", typical = "build/flow/ingress_port/results/asap7/ingress_port/base/ingress_port_typical.lib", fast = "build/flow/ingress_port/results/asap7/ingress_port/base/ingress_port_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
