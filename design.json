@@ -82,7 +82,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": 5.0,
+      "period_ns": null,
       "target_ns": 5.0
     }
   ],

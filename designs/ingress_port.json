@@ -32,7 +32,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": 5.0,
+      "period_ns": null,
       "target_ns": 5.0
     }
   ],

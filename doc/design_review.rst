@@ -2,44 +2,49 @@ Design review
 =============
 
 The plan was reviewed before design work from the requirements and the plan
-alone. A second review later worked further cases through the plan. Every
-finding below held, and the plan and this specification carry its fix. The
-last column names the testbench run (``+test=NAME``) or the sign-off report
-that covers it.
+alone, and a second review later worked further cases through it. Rows R1 to
+R13 are the first review's findings and S1 to S4 the second's. Rows F1 to F3
+are faults found while the RTL and the testbench were built. Every finding
+held, and the specification carries its fix. Bench runs are named by their
+``+test`` argument, and all 12 pass on the current RTL. The layout and timing
+runs that cover R9 to R13 have not been run yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 9 32 24
+   :widths: 5 30 9 28 28
 
    * - ID
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Covered by, and outcome
    * - R1
      - Eight ports send 128-byte packets to one subnet. Equal prefixes read
-       the same banks, so lookups cannot pair, and the reserved insertion slot
-       leaves a backlog that grows until each port falls to about 94% of line
-       rate.
+       the same banks, so lookups cannot pair, and the reserved insertion
+       slot leaves a backlog that grows until each port falls to about 94% of
+       line rate.
      - serious
-     - Eligible lookups with the prefix of one being issued share its reads
-       and result. Issue is age-ordered.
-     - run ``test=one_prefix`` with inserts running, ``line_rate_pct`` 99.5
-       or more
+     - A head whose prefix equals that of a lookup issued in the previous
+       cycle shares its reads and result. Issue is age-ordered.
+     - ``test=one_prefix`` with route commands running: passes,
+       ``one_prefix_line_rate_pct`` 99.98
    * - R2
      - VCRC sits in the last word and must be regenerated over a header that
        is known only after the lookup, while about eleven more words arrive.
      - serious
      - A per-port delay FIFO holds the stream until the packet's result
        returns. Rewrite and VCRC regeneration happen at its output.
-     - run ``test=collide``, every rewritten header and VCRC checked
+     - ``test=collide`` and ``test=workload``, every rewritten header and
+       VCRC checked: both pass
    * - R3
      - Gray pointers counting modulo 36 change three bits at the wrap, so the
        reader could take stale or unwritten entries.
      - serious
      - Pointers step through consecutive codes from the middle of a 6-bit
        reflected Gray code, so the wrap changes one bit at every depth.
-     - model self-test for depths 4 to 20, and an RTL assertion in every run
+     - ``tests/formal/run_gray_step.sh`` (``make formal``): exactly one bit
+       per step proved by abc pdr for all 17 depths from 4 to 20. The RTL
+       assertion holds in all 12 bench runs
    * - R4
      - The crossing holds two or three words, so 18 entries tolerated less
        than the 23 ns tied to depth 18, and a writer honouring a full flag
@@ -47,104 +52,135 @@ that covers it.
      - serious
      - ``DESKEW_DEPTH`` counts skew words, each FIFO has three more entries,
        the writer never refuses a word and the reader realigns on overflow.
-     - run ``test=skew`` at 18 words (no loss) and beyond (realignment
-       counted)
+     - ``test=skew`` at 18 words (no loss) and beyond (realignment counted):
+       passes
    * - R5
      - rst_n alone cleared the read pointers while rx_clk kept writing, so
        the reader replayed old words or lost its skew margin.
      - serious
-     - Under rst_n each read pointer loads the synchronized write pointer.
-       The minimum rst_n length covers that synchronizer.
-     - run ``test=reset_core``, in mid-traffic and from a random start
+     - During the core reset each read pointer loads the synchronized write
+       pointer.
+     - ``test=reset_core`` in mid-traffic, ``test=reset_all +seed=7`` from a
+       random start: both pass
    * - R6
-     - INSERT of a key already present placed a second copy, so lookups
-       could return the old route and DELETE left a copy live.
+     - INSERT of a key already present placed a second copy, so lookups could
+       return the old route and DELETE left a copy live.
      - serious
      - Every command reads the four candidates and the stash first, and
        rewrites or clears a present key in place.
-     - run ``test=keys``; the message-level model checks that a key is held
-       once
+     - ``test=keys``: passes. ``make model``: both Murphi models find no
+       error
    * - R7
      - rst_n freed every cell without returning credit, so the partner lost
        buffer with each reset and stalled.
      - serious
      - ``credit{p}_init`` restarts the partner's counts from the reserves and
        the shared pool.
-     - runs ``test=reset_core`` and ``test=credit``
+     - ``test=reset_core`` and ``test=credit`` (rst_n with full buffers):
+       both pass
    * - R8
      - A lane 100 ppm fast gains a word every 10,000 words and overflows an
        18-deep FIFO in about 180 us.
      - serious
      - Markers are dropped in idle pop cycles. The specification derives the
        largest marker spacing (10,001 words) and fixes 4,096.
-     - run ``test=ppm`` over several marker periods
+     - ``test=ppm`` over several marker periods: passes
    * - R9
-     - Outlines sized at exactly 68% and 62% of synthesized area would end
-       at 82 to 95% after scan and buffering.
+     - Outlines sized at exactly 68% and 62% of synthesized area would end at
+       82 to 95% after scan and buffering.
      - serious
      - First outlines include the expected growth and are reset from the
        first routed layout.
-     - floorplan check on every placed and routed layout
+     - floorplan check on the final layouts: not yet run
    * - R10
      - Settings launched at the east end missed single-cycle paths of about
        775 um to the partitions, and the LID table stage failed too.
      - serious
      - The LID table sits beside the compare stage. Settings are registered
        into core_clk beside the slave and pass two core stages.
-     - placed timing at SS of the cfg-to-core and lookup paths
+     - placed timing at SS of the cfg-to-core and lookup paths: not yet run
    * - R11
      - Egress outputs from partition registers about 216 um above the pins
        missed the 320 ps budget.
      - moderate
      - Every ``eg{p}_*`` signal is registered in the SRAM pair's channel,
        with skid buffers on valid/ready.
-     - egress port paths in sign-off timing
+     - egress port paths in sign-off timing: not yet run
    * - R12
      - A capture tree shared with the FIFO flops failed hold and the 40 ps
        within-lane spread.
      - moderate
      - The capture flops get their own first branch, with clock minus data
        between -250 and 250 ps and within 20 ps inside a lane.
-     - per-lane capture-budget report at SS and FF
+     - per-lane capture-budget report at SS and FF: not yet run
    * - R13
      - The farthest core_clk sink is about 1,075 um from the corner, which
        leaves about 55 ps of the 650 ps cap.
      - moderate
      - The trunk is planned for that length with LVT buffers, and the cap is
        split 450 ps to a partition pin and 180 ps inside.
-     - insertion and skew report across both levels at SS and FF
+     - insertion and skew report across both levels at SS and FF: not yet run
    * - S1
-     - A port's younger lookup could issue before an older one that waits on
-       a bank, so its packet took the other's route with a valid VCRC. Two
-       queued lookups of one port with equal prefixes could return in one
-       cycle.
+     - Port 0's younger lookup issues before its older one, which waits on a
+       bank, so the older packet leaves with the younger one's route and a
+       fresh, valid VCRC. Two queued lookups of one port with equal prefixes
+       could also finish in one cycle.
      - serious
-     - Only the oldest queued lookup of each port may issue or share a
-       result, so results return in request order, one per cycle at most.
-     - run ``test=collide``
+     - Only each port's head can issue or share, and a head does not share
+       with a cycle in which its own port issued. Results return in request
+       order, at most one per cycle.
+     - ``test=collide`` (colliding lookups from four and eight ports): passes
    * - S2
-     - Packets dropped before taking a cell never returned credit, and
-       packets lost to an rx reset or realignment neither, so a VL stopped
-       for good.
+     - Twenty one-cell packets for an unknown subnet are dropped before
+       taking cells and return no credit, so the VL stops with an empty
+       buffer. Packets lost to an rx reset or a realignment lose their credit
+       the same way.
      - serious
-     - Credit is returned for every packet dropped without cells. After an
-       rx reset or realignment ``credit{p}_init`` rises and falls once the
-       port has drained.
-     - run ``test=credit``, and ``test=skew`` for the realignment
+     - Every packet dropped without cells returns its credit. After an rx
+       reset or realignment ``credit{p}_init`` rises, and falls once the port
+       has drained.
+     - ``test=credit`` (only dropped packets), ``test=reset_rx`` and
+       ``test=skew``: all pass
    * - S3
-     - Cells charged to the mapped VL returned credit on a VL that the sender
-       had not spent, stopping the arrival VL and overrunning the other.
+     - A packet arrives on VL0 with SL 2 mapped to VL3. Charged to the mapped
+       VL, it returns credit on VL3, so the sender's VL0 count runs out and
+       its VL3 count overruns the buffer.
      - serious
      - The arrival VL is carried with each packet and used for reserves,
        counts and ``credit_vl``. The mapped VL is used only in the header and
        the descriptor.
-     - run ``test=credit`` with a non-identity SL-to-VL map
+     - ``test=credit`` with non-identity SL-to-VL maps: passes
    * - S4
-     - With eight ports sending short packets to prefixes that meet in one
-       bank, the lookup backlog and the wait grew without bound and the
-       12-word delay FIFO lost words in mid-packet.
+     - Eight ports send 66-byte packets back to back to prefixes in one way-0
+       bank. Eight lookups arrive every six cycles and six issue, so the wait
+       grows without bound and the delay FIFO loses words in mid-packet.
      - serious
-     - A packet whose port has ``LOOKUP_CREDITS`` lookups outstanding is
-       dropped whole as no_room before its lookup and its credit returned.
-       This bounds the wait at 34 cycles, and the delay FIFO has 24 entries.
-     - run ``test=small_packets``
+     - A packet whose port has ``LOOKUP_CREDITS`` lookups outstanding at its
+       first word is dropped whole as no_room before its lookup, and its
+       credit is returned.
+     - ``test=small_packets``: passes, with packets dropped for room
+   * - F1
+     - Under age order with the room check the worst bank wait is 34 cycles,
+       so a first word waits up to 46 cycles and the plan's 12-word delay
+       FIFO overflows.
+     - serious
+     - The delay FIFO has 24 words, derived in the specification.
+     - model self-test (34 cycles, 24 words), ``test=small_packets`` and
+       ``test=collide``: all pass
+   * - F2
+     - Words that arrive while a reader hunts for markers are discarded. A
+       packet sent then, after rst_n, an rx reset or a realignment, never
+       returned its credit.
+     - serious
+     - ``credit{p}_init`` stays 1 until the clear sweep has ended, the port
+       has drained and its lanes are aligned again.
+     - ``test=reset_core``, ``test=reset_rx``, ``test=credit`` and
+       ``test=reset_all +seed=7``, which failed before the fix: all pass
+   * - F3
+     - The RTL assertion that each write pointer step changes exactly one bit
+       was false at the first rx_clk edge after a minimum-length rx reset,
+       where the pointer has not moved and no bit changes.
+     - minor
+     - The RTL assertion requires at most one bit. Exactly one bit per step
+       is proved in the formal harness.
+     - ``test=reset_rx`` and every other bench run, and ``make formal``: pass

@@ -12,5 +12,6 @@ shared cuckoo hash table and buffers the packet for the egress crossbar.
    interface
    route_insertion
    floorplan
+   partition
    integration
    design_review

@@ -78,8 +78,9 @@ Resets and their order
      - Order
    * - ``rst_n``
      - 4 core_clk cycles
-     - at power-up, with core_clk running; then wait for ``STATUS`` bit 0 or
-       for every ``credit{p}_init`` to fall
+     - at power-up, with core_clk running; then wait for ``STATUS`` bit 0
+       before route commands, and for ``credit{p}_init`` to fall before port
+       ``p`` sends
    * - ``cfg_rst_n``
      - 2 cfg_clk cycles
      - with or after rst_n; it may be applied alone at any time
@@ -114,5 +115,9 @@ What you must keep
   ``credit{p}_init`` is 1, and restart its counts from ``VL_RESERVE`` and the
   shared pool when it falls.
 * Your egress must read every stored packet and free its cells. A port whose
-  link restarts drains its buffer before it returns credit again.
+  link restarts drains its buffer and aligns its lanes before it returns
+  credit again.
+* Each port takes at most one egress read every two cycles. A faster
+  crossbar is held off by ``eg{p}_rd_ready`` and gets its data later, in
+  order.
 * The sum of the ``VL_RESERVE`` fields must be 64 cells or less.

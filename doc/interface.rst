@@ -138,7 +138,8 @@ specification gives which event counts.
      - hop_limit (2)
    * - the route table holds the destination prefix
      - route_miss (4)
-   * - a free cell exists for every word of the packet
+   * - a free cell exists for every word of the packet, and
+       ``credit{p}_init`` was 0 when the packet started
      - no_buffer (5)
    * - the delay FIFO and lookup queue have room for the packet's worst wait,
        that is, the port has fewer than ``LOOKUP_CREDITS`` lookups outstanding
@@ -166,9 +167,12 @@ takes ``ceil(n / 8)`` cells.
      - Description
    * - ``credit{p}_init``
      - out
-     - 1 while port ``p``'s buffer manager is in reset or restarting. When it
-       falls, the link partner restarts its counts: ``VL_RESERVE[v]`` cells
-       for each VL ``v`` and ``64 - sum(VL_RESERVE)`` shared.
+     - 1 while port ``p``'s buffer manager is in reset or restarting: after
+       ``rst_n`` until the route table's clear sweep has ended, and after any
+       reset or realignment until the port has drained and its lanes are
+       aligned again. When it falls, the link partner restarts its counts:
+       ``VL_RESERVE[v]`` cells for each VL ``v`` and
+       ``64 - sum(VL_RESERVE)`` shared.
    * - ``credit{p}_valid``
      - out
      - one cell of credit returned in this cycle; never while ``init`` is 1
@@ -210,7 +214,8 @@ Egress
      - egress router port from the route
    * - ``eg{p}_rd_valid``, ``eg{p}_rd_ready``
      - in, out
-     - read request
+     - read request; the port takes at most one every two cycles, and
+       ``eg{p}_rd_ready`` falls when its two-entry skid buffer is full
    * - ``eg{p}_rd_cell[5:0]``, ``eg{p}_rd_word[2:0]``
      - in
      - cell and word to read
@@ -219,8 +224,10 @@ Egress
      - 1 frees the cell after this read and returns its credit
    * - ``eg{p}_rdata_valid``
      - out
-     - read data valid, ``EGRESS_READ_LATENCY`` cycles after the request is
-       taken, in request order
+     - read data valid, in request order, ``EGRESS_READ_LATENCY`` (7)
+       cycles after the request is taken when requests are taken at least two
+       cycles apart, and later by the cycles that a request waits in the skid
+       buffer
    * - ``eg{p}_rdata[255:0]``
      - out
      - the stored word
@@ -321,7 +328,8 @@ answers SLVERR (2), and its write changes nothing.
    * - 6
      - no_room drop
    * - 7
-     - lane realignment
+     - lane realignment, counted at every flush for overflow or misalignment,
+       also while the reader hunts for markers
 
 Partition ports
 ---------------
@@ -329,7 +337,8 @@ Partition ports
 ``ingress_port`` has the lane, credit and egress control ports above without
 the port number (``rx_clk``, ``rx_rst_n``, ``rx_lane_*``, ``credit_*``,
 ``eg_desc_*``, ``eg_rd_*``), and these. The egress read data does not pass
-through the partition.
+through the partition. The partition's ``eg_rd_ready`` is 0 in the cycle after
+each read that it takes.
 
 .. list-table::
    :header-rows: 1
@@ -353,9 +362,9 @@ through the partition.
    * - ``lookup_rsp_valid``, ``lookup_rsp_hit``, ``lookup_rsp_lid[15:0]``,
        ``lookup_rsp_slid[15:0]``, ``lookup_rsp_port[4:0]``
      - in
-     - the result, in request order, into a register, eight cycles after the
-       request register when the lookup waits for no bank; the specification
-       bounds the wait
+     - the result, in request order and at most one per cycle, into a
+       register, eight cycles after the request register when the lookup
+       waits for no bank; the wait is at most 34 cycles more
    * - ``buf_wr_valid``, ``buf_wr_addr[8:0]``, ``buf_wr_data[255:0]``
      - out
      - buffer write of cell ``addr[8:3]`` word ``addr[2:0]``, at most one

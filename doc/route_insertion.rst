@@ -60,7 +60,7 @@ An entry is never moved between the table and the stash. A stash entry stays the
 Slot borrowing
 ~~~~~~~~~~~~~~
 
-The issue stage grants banks to lookups first. The insertion gets its access (one bank read, a candidate probe or one bank write) in any cycle where it does not collide with an issued lookup. In one cycle of every 16 the insertion has priority, and a colliding lookup waits one cycle. An insertion access therefore waits at most 15 cycles, and a lookup at most one cycle for the insertion.
+The issue stage grants banks to lookups first. The insertion is a ninth candidate for the two lookup slots, so it gets its access (one bank read, a candidate probe or one bank write) in any cycle where a slot is left free and it does not collide with an issued lookup. Its request is registered, so it is not a candidate in the two cycles after a grant. In one cycle of every 16 the insertion has priority, and a colliding lookup waits one cycle. An insertion access therefore waits at most 15 cycles, and a lookup at most one cycle for the insertion.
 
 Ordering against lookups in flight
 ----------------------------------

@@ -131,10 +131,13 @@ markers are popped and dropped in the idle cycle after a data pop, or in any
 cycle when no data pop is due. A marker at the head of some lanes but not all
 is a misalignment.
 
-The reader leaves the aligned state, pulses event 7 (lane realignment) and
-flushes the four FIFOs when a lane shows a misalignment, or when a lane's count
-exceeds ``DESKEW_DEPTH + 1`` (overflow). It then hunts for markers again. The
-packet being received at that moment is dropped and counts in no drop event.
+The reader flushes the four FIFOs and pulses event 7 (lane realignment) when
+an aligned lane shows a misalignment, or when a lane's count exceeds
+``DESKEW_DEPTH + 1`` (overflow). An overflow also flushes and counts while the
+reader hunts for markers, so event 7 counts every such flush. A flush by a
+reset is not counted. After a flush the reader hunts for markers again, and
+every word that arrives while it hunts is discarded. The packet being received
+at the flush is dropped and counts in no drop event.
 A skew of ``DESKEW_DEPTH`` words or less never causes a realignment. A skew of
 ``DESKEW_DEPTH + 3`` words or more always does. In between the outcome depends
 on the phase of the clocks.
@@ -165,8 +168,10 @@ word 0 whether the packet issues a lookup. It issues one when PktLen is 16 to
 1087, LNH is 3, VL is 0 to 7 or 15, the hop limit is 2 or more, and the port
 has fewer than ``LOOKUP_CREDITS`` lookups outstanding (the room check below).
 The lookup request register is loaded one cycle after word 1 arrives. A packet
-that issues no lookup is not written into the delay FIFO. VCRC is computed on
-the received words of every packet, whether it issues a lookup or not.
+that issues no lookup is not written into the delay FIFO. VCRC is checked on
+the received words of every packet with a PktLen of 16 to 1087, whether it
+issues a lookup or not, and the result is known four core cycles after the
+packet's last word.
 
 A packet ends at its last word by PktLen, or at the word before the next
 start, whichever comes first. Words after its last word and before the next
@@ -267,8 +272,10 @@ On its way out of the delay FIFO an accepted packet is rewritten:
 * SLID becomes ``PORT_LID[i]``, where ``i`` is the route's egress router port.
 * The hop limit (byte 15) is decreased by one.
 * The LRH VL becomes ``SL2VL[p][SL]``, as configured, even for values 8 to 14.
-* VCRC is computed again over bytes 0 to 4 x PktLen - 1 of the rewritten
-  packet.
+* VCRC is regenerated as the received VCRC XOR the change in CRC that the
+  rewritten header bits cause. This equals the VCRC computed over bytes 0 to
+  4 x PktLen - 1 of the rewritten packet whenever the received VCRC is
+  correct, and a packet whose received VCRC is wrong is dropped anyway.
 
 Every other byte is unchanged, the padding after the VCRC included. The ICRC
 masks every field that is rewritten here (InfiniBand Architecture
@@ -309,20 +316,34 @@ Issue
 ~~~~~
 
 Lookups queue at the top in arrival order, up to ``LOOKUP_CREDITS`` per port.
-Only the oldest queued lookup of each port is eligible. In each cycle the
-issue stage takes eligible lookups oldest first (ties by lower port number),
-and adds a second one when its four banks differ from the first's. Every
-eligible lookup whose prefix equals that of an issuing lookup shares its reads
-and result. Each port therefore receives its results in request order and at
-most one per cycle. One cycle in every 16 is reserved for the insertion unit,
-which otherwise uses bank slots that lookups leave free.
+Only the head of each port's queue, its oldest queued lookup, can issue. A
+head's age counts from the cycle in which it became the head, and equal ages
+go to the lower port.
 
-In every cycle that is not reserved, the oldest queued lookup issues. A lookup
-has at most 31 older ones queued (eight ports with four each, less itself), so
-it issues within the first 32 unreserved cycles. A window of 35 cycles holds
-at most three reserved ones, so the worst bank wait is 34 cycles. Without the
-room check the queue, and this wait, would grow without bound whenever the
-eight ports send different prefixes that meet in one bank.
+The issue stage fills two lookup slots from nine candidates: the eight heads
+and the access of the insertion unit. The first slot takes the oldest
+candidate, and the second the oldest remaining candidate whose banks differ
+from the first's. The insertion counts as the youngest candidate, except in
+the reserved cycle (one cycle in every 16), where it counts as the oldest. It
+therefore needs a free slot as well as free banks. Its request is registered,
+so it is not a candidate in the two cycles after a grant.
+
+A head whose prefix equals that of a lookup issued in the previous cycle
+shares that lookup's reads and result and leaves its queue, unless a lookup of
+its own port was issued in that cycle. A head that issues in the current
+cycle does not share. Each port therefore receives its results in request
+order and at most one per cycle.
+
+The worst bank wait follows from these rules. A lookup has at most
+``LOOKUP_CREDITS - 1`` (3) lookups of its own port ahead of it. Once it is a
+head, at most seven heads are older, one for each other port, and a head that
+arrives later is never older. In every unreserved cycle the oldest head
+issues, or leaves as a sharer, so a head issues within 8 unreserved cycles and
+a lookup within 4 x 8 = 32 unreserved cycles of entering its queue. A window
+of 35 cycles holds at most three reserved ones, so the lookup issues by the
+35th cycle and waits at most 34. Without the room check the queue, and this
+wait, would grow without bound whenever the eight ports send different
+prefixes that meet in one bank.
 
 Route insertion
 ---------------
@@ -355,8 +376,8 @@ VL buffer manager and credits
 Each port owns 64 cells of 256 bytes (eight words) in its two 256x256 SRAMs.
 Bank ``h`` holds cells ``32h`` to ``32h + 31`` and takes writes on even core
 cycles and reads on odd ones, so one write and one read every two cycles never
-meet. Cell links, the free list, per-cell arrival VL and per-VL counts are
-flops.
+meet. Cell links, the free map (one bit a cell), per-cell arrival VL and
+per-VL counts are flops.
 
 A packet of ``n`` words is charged ``ceil(n / 8)`` cells on its arrival VL,
 the VL in its LRH as received. Reserves, counts and ``credit_vl`` use the
@@ -367,9 +388,10 @@ partner: with ``used[v]`` the cells in use on VL ``v`` and ``R[v]`` its
 reserve, the cells available to VL ``v`` are
 ``max(0, R[v] - used[v]) + max(0, 64 - sum(R) - sum over u of max(0, used[u] - R[u]))``,
 and never more than the free cells. If they do not fit, the packet is dropped
-as no_buffer. Otherwise its cells are taken one at a time from the free list
-as its words are written. The free list is a FIFO that holds cells 0 to 63 in
-order after a restart. Follow the links rather than predicting cell numbers.
+as no_buffer. Otherwise its cells are taken one at a time as its words are
+written, each time the lowest-numbered free cell. Cell numbers therefore
+depend on the order of earlier frees, and your testbench should follow the
+links rather than predict them.
 
 A descriptor is sent after the packet's last word is stored and its VCRC has
 passed, in arrival order. Descriptors wait while ``eg{p}_desc_ready`` is 0, and
@@ -386,7 +408,8 @@ arrival VL:
    * - stored, then read by the egress
      - one credit as each cell is freed by a read with ``eg{p}_rd_free``
    * - took cells, then dropped (vcrc, or a start before its last word)
-     - one credit as each of its cells is freed, at the drop
+     - at the drop, one credit as each cell that it took is freed, and the
+       credit of the cells that it was charged but had not yet taken
    * - dropped before taking cells (header, vcrc, hop_limit, no_room,
        route_miss, no_buffer)
      - ``ceil(n / 8)`` credits, with ``n`` from PktLen, or the words received
@@ -397,47 +420,63 @@ arrival VL:
      - none, because the partner restarts its counts
 
 Credits wait in per-VL counters and leave at most one per cycle. Their order
-is free. A freed cell joins the free list only after the read that freed it
-has been issued to its SRAM, so a cell being freed is always read before it is
-written again. A free on a cell that is already free changes nothing and
+is free. A cell freed by a read can be taken again only after that read has
+reached its SRAM, so a cell being freed is always read before it is written
+again. A free on a cell that is already free changes nothing and
 returns no credit.
 
 Restart and credit_init
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``credit{p}_init`` is 1 while the manager is in reset or restarting, and
-``credit{p}_valid`` is 0 while it is 1. The manager restarts after ``rst_n``,
-after ``rx{p}_rst_n`` and after a realignment:
+``credit{p}_init`` is 1 while port ``p``'s manager is in reset or restarting,
+and ``credit{p}_valid`` is 0 while it is 1. The manager restarts after
+``rst_n``, after ``rx{p}_rst_n`` and after a realignment of port ``p``, and
+``credit{p}_init`` falls only when all of the following hold:
 
-* After ``rst_n`` every cell is already free. ``credit_init`` falls for all
-  ports together in the cycle after the route table clear sweep ends.
-* After ``rx{p}_rst_n`` or a realignment of port ``p``, ``credit{p}_init``
-  rises at once (within four core cycles of the rx reset's assertion). The
-  packet being received is dropped. Complete packets already in the delay
-  FIFO finish as usual, and stored packets stay readable. A packet that
-  starts while ``credit{p}_init`` is 1 issues no lookup and is dropped. It
-  counts as no_buffer unless rank 1 to 4 of the drop priority applies. ``credit{p}_init``
-  falls when the delay FIFO is empty, no lookup is outstanding and all 64
-  cells are free, which needs the egress to read out and free every stored
-  packet.
+* the route table's clear sweep after ``rst_n`` has ended (256 cycles),
+* the port has drained: its delay FIFO and packet queue are empty, all 64
+  cells are free and no descriptor is waiting,
+* the lanes are aligned again, with a marker seen at the head of every lane.
 
-When ``credit{p}_init`` falls, the manager reads ``VL_RESERVE``, clears its
-counts and pending credits, and restarts the free list. The partner restarts
-from the same reserves and a shared pool of ``64 - sum(VL_RESERVE)`` cells.
-The sum must be 64 or less. A larger sum leaves no shared pool, and packets
-then fit only while free cells remain.
+The last condition is needed because the reader discards every word that
+arrives while it hunts for markers. A packet sent in that time would never
+return its credit. The top also holds every ``credit{p}_init`` at 1 and
+blocks ``credit{p}_valid`` until the sweep has ended.
+
+After ``rx{p}_rst_n`` or a realignment of port ``p``, ``credit{p}_init``
+rises within four core cycles of the rx reset's assertion or of the flush.
+The packet being received is dropped. Complete packets already in the delay
+FIFO finish as usual, and stored packets stay readable. A packet that starts
+while ``credit{p}_init`` is 1 issues no lookup, is dropped and returns no
+credit. It counts as no_buffer unless rank 1 to 4 of the drop priority
+applies. Draining needs the egress to read out and free every stored packet.
+
+When ``credit{p}_init`` falls, the manager takes ``VL_RESERVE``, clears its
+counts and pending credits, and starts from an empty buffer. The partner
+restarts from the same reserves and a shared pool of ``64 - sum(VL_RESERVE)``
+cells. The sum must be 64 or less. A larger sum leaves no shared pool, and
+packets then fit only while free cells remain.
 
 Egress
 ------
 
 The egress crossbar reads a stored word by cell and word number. Read data
-comes ``EGRESS_READ_LATENCY`` (8) cycles after the request is taken at the
-pins, in request order, with the cell's link beside it. All ``eg{p}_*``
+comes in request order, with the cell's link beside it, and a read with
+``eg{p}_rd_free`` returns the stored word and frees the cell after it. A read
+of a free cell returns undefined data and changes nothing. All ``eg{p}_*``
 signals are registered in the channel of the port's SRAM pair, with a
-two-entry skid buffer on each valid/ready pair. ``eg{p}_rd_ready`` is 1
-whenever the core is out of reset. A read with ``eg{p}_rd_free`` returns the
-stored word and frees the cell after it. A read of a free cell returns
-undefined data and changes nothing.
+two-entry skid buffer on each valid/ready pair.
+
+The partition takes at most one read every two cycles. Its ready falls for
+one cycle after each read that it takes, and the skid buffer holds a request
+that comes sooner. When requests are taken at the pins at least two cycles
+apart, ``eg{p}_rdata_valid`` rises ``EGRESS_READ_LATENCY`` (7) cycles after the
+cycle in which the request was taken. A request that waits in the skid buffer
+returns that many cycles later, still in order. A crossbar that requests in
+every cycle has its first three requests taken in consecutive cycles. After
+that ``eg{p}_rd_ready`` is 0 in every other cycle, one read is taken every two
+cycles, and the data returns 9 cycles after each request is taken (7 and 8
+for the first two).
 
 Configuration and counters
 --------------------------
@@ -466,11 +505,16 @@ Meeting requests
 
    * - Requests that meet
      - Outcome
-   * - two lookups on one bank in one cycle
-     - the older issues; the younger waits, or shares the result when its
-       prefix is equal
+   * - two heads on one bank in one cycle
+     - the older head issues, and the younger waits or, when its prefix is
+       equal, shares the result in the next cycle
    * - two queued lookups of one port
-     - only the older is eligible; results return in request order
+     - only the head can issue or share, and results return in request order
+   * - the insertion and a lookup on one bank, or with no free slot
+     - the lookup goes first, except in the reserved cycle
+   * - egress read requests in consecutive cycles
+     - taken one every two cycles after the skid buffer fills, data in
+       request order
    * - a lookup and an insertion access on one entry
      - see :doc:`route_insertion`; a lookup never misses a key that is
        present before and after the command
@@ -497,11 +541,28 @@ Meeting requests
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a three-stage
-synchronizer in the domain that it clears. No interface accepts a transfer
-while the logic behind it is in reset: ``eg{p}_rd_ready`` and every AXI ready
-are 0, ``eg{p}_desc_valid``, ``eg{p}_rdata_valid`` and ``credit{p}_valid`` are
-0, ``credit{p}_init`` is 1, and lane words are ignored.
+Each reset is asserted asynchronously and released synchronously in the
+domain that it clears:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Release path
+   * - ``rst_n``
+     - two-stage reset synchronizer on core_clk, then one distribution
+       register for the top and one for each partition; each partition
+       registers it once more at its pin
+   * - ``cfg_rst_n``
+     - three-stage reset synchronizer on cfg_clk
+   * - ``rx{p}_rst_n``
+     - three-stage reset synchronizer on ``rx_clk{p}`` for the writer, and a
+       three-stage synchronizer on core_clk for the core side of port ``p``
+
+No interface accepts a transfer while the logic behind it is in reset:
+``eg{p}_rd_ready`` and every AXI ready are 0, ``eg{p}_desc_valid``,
+``eg{p}_rdata_valid`` and ``credit{p}_valid`` are 0, ``credit{p}_init`` is 1,
+and lane words are discarded.
 
 .. list-table::
    :header-rows: 1
@@ -514,44 +575,47 @@ are 0, ``eg{p}_desc_valid``, ``eg{p}_rdata_valid`` and ``credit{p}_valid`` are
        the stash, the buffer managers, the counters and the configuration
        registers; flushes every deskew FIFO; holds cfg_clk low; then sweeps
        the route table clear
-     - 4 core_clk cycles (2 cfg_clk, 2 rx_clk cycles)
+     - 4 core_clk cycles
    * - ``cfg_rst_n``
      - clears the AXI4-Lite handshake and drops the transfer in flight; a
        write whose address and data were both taken still takes effect, and a
        route command keeps running; the configuration and the table are kept
-     - 2 cfg_clk cycles (4 core_clk cycles)
+     - 2 cfg_clk cycles
    * - ``rx{p}_rst_n``
-     - clears port ``p``'s capture registers and write pointer; the core side
-       of port ``p`` flushes its FIFOs, drops the packet being received and
-       restarts its credit; other ports are untouched
-     - 2 rx_clk{p} cycles with rx_clk{p} running (4 core_clk cycles)
+     - clears port ``p``'s write pointer; the core side of port ``p`` flushes
+       its FIFOs, drops the packet being received and restarts its credit;
+       other ports are untouched
+     - 2 rx_clk{p} cycles with rx_clk{p} running
 
 The lengths are derived as follows.
 
-* ``rst_n``: the deskew flush loads each read pointer from the synchronized
-  write pointer in every cycle of the core reset. The write pointer
-  synchronizer is not reset, because a reset value would not be the pointer,
-  so it needs three core cycles to carry the current pointer and one more
-  for the load (review finding R5). rx_clk need not run, because a still
+* ``rst_n``: the synchronizer clears on assertion, and after release the top
+  stays in reset for three core edges and the partitions for four. The
+  deskew flush loads each read pointer from the synchronized write pointer in
+  every cycle of the reset. That synchronizer is not reset, because a reset
+  value would not be the pointer, and it carries the current pointer within
+  three cycles (review finding R5). rx_clk need not run, because a still
   pointer is carried as well. Every other core flop, the eight-cycle lookup
-  pipeline and the egress and credit handshakes clear on the first core edge.
-  The cfg_clk flops that rst_n clears reset in the three cfg_clk edges after
-  the divider restarts, so they add nothing to the length. The clear sweep
-  (256 cycles, all 16 banks in parallel) runs after release.
-* ``cfg_rst_n``: the AXI handshake flops clear on one cfg_clk edge. Two cycles
-  make sure that an edge falls inside the pulse after the synchronizer has
-  seen it.
-* ``rx{p}_rst_n``: the write pointer jumps to its first code on the first
-  rx_clk edge of the reset, up to one rx_clk cycle after assertion, while the
-  core side is already flushing. The core side then needs four core cycles to
-  carry and load the new pointer, of which its synchronizer's release supplies
-  three.
+  pipeline and the egress and credit handshakes clear on one core edge. The
+  cfg_clk registers are reset after release, over the first three cfg_clk
+  edges, so they add nothing. Because the release alone gives these lengths,
+  four cycles are more than the logic needs, and they are the length that
+  the testbench applies. The clear sweep (256 cycles, all 16 banks in
+  parallel) runs after release.
+* ``cfg_rst_n``: the AXI handshake flops clear on one cfg_clk edge, and the
+  synchronizer holds them for three more after release. Two cycles make sure
+  that the assertion meets a cfg_clk edge.
+* ``rx{p}_rst_n``: the write pointer returns to its first code on the first
+  rx_clk edge of the reset, while the core side is already flushing. The
+  core side's synchronizer sees a pulse of two rx_clk cycles (four core
+  cycles) and releases three core cycles after the pin, by which time it
+  carries the new pointer.
 
 State after release
 ~~~~~~~~~~~~~~~~~~~
 
-Count core_clk edges from the first rising edge at which the released reset is
-high (E1).
+Count the clock edges of the released domain from the first rising edge at
+which the reset pin is high (E1).
 
 .. list-table::
    :header-rows: 1
@@ -559,21 +623,71 @@ high (E1).
    * - Reset
      - First cycles after release
    * - ``rst_n``
-     - The core leaves reset after E3. From E4 ``eg{p}_rd_ready`` is 1, every
-       deskew reader hunts for markers, and the clear sweep runs. cfg_clk
-       rises first at E4, and the AXI slave accepts from the fourth cfg_clk
-       edge (E10). ``STATUS`` bit 0 and the fall of every ``credit{p}_init``
-       follow the sweep, 256 cycles later. The table is empty, every counter
-       is 0, ``SL2VL`` is 0 and ``VL_RESERVE`` is 2.
+     - The top leaves reset after E3, and the partitions after E4. From E4
+       ``eg{p}_rd_ready`` is 1 and the clear sweep runs, and a read taken
+       then waits in the skid buffer until its partition has left reset.
+       After E4 every deskew reader hunts for markers. cfg_clk first rises at
+       E4. The configuration
+       registers are reset over the cfg_clk edges at E4, E6 and E8, and the
+       AXI readies rise at E10, so the first transfer is taken at E12.
+       ``STATUS`` bit 0 rises when the sweep ends, 256 cycles after E4. Every
+       ``credit{p}_init`` stays 1 until then and until its port is aligned.
+       The table is empty, every counter is 0, ``SL2VL`` is 0, ``VL_RESERVE``
+       is 2 and every cell is free.
    * - ``cfg_rst_n``
-     - The slave accepts from the fourth cfg_clk edge after release. Nothing
-       else changes.
+     - The AXI readies rise at the fourth cfg_clk edge after release.
+       Nothing else changes.
    * - ``rx{p}_rst_n``
-     - The writer stores lane words from the fourth rx_clk{p} edge after
-       release. The reader of port ``p`` hunts for markers.
-       ``credit{p}_init`` stays 1 until port ``p`` has drained.
+     - The writer stores lane words from the fourth rx_clk{p} edge. The core
+       side of port ``p`` leaves its flush after the third core_clk edge and
+       its reader hunts for markers. ``credit{p}_init`` stays 1 until port
+       ``p`` has drained and is aligned again.
 
 Your testbench should wait for the handshakes rather than count these cycles.
+
+Verification
+------------
+
+The self-checking testbench (``tb/``) is written from this specification and
+checks every port against the reference model's rules. It follows cell links
+and never predicts cell numbers. Its runs are selected with ``+test=NAME``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+   * - ``workload``
+     - 128-byte packets back to back on all eight ports with the egress
+       always ready. It prints ``FIGURE line_rate_pct``, the lowest port's
+       packet words returned on ``eg{p}_rdata`` in the measurement window
+       over that port's lane word slots without a marker in the same window.
+       Sign-off holds it to 99.5 or more, and the current RTL gives 99.98.
+   * - ``one_prefix``
+     - every port sends to one prefix while route commands run
+   * - ``collide``
+     - lookups from four and then eight ports that meet in one bank
+   * - ``skew``
+     - 18 words of lane skew, then more, with the realignment counted
+   * - ``ppm``
+     - every rx clock 100 ppm fast over several marker periods
+   * - ``keys``
+     - route commands, the Murphi counterexamples and a full stash, with
+       lookups running
+   * - ``credit``
+     - dropped packets only, non-identity SL-to-VL maps, full buffers, and
+       rst_n with full buffers
+   * - ``reset_core``, ``reset_rx``, ``reset_cfg``
+     - each reset alone, at its minimum length and in mid-traffic, then
+       traffic or register accesses as soon as the interfaces are ready
+   * - ``reset_all +seed=7``
+     - all resets together from a random start state
+   * - ``small_packets``
+     - 66-byte packets back to back to one way-0 bank, with room drops
+
+The one-bit pointer step is proved for every depth from 4 to 20 by
+``tests/formal/run_gray_step.sh`` (``make formal``), and the two Murphi models
+of route insertion are run by ``make model`` (``model/murphi/run.sh``).
 
 Scan chains
 -----------

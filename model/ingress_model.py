@@ -252,8 +252,13 @@ def rewrite_packet(packet, lid, egress_port, port_lid, sl2vl):
     out[2:4] = (lid & 0xFFFF).to_bytes(2, "big")
     out[6:8] = (port_lid[egress_port] & 0xFFFF).to_bytes(2, "big")
     out[15] = (out[15] - 1) & 0xFF
-    crc = vcrc(bytes(out[:4 * pktlen]))
-    out[4 * pktlen:4 * pktlen + 2] = crc.to_bytes(2, "little")
+
+    # Add the CRC change of the rewritten bits to the received VCRC, as the RTL does
+    covered = 4 * pktlen
+    difference = bytes(a ^ b for a, b in zip(out[:covered], packet[:covered]))
+    change = vcrc(difference) ^ vcrc(bytes(covered))
+    crc = fields["vcrc"] ^ change
+    out[covered:covered + 2] = crc.to_bytes(2, "little")
     return bytes(out)
 
 
@@ -595,11 +600,11 @@ class CreditAccount:
 
 
 class BufferManager:
-    """Cells, free list and credit return of one port."""
+    """Cells, free map and credit return of one port. The lowest free cell is taken first."""
 
     def __init__(self, reserves=None):
         self.account = CreditAccount(reserves)
-        self.free_list = list(range(CELLS_PER_PORT))
+        self.free_cells = set(range(CELLS_PER_PORT))
         self.cell_vl = [None] * CELLS_PER_PORT
         self.cell_link = [0] * CELLS_PER_PORT
         self.cell_words = {}
@@ -608,7 +613,7 @@ class BufferManager:
 
     def credit_init_falls(self, reserves):
         self.account.restart(reserves)
-        self.free_list = list(range(CELLS_PER_PORT))
+        self.free_cells = set(range(CELLS_PER_PORT))
         self.cell_vl = [None] * CELLS_PER_PORT
         self.cell_words = {}
         self.credits = []
@@ -619,7 +624,11 @@ class BufferManager:
         cells = packet_cells(len(words))
         if self.init or not self.account.fits(arrival_vl, cells):
             return None
-        taken = [self.free_list.pop(0) for _ in range(cells)]
+        taken = []
+        for _ in range(cells):
+            cell = min(self.free_cells)
+            self.free_cells.remove(cell)
+            taken.append(cell)
         self.account.take(arrival_vl, cells)
         for position, cell in enumerate(taken):
             self.cell_vl[cell] = arrival_vl
@@ -634,7 +643,7 @@ class BufferManager:
             return
         self.cell_vl[cell] = None
         self.cell_words.pop(cell, None)
-        self.free_list.append(cell)
+        self.free_cells.add(cell)
         self.account.release(vl)
         self.credits.append(vl)
 
@@ -643,17 +652,18 @@ class BufferManager:
             self.credits.extend([arrival_vl] * cells)
 
     def all_free(self):
-        return len(self.free_list) == CELLS_PER_PORT
+        return len(self.free_cells) == CELLS_PER_PORT
 
 
 # ---------------------------------------------------------------------------
 # Derived sizes
 
 def worst_bank_wait(ports=NUM_PORTS, credits=LOOKUP_CREDITS, period=INSERTION_PERIOD):
-    """Worst issue wait, in cycles, of a lookup under age order.
+    """Worst issue wait, in cycles, of a lookup under age order of the port heads.
 
-    The oldest queued lookup issues in every cycle that the insertion slot
-    does not take. At most ports x credits - 1 lookups are older than it."""
+    In every cycle that the insertion does not reserve, the oldest head
+    issues, so a head issues within ports unreserved cycles of becoming head.
+    A lookup has at most credits - 1 lookups of its own port ahead of it."""
     older = ports * credits - 1
     cycles = 0
     while True:
@@ -774,6 +784,10 @@ def self_test(seed=1):
                 (after["dlid"], after["slid"], after["hop_limit"], after["vl"])
                 == (0x0777, 0x0105, 63, 5))
     tests.check("rewritten VCRC is valid", after["vcrc"] == packet_vcrc(out))
+    bad_out = rewrite_packet(bad_crc, lid=0x0777, egress_port=5, port_lid=port_lid, sl2vl=sl2vl)
+    tests.check("a wrong received VCRC stays wrong by the same amount",
+                parse_packet(bad_out)["vcrc"] ^ packet_vcrc(bad_out)
+                == parse_packet(bad_crc)["vcrc"] ^ packet_vcrc(bad_crc))
     changed = [i for i in range(len(packet)) if packet[i] != out[i]]
     allowed = {0, 2, 3, 6, 7, 15, 4 * 32, 4 * 32 + 1}
     tests.check("rewrite changes no other byte", set(changed) <= allowed)
@@ -851,6 +865,12 @@ def self_test(seed=1):
     manager.free(cells[0])
     tests.check("freed cells return credit on the arrival VL, double free ignored",
                 manager.credits == [0, 0] and manager.all_free())
+    first = manager.store(0, words)
+    second = manager.store(1, words)
+    manager.free(first[0])
+    third = manager.store(2, words[:3])
+    tests.check("the lowest free cell is taken first",
+                (first, second, third) == ([0, 1], [2, 3], [0]))
     vl, count = dropped_packet_credit(build_packet(1, 2, 0, 3, 64, 5, pktlen=300), 3)
     tests.check("dropped 38-word packet returns 5 cells on VL3", (vl, count) == (3, 5))
     tests.check("invalid VL returns no credit",

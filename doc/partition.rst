@@ -1,0 +1,272 @@
+Port partition implementation
+=============================
+
+The port partition ``ingress_port`` is hardened once and placed eight times
+in the north row of the top. This page gives its constraints, its outline and
+pin plan, its power grid and its scan chains as the flow builds them, and how
+you run that flow.
+
+Running the flow
+----------------
+
+Each level has its settings in ``flow/LEVEL/config.mk`` and its hooks beside
+them. The project's ``Makefile`` has a target for each stage of each level,
+named ``LEVEL.STAGE``:
+
+.. code-block:: sh
+
+   make ingress_port.place      # synthesis, floorplan and placement
+   make ingress_port.abstract   # through routing, then the views for the top
+   make                         # every level, through its views
+
+The stages are ``synth``, ``floorplan``, ``place``, ``cts``, ``route``,
+``final`` and ``abstract``. A stage runs again when the content of its inputs
+changes: its files, the settings of its stage in ``config.mk``, or the stage
+before it. Each stage keeps a hash of these in
+``build/flow/LEVEL/stamps/STAGE.hash``, and dates play no part. Results go
+under ``build/``, which is a link to ``/var/cache/igr/build`` where that
+folder exists and is writable, and a plain folder otherwise. The tools and
+their versions are listed in ``tools/README.rst``.
+
+After placement, routing and the clock tree, the flow writes a DEF, a
+picture (``reports/.../STAGE.png``) and the slow-corner timing of both modes
+(``reports/.../STAGE_func.rpt`` and ``STAGE_shift.rpt``).
+
+Clocks and modes
+----------------
+
+The constraints are ``constraints/ingress_port.sdc``, in ps and fF. Sign-off
+reads them once for each mode, with ``SIGNOFF_MODE`` set to ``func`` or
+``shift``. The flow reads them with no mode, which gives the functional
+clocks with ``scan_en`` left free, so that the shift paths are repaired for
+hold as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup / hold uncertainty
+     - Modes
+   * - ``core_clk``
+     - port ``core_clk``
+     - 640 ps
+     - 20 / 10 ps
+     - func
+   * - ``rx_clk``
+     - port ``rx_clk``
+     - 1,280 ps
+     - 35 / 10 ps
+     - func
+   * - ``scan_clk``
+     - ports ``core_clk`` and ``scan_clk``
+     - 5,000 ps
+     - 20 / 10 ps
+     - shift
+
+In shift mode the top drives ``scan_clk`` onto the ``core_clk`` port, and the
+partition's own clock mux selects it for the rx tree, so one clock starts at
+both ports. ``test_mode`` and ``scan_en`` are held at 0 in func mode and at 1
+in shift mode. The clock port that a mode does not use is held at 0, because
+the mux is built with a consensus term through which a free port would start
+a clock gating check. Cell and net delays carry a 5% derate, early and late.
+
+Port budgets
+------------
+
+Every core port except the lanes and credit return is a wire-only stage to or
+from a top register up to about 450 um away, which is 225 ps of repeated wire
+at SS. The budgets count from the mean clock arrival at the partition's
+registers (``at_mean_arrival``), and the constraints are read again after the
+tree is built so that this mean is measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Delay
+     - Derivation
+   * - ``lookup_rsp_*``, ``eg_desc_ready``, ``eg_rd_*`` inputs, ``cfg_*``,
+       ``rst_n``
+     - in
+     - 320 ps
+     - top clock-to-output 50 ps, wire 225 ps, skew between levels 45 ps
+   * - ``lookup_req_*``, ``buf_*``, ``eg_desc_*`` outputs, ``eg_rd_ready``,
+       ``stat_event``
+     - out
+     - 300 ps
+     - wire 225 ps, top setup 30 ps, skew between levels 45 ps
+   * - ``credit_*``
+     - out
+     - 280 ps
+     - the top's 256 ps budget, and 24 ps of port buffer and wire above the
+       partition
+   * - ``rx_lane_*``
+     - in
+     - -340 to 340 ps from the falling edge of ``rx_clk``
+     - data valid 300 ps either side of each rising edge, against the clock
+       pin
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2,000 ps of ``scan_clk`` in shift mode, as the core ports in func mode
+     - long wires from the top's southwest corner
+
+This leaves the partition 300 to 320 ps of the 640 ps period on each port
+path, so every core input must be registered before it feeds deep logic.
+Outputs drive a 4 fF load, which is about 20 um of top wire and one repeater.
+The views for the top are written with ``SDC_FOR_VIEWS=1``, which leaves out
+the driving cells.
+
+Clock crossings
+---------------
+
+``rx_clk`` and ``core_clk`` are asynchronous. Each crossing is bounded by
+``set_max_delay -ignore_clock_latency`` and has its hold check removed. No
+other path crosses, and no clock groups are declared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Bound
+     - Reason
+   * - ``u_aligner.write_gray`` (rx_clk)
+     - first stage of ``u_aligner.g_sync[*].u_sync``
+     - 640 ps
+     - Gray pointer bits arrive well within one write period of each other
+   * - ``u_aligner.g_lane[*].u_lane.storage`` (rx_clk)
+     - core_clk registers
+     - 1,280 ps
+     - an entry is read no earlier than four core cycles after its pointer
+       moved
+   * - port ``rx_rst_n``
+     - ``u_rx_reset_sync`` and ``u_rx_reset_core_sync``
+     - 640 ps
+     - both domains see the release within a cycle of each other
+
+These names follow the RTL. A renamed register makes the constraint match
+nothing, which the early sign-off run reports.
+
+Outline
+-------
+
+The outline is set after synthesis by ``flow/common/outline.tcl``. Its width
+is the top's partition pitch, 92.016 um, so that eight partitions and seven
+channels of 10.9 um fill the 812 um core. Its height follows from the
+synthesized area, grown by 1.12 for scan flops and 1.20 for tree, hold and
+repair buffers, at the 68% target, and rounded to whole rows. The core is
+inset by 1.08 um on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - synthesized area
+     - 8,559.2 um2
+   * - grown area (x 1.344)
+     - 11,504 um2
+   * - core at 68%
+     - 89.86 x 188.46 um
+   * - die
+     - 92.016 x 190.62 um
+
+These figures are from the last routed run, whose synthesis gave 48,006
+cells (17,559 registers) against the planned 37,000. The partition is
+therefore about 44 um taller than the plan's 147 um, and the top's height
+grows by the same amount.
+
+Pins
+----
+
+Every pin is on M5 at the die edge and is placed by
+``flow/ingress_port/pins.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - West half
+     - Centre
+     - East half
+   * - north
+     - lanes 0 and 1 (data bits ascending, then start and marker)
+     - ``rx_rst_n``, ``rx_clk``
+     - lanes 2 and 3, then ``credit_*``
+   * - south
+     - ``scan_*``, ``test_mode``, ``rst_n``, ``buf_wr_*``
+     - ``core_clk``
+     - ``buf_rd_*``, ``eg_*``, ``lookup_req_*``, ``lookup_rsp_*``, ``cfg_*``,
+       ``stat_event``
+
+The buffer and egress pins sit near the middle, above the packet SRAM pair's
+channel. The lookup pins lie east of them, toward the lookup engine at the
+middle of the top, and test and reset lie west, toward the top's southwest
+corner.
+
+Lane strip
+----------
+
+Each lane's 66 capture registers are kept in its own quarter of a strip along
+the north edge, lane 0 at the west, under the lane's pins. Each quarter is as
+high as its cells need at 60% density (2.16 um). The deskew FIFO entries are
+not held in the strip. In a region they gathered at its south edge with their
+read multiplexers, and global routing overflowed on a quarter of the die
+(``runs/port_route_strip.rst``). Left free, they are placed just south of the
+capture registers.
+
+Clock trees
+-----------
+
+Before the tree is built, ``flow/ingress_port/cts.tcl`` places the rx clock
+mux under the ``rx_clk`` pin and puts two buffers behind it. One drives the
+261 capture registers alone and the other the deskew FIFO and the rest of the
+rx domain, so the capture registers get their own first branch. New lane data
+arrives from 300 ps after each rising edge, so the capture clock must arrive
+well before that.
+
+After the tree is built, the constraints are read again with
+``::clock_tree_built`` set, so that the port budgets count from the measured
+mean arrival, and timing is repaired.
+
+Power grid
+----------
+
+The grid (``flow/ingress_port/pdn.tcl``) has rails on M1 and M2, straps on M5
+(0.12 um every 5.4 um) and on M6 (0.288 um every 5.4 um), and its supply pins
+on M6, where the top's M7 straps drop onto it. Signals route on M2 to M6.
+
+Scan
+----
+
+After the floorplan, ``flow/common/scan_swap.tcl`` replaces every plain flop
+with the scan flop of the same drive and threshold and ties its scan enable
+to ``scan_en``. It also connects the test enable of every clock gate to
+``scan_en``, so that gated flops shift. The synchronizer flops
+(``*.u_sync.chain*``, ``u_rx_reset_core_sync``) and the reset synchronizer's
+flops stay plain and out of the chains, so no chain ends on a synchronizer's
+first stage.
+
+After global placement, ``flow/common/scan_stitch.tcl`` cuts the core into
+four upright bands of equal flop count and stitches one chain through each,
+snaking from north to south in rows of 5.4 um, so that each chain ends near
+its ``scan_out`` pin. ``scan_in[c]`` feeds the first
+flop of chain ``c`` and the last drives ``scan_out[c]``. The ASAP7 scan flop
+has only an inverted output, so the shifted data inverts at every stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+   * - scan flops
+     - 17,446
+   * - flops kept plain
+     - 21
+   * - clock gates opened by ``scan_en``
+     - 1,662
+   * - flops per chain
+     - 4,361 or 4,362
