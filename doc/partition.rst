@@ -26,7 +26,7 @@ before it. Each stage keeps a hash of these in
 ``build/flow/LEVEL/stamps/STAGE.hash``, and dates play no part. Results go
 under ``build/``, which is a link to ``/var/cache/igr/build`` where that
 folder exists and is writable, and a plain folder otherwise. The tools and
-their versions are listed in ``tools/README.rst``.
+their versions are listed in the tools folder's README.
 
 After placement, routing and the clock tree, the flow writes a DEF, a
 picture (``reports/.../STAGE.png``) and the slow-corner timing of both modes
@@ -166,18 +166,19 @@ inset by 1.08 um on every side.
    * - Item
      - Value
    * - synthesized area
-     - 8,559.2 um2
+     - 8,539.1 um2
    * - grown area (x 1.344)
-     - 11,504 um2
+     - 11,477 um2
    * - core at 68%
-     - 89.86 x 188.46 um
+     - 89.86 x 187.92 um
    * - die
-     - 92.016 x 190.62 um
+     - 92.016 x 190.08 um
 
-These figures are from the last routed run, whose synthesis gave 48,006
+These figures are from the last routed run, whose synthesis gave 47,750
 cells (17,559 registers) against the planned 37,000. The partition is
-therefore about 44 um taller than the plan's 147 um, and the top's height
-grows by the same amount.
+therefore 43 um taller than the plan's 147 um, and the top's height grows by
+the same amount. That run placed 54,542 instances at 60% utilization, which
+the tree, hold buffers and routing repair took to 65%.
 
 Pins
 ----
@@ -215,8 +216,8 @@ the north edge, lane 0 at the west, under the lane's pins. Each quarter is as
 high as its cells need at 60% density (2.16 um). The deskew FIFO entries are
 not held in the strip. In a region they gathered at its south edge with their
 read multiplexers, and global routing overflowed on a quarter of the die
-(``runs/port_route_strip.rst``). Left free, they are placed just south of the
-capture registers.
+(run record "Port partition, lane strip and global routing"). Left free, nine in ten of them are placed
+within 64 um of the north edge, below the capture registers.
 
 Clock trees
 -----------
@@ -257,16 +258,16 @@ its ``scan_out`` pin. ``scan_in[c]`` feeds the first
 flop of chain ``c`` and the last drives ``scan_out[c]``. The ASAP7 scan flop
 has only an inverted output, so the shifted data inverts at every stage.
 
-.. list-table::
+.. list-table:: Scan in the last routed run
    :header-rows: 1
 
    * - Item
      - Count
    * - scan flops
-     - 17,446
+     - 17,535
    * - flops kept plain
      - 21
    * - clock gates opened by ``scan_en``
-     - 1,662
+     - 1,675
    * - flops per chain
-     - 4,361 or 4,362
+     - 4,383 or 4,384

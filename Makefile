@@ -1,0 +1,30 @@
+# Ingress cluster build
+
+# Levels are the folders of flow/ that hold a config.mk
+LEVELS := $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
+STAGES := synth floorplan place cts route final abstract
+
+# Levels built on the views of others
+ingress_cluster_needs := ingress_port
+
+# Build outputs stay under build/, a link to the machine's cache where it has one
+BUILD_CACHE := /var/cache/igr/build
+
+.PHONY: all clean $(LEVELS) $(foreach level,$(LEVELS),$(addprefix $(level).,$(STAGES)))
+
+all: $(LEVELS)
+
+build:
+	@if [ -d $(BUILD_CACHE) ] && [ -w $(BUILD_CACHE) ]; then ln -sfn $(BUILD_CACHE) build; else mkdir -p build; fi
+
+# One target for each stage of each level, as LEVEL.STAGE
+define level_rules
+$(1): $(1).abstract
+$(1).synth: | $(addsuffix .abstract,$($(1)_needs))
+$(addprefix $(1).,$(STAGES)): | build
+	@$$(MAKE) --no-print-directory -f flow/stages.mk LEVEL=$(1) $$(subst $(1).,,$$@)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+clean:
+	rm -rf build/flow

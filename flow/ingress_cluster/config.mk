@@ -1,0 +1,105 @@
+# Ingress cluster top settings
+
+export DESIGN_NAME     = ingress_cluster
+export DESIGN_NICKNAME = ingress_cluster
+export PLATFORM        = asap7
+LEVEL_DIR             := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR           := $(abspath $(LEVEL_DIR)/../..)
+COMMON_DIR            := $(PROJECT_DIR)/flow/common
+PLATFORM_VIEWS        := $(FLOW_HOME)/platforms/asap7
+
+# Sources and constraints
+# The partition is a hardened block here, so its RTL stays out and its Liberty stands in.
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/ingress_pkg.sv \
+                       $(filter-out $(PROJECT_DIR)/rtl/ingress_pkg.sv $(PROJECT_DIR)/rtl/ingress_port.sv,\
+                         $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export VERILOG_INCLUDE_DIRS = $(PROJECT_DIR)/rtl
+export SDC_FILE        = $(PROJECT_DIR)/constraints/ingress_cluster.sdc
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# Partition views
+# The partition's own abstract and timing views are used once its flow has written them. Before that, a
+# provisional abstract in the build folder serves the floorplan: a LEF written from the partition's placed
+# database, or from its ports and planned outline by partition_abstract.py, which also writes the Liberty.
+PARTITION_RESULTS     ?= $(PROJECT_DIR)/build/flow/ingress_port/results/asap7/ingress_port/base
+PARTITION_PROVISIONAL ?= $(PROJECT_DIR)/build/flow/ingress_cluster/abstract
+export PARTITION_LEF  ?= $(firstword $(wildcard $(PARTITION_RESULTS)/ingress_port.lef) \
+                                     $(PARTITION_PROVISIONAL)/ingress_port.lef)
+export PARTITION_LIB_SLOW ?= $(firstword $(wildcard $(PARTITION_RESULTS)/ingress_port_slow.lib) \
+                                         $(PARTITION_PROVISIONAL)/ingress_port.lib)
+export PARTITION_LIB_FAST ?= $(firstword $(wildcard $(PARTITION_RESULTS)/ingress_port_fast.lib) \
+                                         $(PARTITION_PROVISIONAL)/ingress_port.lib)
+
+# SRAMs
+SRAMS                  = fakeram_256x128 fakeram7_256x256
+SRAM_LIBS              = $(foreach sram,$(SRAMS),$(PLATFORM_VIEWS)/lib/NLDM/$(sram).lib)
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_VIEWS)/lef/$(sram).lef) $(PARTITION_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PARTITION_LIB_SLOW)
+
+# Corners and thresholds
+# The first threshold gives taps, ties, fill and the trunk buffers.
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_LIB_FAST)
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Synthesis
+# Macros' Liberty goes last, since the first file sets the time unit.
+SYNTH_LIB_DIR              = $(PLATFORM_VIEWS)/lib/NLDM
+export SYNTH_LIB_FILES     = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+                               $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
+                             $(ADDITIONAL_LIBS)
+export SYNTH_DONT_USE      = $(filter-out ICG*,$(DONT_USE_CELLS))
+export SYNTH_CLOCK_GATE    = ICGx1_ASAP7_75t_R
+export SYNTH_CLOCK_GATE_MIN_BITS = 4
+export SYNTH_LEAK_PRICE    = 0.04
+export SYNTH_EFFORT        = high
+export SYNTH_LAYOUT_FIGURES = derate 0.05
+export SYNTH_MEMORY_MAX_BITS = 1000000
+
+# Outline
+# The core is derived from instance area at 62% and a 2.2:1 aspect. The partitions take 8 x 92.016 x 190.62 =
+# 140,321 um2, the route SRAMs 16 x 1,404 = 22,472 um2 and the packet SRAMs 16 x 2,793 = 44,688 um2. The top's
+# own cells took 11,028 um2 in the first synthesis and grow by scan and repair (1.344) to 14,822 um2. That is
+# 222,303 um2 over 0.62, or 358,550 um2, so a core of 888.192 x 403.92 um. The partition row takes
+# 8 x 92.016 + 7 x 4.32 = 766.4 um of the width, which leaves 61 um at each end, and the north strip of
+# 4.32 um above it holds the buffers of the lane and credit pins.
+export DIE_AREA            = 0 0 890.352 406.08
+export CORE_AREA           = 1.08 1.08 889.272 405.0
+# The common outline step runs at every level, but its result serves the partition only.
+export OUTLINE_WIDTH       = 890.352
+export OUTLINE_GROWTH      = 1.344
+export OUTLINE_UTILIZATION = 0.62
+export OUTLINE_MARGIN      = 1.08
+export PLACE_SITE          = asap7sc7p5t
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+export FOOTPRINT_TCL       = $(LEVEL_DIR)/floorplan.tcl
+export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 2.16
+export PARTITION_CHANNEL   = 4.32
+export NORTH_STRIP         = 4.32
+export SOUTHWEST_KEEPOUT   = 20 40
+export SCAN_CHAINS         = 32
+
+# Placement
+export PLACE_DENSITY       = 0.60
+export GPL_TIMING_DRIVEN   = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL        = $(COMMON_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN   = 15
+export SETUP_SLACK_MARGIN  = 0
+
+# Routing
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+
+# Run
+export NUM_CORES           = 4
+export OR_SEED             = 1
+export SKIP_REPORT_METRICS = 1

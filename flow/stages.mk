@@ -1,0 +1,129 @@
+# Flow stages of one level
+
+# Called from the project's Makefile as: make -f flow/stages.mk LEVEL=name stage
+LEVEL ?= ingress_port
+include tools/tools.mk
+
+export WORK_HOME := $(abspath build/flow/$(LEVEL))
+include flow/$(LEVEL)/config.mk
+export FLOW_HOME SIGNOFF_HOME
+
+results  := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+logs     := $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+reports  := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+stamps   := $(WORK_HOME)/stamps
+stages   := synth floorplan place cts route final abstract
+$(shell mkdir -p $(stamps))
+
+# Stock flow, on the router's executable
+flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/$(LEVEL)/config.mk) WORK_HOME=$(WORK_HOME) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(PNR_FLOW_ARGS)
+
+# Settings of each stage, by variable name
+settings_synth     = DESIGN_NAME VERILOG_% SDC_FILE ASAP7_USE_VT DONT_USE_CELLS SYNTH_% OUTLINE_%
+settings_floorplan = CORNER% SLOW_% FAST_% PLACE_SITE REMOVE_ABC_BUFFERS %_ROUTING_LAYER PDN_TCL \
+                     IO_% %FLOORPLAN% SCAN_% STRIP_% TAPCELL_% MACRO_% OR_SEED
+settings_place     = PLACE_% GPL_% %GLOBAL_PLACE% %DETAIL_PLACE% %RESIZE% CELL_PAD_%
+settings_cts       = CTS_% %_CTS_% HOLD_% SETUP_% SKIP_CTS_% CAPTURE_%
+settings_route     = %ROUTE% ROUTING_% FASTROUTE_% DETAILED_% %ANTENNA% MIN_CLK_%
+settings_final     = FILL_% %FINAL% GDS_% %DENSITY_FILL%
+settings_abstract  = ABSTRACT_% VIEW_%
+
+# Files of each stage, besides the hooks that its settings name and the
+# common scripts that those hooks source
+files_synth     = $(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk flow/common/outline.tcl
+files_floorplan = tools/tools.mk flow/common/scan_swap.tcl flow/common/pins.tcl $(WORK_HOME)/outline.mk
+files_place     = flow/common/report_stage.tcl flow/common/picture.tcl flow/common/write_def.tcl
+files_cts       =
+files_route     =
+files_final     =
+files_abstract  = flow/common/abstract.tcl
+
+previous_floorplan = synth
+previous_place     = floorplan
+previous_cts       = place
+previous_route     = cts
+previous_final     = route
+previous_abstract  = final
+
+stage_settings = $(foreach name,$(sort $(filter $(settings_$(1)),$(.VARIABLES))),$(name)=$($(name)))
+only_files = $(foreach file,$(1),$(if $(wildcard $(file)/.),,$(file)))
+stage_files = $(sort $(files_$(1)) $(call only_files,$(wildcard $(foreach name,$(filter $(settings_$(1)),$(.VARIABLES)),$($(name))))))
+
+.PHONY: $(stages) force
+$(stages): %: $(stamps)/%.done
+
+# Hash a stage's inputs once the stage before it is done, and touch the hash
+# only when it changes
+$(stamps)/%.hash: force
+	@mkdir -p $(stamps)
+	$(file >$@.settings,$(call stage_settings,$*))
+	@cat $(call stage_files,$*) $@.settings $(if $(previous_$*),$(stamps)/$(previous_$*).hash) \
+		| sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL) $*: inputs changed"; fi
+
+$(foreach stage,$(stages),$(if $(previous_$(stage)),\
+	$(eval $(stamps)/$(stage).hash: $(stamps)/$(previous_$(stage)).done)\
+	$(eval $(stamps)/$(stage).done: $(stamps)/$(previous_$(stage)).done)))
+
+# Synthesis, then the outline from the synthesized area
+$(stamps)/synth.done: $(stamps)/synth.hash
+	@echo "$(LEVEL) synth: running"
+	@mkdir -p $(results) $(logs) $(reports)
+	SYNTH_NETLIST=$(results)/1_2_yosys.v SYNTH_REPORTS=$(reports)/synth \
+		$(SYNTH_CMD) > $(logs)/1_2_synth.log 2>&1 || { tail -20 $(logs)/1_2_synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(logs)/1_2_synth.log
+	cp $(SDC_FILE) $(results)/1_2_yosys.sdc
+	$(flow_make) do-1_synth
+	RESULTS_DIR=$(results) OUTLINE_FILE=$(WORK_HOME)/outline.mk $(PNR_RUN) flow/common/outline.tcl > $(logs)/1_3_outline.log 2>&1
+	@cat $(WORK_HOME)/outline.mk
+	touch $@
+
+$(stamps)/floorplan.done: $(stamps)/floorplan.hash
+	@echo "$(LEVEL) floorplan: running"
+	$(flow_make) do-floorplan
+	touch $@
+
+$(stamps)/place.done: $(stamps)/place.hash
+	@echo "$(LEVEL) place: running"
+	$(flow_make) do-place do-3_6_place_repair_timing
+	cp $(results)/3_6_place_repair_timing.odb $(results)/3_place.odb
+	$(call stage_reports,3_place)
+	touch $@
+
+$(stamps)/cts.done: $(stamps)/cts.hash
+	@echo "$(LEVEL) cts: running"
+	$(flow_make) do-cts
+	$(call stage_reports,4_cts)
+	touch $@
+
+$(stamps)/route.done: $(stamps)/route.hash
+	@echo "$(LEVEL) route: running"
+	$(flow_make) do-route
+	$(call stage_reports,5_route)
+	touch $@
+
+$(stamps)/final.done: $(stamps)/final.hash
+	@echo "$(LEVEL) final: running"
+	$(flow_make) do-finish do-gds
+	touch $@
+
+# Views for the top, one session a corner
+$(stamps)/abstract.done: $(stamps)/abstract.hash
+	@echo "$(LEVEL) abstract: running"
+	$(foreach corner,$(CORNERS),\
+		VIEW_CORNER=$(corner) VIEW_LIB_FILES="$(VIEW_LIB_FILES_$(corner))" SDC_FOR_VIEWS=1 SIGNOFF_MODE=func \
+		RESULTS_DIR=$(results) $(PNR_RUN) flow/common/abstract.tcl > $(logs)/7_abstract_$(corner).log 2>&1 &&) true
+	touch $@
+
+# DEF, timing in each mode and a picture of a stage's database
+define stage_reports
+	RESULTS_DIR=$(results) STAGE=$(1) $(PNR_RUN) flow/common/write_def.tcl > $(logs)/$(1)_def.log 2>&1
+	for mode in func shift; do \
+		SIGNOFF_MODE=$$mode RESULTS_DIR=$(results) REPORTS_DIR=$(reports) STAGE=$(1) \
+			$(PNR_RUN) flow/common/report_stage.tcl > $(logs)/$(1)_$$mode.log 2>&1 || exit 1; \
+		grep -E "^(wns|tns|hold)" $(reports)/$(1)_$$mode.rpt; \
+	done
+	RESULTS_DIR=$(results) REPORTS_DIR=$(reports) STAGE=$(1) $(VIEWER_RUN) flow/common/picture.tcl > $(logs)/$(1)_picture.log 2>&1
+endef

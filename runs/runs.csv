@@ -1,0 +1,18 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
+port_place_first,pending,ingress_port,place,-154.5,-10766.6,-8.9,,,48210,,first placement of the partition RTL; synthesis at medium effort; no repair after placement
+port_place_repair,pending,ingress_port,place,-172.5,-14861.2,9.8,,,,,synthesis at high effort with 5% derate figure; repair after placement; full adder cells on the worst sums
+port_place_adders,pending,ingress_port,place,-20.4,-461.6,17.0,,,54828,10197,full adder cell barred; router at high effort; 61% utilization
+port_cts_first,pending,ingress_port,cts,-58.5,-5446.4,7.5,,,62671,10932,stock tree; 6037 hold buffers; rx tree skew 256 ps; shift hold -83.2 ps on the rx reset synchronizer
+top_place_first,pending,ingress_cluster,place,-67.7,-1867.8,29.9,,,,,provisional partition view; rst_n synchronizer placed mid-band; shift hold -2403.8 ps on an inferred gating check at the cfg_clk mux
+top_place_reset_region,pending,ingress_cluster,place,-87.2,-1978.1,35.6,,,,,reset synchronizer held in the southwest corner; newer RTL; route SRAM to read stage paths worst; shift report not run
+top_place_short_row,pending,ingress_cluster,place,-40.5,-748.3,37.2,,,85248,11095,route SRAM row shortened to 414 um; shift hold -2.2 ps on cfg_rst_n removal; 61.0% utilization
+top_place_scan_budget,pending,ingress_cluster,place,-116.3,-3634.5,33.9,,,,,newer RTL with the parity split between read and compare stages; func scan_out budget of 64 ps across the row; shift rst_n under 1000 ps input delay
+top_place_final,pending,ingress_cluster,place,18.5,0.0,42.9,,,85667,11160,scan ports four core cycles outside shift; shift WNS 583.6 ps; SLVT 9.7%; 61.0% utilization; provisional partition view
+top_early_netlist,pending,ingress_cluster,synth,,,,,,70622,,early sign-off on the netlist; constrained 15 of 19 and sdc 19 of 29 before the port and clock-port fixes
+top_early_place,pending,ingress_cluster,place,,,,,,85667,,early sign-off on the placed DEF; all but the partition derate pass; provisional partition view counts as typical only
+top_check_rotated,pending,ingress_cluster,floorplan,,,,,,,,floorplan check on a DEF with u_route_w1_b2 turned to R180; two items fail and it exits 1
+port_route_strip,pending,ingress_port,route,,,,25.6%,,,,lane strip of all lane cells: global routing overflow; route not reached
+port_route_capture_strip,pending,ingress_port,route,-115.1,-617.4,-143.9,0.0%,0,,10852,strip of capture registers only; chains end at the north edge; capture registers on the common rx tree
+port_route_capture_branch,pending,ingress_port,route,-10.7,-18.5,29.9,0.0%,0,54879,11137,capture registers on their own rx branch; chains end at the south edge; shift hold -169.1 ps; 66% utilization
+port_route_rtl_update,pending,ingress_port,route,9.7,0.0,32.1,0.0%,0,54542,11012,same flow on the RTL after its pipelining changes; place WNS 11.3 ps; shift hold -210.0 ps; views and GDS written
+port_route_no_floorplan_repair,pending,ingress_port,route,22.2,0.0,25.6,0.0%,0,54567,11046,floorplan removes synthesis buffers instead of its repair; barred xp cells 7650 to 0 at the floorplan and 2928 after placement; shift hold -197.3 ps
