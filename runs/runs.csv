@@ -7,7 +7,7 @@ top_place_first,pending,ingress_cluster,place,-67.7,-1867.8,29.9,,,,,provisional
 top_place_reset_region,pending,ingress_cluster,place,-87.2,-1978.1,35.6,,,,,reset synchronizer held in the southwest corner; newer RTL; route SRAM to read stage paths worst; shift report not run
 top_place_short_row,pending,ingress_cluster,place,-40.5,-748.3,37.2,,,85248,11095,route SRAM row shortened to 414 um; shift hold -2.2 ps on cfg_rst_n removal; 61.0% utilization
 top_place_scan_budget,pending,ingress_cluster,place,-116.3,-3634.5,33.9,,,,,newer RTL with the parity split between read and compare stages; func scan_out budget of 64 ps across the row; shift rst_n under 1000 ps input delay
-top_place_final,pending,ingress_cluster,place,18.5,0.0,42.9,,,85667,11160,scan ports four core cycles outside shift; shift WNS 583.6 ps; SLVT 9.7%; 61.0% utilization; provisional partition view
+top_place_provisional,pending,ingress_cluster,place,18.5,0.0,42.9,,,85667,11160,scan ports four core cycles outside shift; shift WNS 583.6 ps; SLVT 9.7%; 61.0% utilization; provisional partition view
 top_early_netlist,pending,ingress_cluster,synth,,,,,,70622,,early sign-off on the netlist; constrained 15 of 19 and sdc 19 of 29 before the port and clock-port fixes
 top_early_place,pending,ingress_cluster,place,,,,,,85667,,early sign-off on the placed DEF; all but the partition derate pass; provisional partition view counts as typical only
 top_check_rotated,pending,ingress_cluster,floorplan,,,,,,,,floorplan check on a DEF with u_route_w1_b2 turned to R180; two items fail and it exits 1
@@ -16,3 +16,9 @@ port_route_capture_strip,pending,ingress_port,route,-115.1,-617.4,-143.9,0.0%,0,
 port_route_capture_branch,pending,ingress_port,route,-10.7,-18.5,29.9,0.0%,0,54879,11137,capture registers on their own rx branch; chains end at the south edge; shift hold -169.1 ps; 66% utilization
 port_route_rtl_update,pending,ingress_port,route,9.7,0.0,32.1,0.0%,0,54542,11012,same flow on the RTL after its pipelining changes; place WNS 11.3 ps; shift hold -210.0 ps; views and GDS written
 port_route_no_floorplan_repair,pending,ingress_port,route,22.2,0.0,25.6,0.0%,0,54567,11046,floorplan removes synthesis buffers instead of its repair; barred xp cells 7650 to 0 at the floorplan and 2928 after placement; shift hold -197.3 ps
+top_place_partition_views,pending,ingress_cluster,place,-108.8,-8075.2,34.0,,,,,partition's own views and 190.62 um outline; core widened to 888.19 x 403.92 um; scan_in reaches rx_clk scan flops inside the partitions
+top_place_scan_bound,pending,ingress_cluster,place,-71.6,-2199.6,32.8,,,,,scan ports bounded by set_max_delay outside shift; worst a straggling sl2vl pipe flop into u_port0 and the route SRAM read stage
+top_place_settings_regions,pending,ingress_cluster,place,-1052.6,-138628.5,28.3,,,,,regions for the settings pipes under the partitions kept the lookup engine out of the middle band; reverted
+top_place_table_ready,pending,ingress_cluster,place,-687.3,-289463.3,29.0,,,144079,18180,RTL with table_ready into every credit_init register in one cycle; repair grew the top to 144079 cells and 48% SLVT
+top_place_final,pending,ingress_cluster,place,-18.7,-190.6,16.9,,,113007,14076,last RTL on the partition's own views; shift WNS 551.2 ps; SLVT 14.7%; 61.8% utilization; 23 failing endpoints, 17 in the lookup engine
+top_early_partition_views,pending,ingress_cluster,place,,,,,,113007,,early sign-off on the last placement with the partition's own views; only the partition derate fails

@@ -54,14 +54,23 @@ out: the scan ports in func and every port in shift.
      - pass
      - 19 of 19
      - 27 of 29
+   * - placed on the partition's own views
+     - pass
+     - pass
+     - pass
+     - 19 of 19
+     - 27 of 29
 
 The two items still failing are the partition derates::
 
    fail derate/func: u_port0, u_port1, u_port2 and 5 more: derated 5%, with a typical view only (at least 10% each way)
 
-The provisional partition view is one Liberty file given for every corner, so
-the check takes it as typical only. The partition's own slow and fast views
-will clear this; until then the 5% derate stands. The run also notes that the
+The provisional partition view was one Liberty file given for every corner,
+and the check took it as typical only. It still does on the partition's own
+slow and fast views, given here with the slow view standing in for the
+typical one, which the partition flow does not write yet. Whether a real
+typical view clears the item, or the partitions need the 10% derate of a
+typical-only macro, is open. The run also notes that the
 four multicycle paths on the scan ports need the project's proof that scan_en
 holds the chains out of func, and that the resets are timed by their
 ``set_max_delay`` alone.

@@ -109,7 +109,7 @@ in shift the resets keep a zero input delay and their func bounds.
 
    * - Figure (SS, placement)
      - Scan budget
-     - Final
+     - Last on the provisional view
    * - WNS, func
      - -116.3 ps
      - 18.5 ps
@@ -129,10 +129,11 @@ in shift the resets keep a zero input delay and their func bounds.
      - 61%
      - 61.0%
 
-In the final run the worst func paths are the egress read request into its
+In the last run on the provisional view the worst func paths are the egress read request into its
 skid buffer (``eg1_rd_valid``, 18.5 ps), the lookup engine's bank write data
 into ``u_route_w3_b3`` (18.7 ps) and the compare select (19.4 ps). Synthesis
 of that RTL gave 70,622 cells (17,299 registers).
 
 Not checked: clock tree, routing, congestion beyond the placer's estimate,
-and every path into or out of the partition, whose view is provisional.
+and every path into or out of the partition, whose view is provisional. The
+runs on the partition's own views follow in the next record.
