@@ -26,7 +26,7 @@ ingress_cluster_netlists = $(call netlist_of,ingress_cluster) $(call netlist_of,
 ingress_port_models      =
 ingress_cluster_models   = $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x256.v
 ingress_port_rtl         = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-ingress_cluster_rtl      = $(ingress_port_rtl)
+ingress_cluster_rtl      = $(ingress_port_rtl) $(ingress_cluster_models)
 
 .PHONY: sim-checks $(SIM_CHECKS)
 .SECONDEXPANSION:
