@@ -3,6 +3,7 @@
 # Levels are the folders of flow/ that hold a config.mk
 LEVELS := $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
 STAGES := synth floorplan place cts route final abstract
+STEPS  := $(STAGES) check clocks
 
 # Levels built on the views of others
 ingress_cluster_needs := ingress_port
@@ -10,7 +11,7 @@ ingress_cluster_needs := ingress_port
 # Build outputs stay under build/, a link to the machine's cache where it has one
 BUILD_CACHE := /var/cache/igr/build
 
-.PHONY: all clean $(LEVELS) $(foreach level,$(LEVELS),$(addprefix $(level).,$(STAGES)))
+.PHONY: all clean $(LEVELS) $(foreach level,$(LEVELS),$(addprefix $(level).,$(STEPS)))
 
 all: $(LEVELS)
 
@@ -21,10 +22,14 @@ build:
 define level_rules
 $(1): $(1).abstract
 $(1).synth: | $(addsuffix .abstract,$($(1)_needs))
-$(addprefix $(1).,$(STAGES)): | build
+$(addprefix $(1).,$(STEPS)): | build
 	@$$(MAKE) --no-print-directory -f flow/stages.mk LEVEL=$(1) $$(subst $(1).,,$$@)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 clean:
 	rm -rf build/flow
+
+include checks.mk
+include tools/sim.mk
+include tools/equiv.mk

@@ -190,9 +190,10 @@ if {!$shift} {
 
     # Resets
     # The resets are asserted asynchronously and released through their synchronizers in shift too, so they keep
-    # the func bounds and drop their hold checks.
+    # the func bounds and drop their hold checks. Their delay counts from the scan_clk port, as in func, because
+    # -ignore_clock_latency does not take off the tree's mean arrival.
     set resets [get_ports {rst_n cfg_rst_n rx*_rst_n}]
-    set_input_delay {*}$scan_outside 0 $resets
+    set_input_delay 0 -clock scan_clk $resets
     set_max_delay 640 -ignore_clock_latency -from [get_ports rst_n]
     set_max_delay 1280 -ignore_clock_latency -from [get_ports {cfg_rst_n rx*_rst_n}]
     set_false_path -hold -from $resets
@@ -224,8 +225,12 @@ if {!$shift} {
 }
 
 # Scan enable
-# The flow times scan_en as a core input over the whole period, so that it gets a buffer tree.
+# The flow times scan_en as a core input, so that it gets a buffer tree. The tester changes it only between
+# shift and capture, a scan_clk cycle apart, and sign-off holds it constant in both modes, so its 17,000 loads
+# across the die are bounded to half the 5 ns scan period without a hold check.
 if {$mode eq "flow"} {
     set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+    set_max_delay 2500 -ignore_clock_latency -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
 }

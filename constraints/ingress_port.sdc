@@ -13,6 +13,11 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 set shift [expr {$mode eq "shift"}]
 
+# Once the tree is built, the flow times both modes' clocks together. The
+# scan clock reaches the rx root from the south edge, some 200 ps after the
+# core tree, so only this shows the flow the shift hold between the trees.
+set both_modes [expr {$mode eq "flow" && [info exists ::clock_tree_built]}]
+
 # Views for the top are written without driving cells, or every arc carries
 # the driver's delay and the top sees too much hold margin.
 set views [expr {[info exists ::env(SDC_FOR_VIEWS)] && $::env(SDC_FOR_VIEWS)}]
@@ -41,6 +46,18 @@ if {$shift} {
     set_clock_uncertainty -setup 20 [get_clocks scan_clk]
     set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 }
+if {$both_modes} {
+    create_clock -name scan_clk -period 5000 -add [get_ports {core_clk scan_clk}]
+    set_clock_uncertainty -setup 20 [get_clocks scan_clk]
+    set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+    # Time no path between the modes' clocks, which never run together
+    set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk rx_clk}]
+
+    # Free the mux select and the scan clock port, which the constraints of
+    # the earlier stages held at 0
+    unset_case_analysis [get_ports {test_mode scan_clk}]
+}
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -54,7 +71,7 @@ set_timing_derate -late 1.05 -net_delay
 if {$shift} {
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {!$both_modes} {
     set_case_analysis 0 [get_ports test_mode]
 }
 if {$mode eq "func"} {
@@ -91,10 +108,14 @@ if {$shift} {
 # The PCS launches each lane word on the falling edge of rx_clk, and the word
 # is valid from 300 ps before to 300 ps after each rising edge. The budget is
 # against the clock pin, so it takes the clock latency inside the partition.
+# In shift mode the tester holds the lanes still and moves them only with a
+# new pattern, half a shift period after the scan clock edge, so they get that
+# delay. The lane budget above holds in func mode alone.
+set static_input 2500
 set lanes [get_ports {rx_lane_data[*] rx_lane_start[*] rx_lane_marker[*]}]
 if {$shift} {
-    set_input_delay {*}$core -max $core_input $lanes
-    set_input_delay {*}$core -min 0 $lanes
+    set_input_delay {*}$core -max $static_input $lanes
+    set_input_delay {*}$core -min $static_input $lanes
 } else {
     set_input_delay -clock rx_clk -clock_fall -max 340 $lanes
     set_input_delay -clock rx_clk -clock_fall -min -340 $lanes
@@ -149,9 +170,12 @@ if {$shift} {
 # gating check against the selected clock.
 if {$shift} {
     set_case_analysis 0 [get_ports rx_clk]
-    set_input_delay {*}$core -max $core_input [get_ports rx_rst_n]
-    set_input_delay {*}$core -min 0 [get_ports rx_rst_n]
-} else {
+
+    # The tester holds rx_rst_n released through the shift and moves it only
+    # with a new pattern, as it does the lanes.
+    set_input_delay {*}$core -max $static_input [get_ports rx_rst_n]
+    set_input_delay {*}$core -min $static_input [get_ports rx_rst_n]
+} elseif {!$both_modes} {
     set_case_analysis 0 [get_ports scan_clk]
 }
 
@@ -160,6 +184,14 @@ if {$mode eq "flow"} {
     # builds its buffer tree and repairs the shift paths.
     set_input_delay {*}$core -max 0 [get_ports scan_en]
     set_input_delay {*}$core -min 0 [get_ports scan_en]
+}
+if {$both_modes} {
+    # Give the scan ports their shift budget on the scan clock too
+    set scan_core [at_mean_arrival scan_clk]
+    set_input_delay {*}$scan_core -max $scan_budget -add_delay [get_ports {scan_in[*]}]
+    set_input_delay {*}$scan_core -min 0 -add_delay [get_ports {scan_in[*]}]
+    set_output_delay {*}$scan_core -max $scan_budget -add_delay [get_ports {scan_out[*]}]
+    set_output_delay {*}$scan_core -min 0 -add_delay [get_ports {scan_out[*]}]
 }
 
 # Clock crossings
@@ -175,10 +207,11 @@ if {!$shift} {
     set_false_path -hold -from $gray_from -to $gray_to
 
     # Bound the FIFO entries to one rx period. The reader pops an entry no
-    # earlier than four core cycles (2,560 ps) after its pointer moved.
-    set entries [get_cells {u_aligner.g_lane[*].u_lane.storage*}]
-    set_max_delay 1280 -ignore_clock_latency -from $entries -to [get_clocks core_clk]
-    set_false_path -hold -from $entries -to [get_clocks core_clk]
+    # earlier than four core cycles (2,560 ps) after its pointer moved. The
+    # bound is written by clock, because synthesis gates no register that an
+    # exception names. The Gray pointer's tighter bound above still holds.
+    set_max_delay 1280 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 
     # Bound the lane reset to one core period into its synchronizers on both
     # clocks, so that both domains see its release within a cycle of each other.

@@ -32,14 +32,30 @@ After placement, routing and the clock tree, the flow writes a DEF, a
 picture (``reports/.../STAGE.png``) and the slow-corner timing of both modes
 (``reports/.../STAGE_func.rpt`` and ``STAGE_shift.rpt``).
 
+Two more targets read the last built stage, or the database that
+``CHECK_STAGE`` names (``5_route``, for example):
+
+.. code-block:: sh
+
+   make ingress_port.check    # integration checks in both modes, checks/STAGE_MODE.chk
+   make ingress_port.clocks   # insertion and skew at SS and FF, checks/STAGE_clocks_CORNER.rpt
+
+The hashes hold paths relative to the checkout and leave out the caller's
+environment, so a clone in another folder whose ``build`` links to the same
+cache reuses the stages built there.
+
 Clocks and modes
 ----------------
 
 The constraints are ``constraints/ingress_port.sdc``, in ps and fF. Sign-off
 reads them once for each mode, with ``SIGNOFF_MODE`` set to ``func`` or
 ``shift``. The flow reads them with no mode, which gives the functional
-clocks with ``scan_en`` left free, so that the shift paths are repaired for
-hold as well.
+clocks with ``scan_en`` left free. Once the tree is built, the flow also puts
+``scan_clk`` on both clock ports, physically exclusive with the functional
+clocks, and frees the rx clock mux, so that hold repair sees the shift paths
+between the core tree and the rx tree. In shift mode the rx tree gets its
+clock from the ``scan_clk`` pin on the south edge, about 200 ps after the core
+tree.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +128,11 @@ tree is built so that this mean is measured.
      - in, out
      - 2,000 ps of ``scan_clk`` in shift mode, as the core ports in func mode
      - long wires from the top's southwest corner
+   * - ``rx_lane_*``, ``rx_rst_n``
+     - in
+     - 2,500 ps of ``scan_clk`` in shift mode
+     - the tester holds them still through the shift and moves them with a
+       new pattern, half a shift period after the clock edge
 
 This leaves the partition 300 to 320 ps of the 640 ps period on each port
 path, so every core input must be registered before it feeds deep logic.
@@ -137,7 +158,7 @@ other path crosses, and no clock groups are declared.
      - first stage of ``u_aligner.g_sync[*].u_sync``
      - 640 ps
      - Gray pointer bits arrive well within one write period of each other
-   * - ``u_aligner.g_lane[*].u_lane.storage`` (rx_clk)
+   * - every other rx_clk register, which is a FIFO entry
      - core_clk registers
      - 1,280 ps
      - an entry is read no earlier than four core cycles after its pointer
@@ -148,7 +169,9 @@ other path crosses, and no clock groups are declared.
      - both domains see the release within a cycle of each other
 
 These names follow the RTL. A renamed register makes the constraint match
-nothing, which the early sign-off run reports.
+nothing, which the early sign-off run reports. The FIFO bound is written from
+clock to clock, because synthesis puts no clock gate on a register that an
+exception names.
 
 Outline
 -------
@@ -166,19 +189,21 @@ inset by 1.08 um on every side.
    * - Item
      - Value
    * - synthesized area
-     - 8,539.1 um2
+     - 7,900.4 um2
    * - grown area (x 1.344)
-     - 11,477 um2
+     - 10,618 um2
    * - core at 68%
-     - 89.86 x 187.92 um
+     - 89.86 x 173.88 um
    * - die
-     - 92.016 x 190.08 um
+     - 92.016 x 176.04 um
 
-These figures are from the last routed run, whose synthesis gave 47,750
-cells (17,559 registers) against the planned 37,000. The partition is
-therefore 43 um taller than the plan's 147 um, and the top's height grows by
-the same amount. That run placed 54,542 instances at 60% utilization, which
-the tree, hold buffers and routing repair took to 65%.
+These figures are from the last routed run, whose synthesis gave 37,681
+cells (17,559 registers) at the planned deskew depth of 18. The partition is
+29 um taller than the plan's 147 um, and the top's height grows by the same
+amount. That run placed 41,497 cells (taps aside) at 61% utilization, which
+the tree, hold buffers and routing repair took to 68%. A depth of 8 or 9
+brings the placed partition to about 37,000 cells (record "Port partition,
+cells against deskew depth").
 
 Pins
 ----
@@ -222,12 +247,21 @@ within 64 um of the north edge, below the capture registers.
 Clock trees
 -----------
 
+The rx clock mux (``rtl/clock_mux.sv``) is built from two kit cells under
+``dont_touch``, an inverter and an ``OA222x2`` with the consensus term. Mapped
+from an ``assign``, the clock passed through logic, and synthesis then gated
+no register behind it.
+
 Before the tree is built, ``flow/ingress_port/cts.tcl`` places the rx clock
 mux under the ``rx_clk`` pin and puts two buffers behind it. One drives the
 261 capture registers alone and the other the deskew FIFO and the rest of the
 rx domain, so the capture registers get their own first branch. New lane data
 arrives from 300 ps after each rising edge, so the capture clock must arrive
 well before that.
+
+The trees are built from ``BUFx12f`` and ``BUFx8`` SLVT buffers (``CTS_BUF_LIST``)
+and timed on M5 wires (``set_wire_rc -clock -layer M5``), whose resistance
+is about a third of the platform's estimate for clock wires.
 
 After the tree is built, the constraints are read again with
 ``::clock_tree_built`` set, so that the port budgets count from the measured
@@ -253,10 +287,17 @@ first stage.
 
 After global placement, ``flow/common/scan_stitch.tcl`` cuts the core into
 four upright bands of equal flop count and stitches one chain through each,
-snaking from north to south in rows of 5.4 um, so that each chain ends near
-its ``scan_out`` pin. ``scan_in[c]`` feeds the first
-flop of chain ``c`` and the last drives ``scan_out[c]``. The ASAP7 scan flop
-has only an inverted output, so the shifted data inverts at every stage.
+snaking from north to south in rows of 5.4 um. The core flops come first in
+each chain, in their snake order, and the flops of the rx domain
+(``SCAN_LAST_ROOTS``) follow in theirs, so that a chain steps onto the rx
+tree once, from a core flop. In shift mode the rx tree is the later one, and
+a chain that stepped onto it many times missed hold by up to 300 ps at each
+step. Hold repair delays the one step, where the core period leaves room for
+it. Each chain therefore ends near the north edge, and its ``scan_out`` is
+driven across the partition, under the crossing bound in func mode.
+``scan_in[c]`` feeds the first flop of chain ``c`` and the last drives
+``scan_out[c]``. The ASAP7 scan flop has only an inverted output, so the
+shifted data inverts at every stage.
 
 .. list-table:: Scan in the last routed run
    :header-rows: 1
@@ -268,6 +309,6 @@ has only an inverted output, so the shifted data inverts at every stage.
    * - flops kept plain
      - 21
    * - clock gates opened by ``scan_en``
-     - 1,675
+     - 2,599
    * - flops per chain
      - 4,383 or 4,384

@@ -20,11 +20,12 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/$(LEVEL)/config.mk) WORK_HOME=$(WORK_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(PNR_FLOW_ARGS)
 
-# Settings of each stage, by variable name
+# Settings of each stage, by variable name. A pattern with a % at both ends
+# matches any name that contains its middle.
 settings_synth     = DESIGN_NAME VERILOG_% SDC_FILE ASAP7_USE_VT DONT_USE_CELLS SYNTH_% OUTLINE_%
 settings_floorplan = CORNER% SLOW_% FAST_% PLACE_SITE REMOVE_ABC_BUFFERS %_ROUTING_LAYER PDN_TCL \
                      IO_% %FLOORPLAN% SCAN_% STRIP_% TAPCELL_% MACRO_% OR_SEED
-settings_place     = PLACE_% GPL_% %GLOBAL_PLACE% %DETAIL_PLACE% %RESIZE% CELL_PAD_%
+settings_place     = PLACE_% GPL_% %GLOBAL_PLACE% %DETAIL_PLACE% %RESIZE% CELL_PAD_% TNS_END_PERCENT
 settings_cts       = CTS_% %_CTS_% HOLD_% SETUP_% SKIP_CTS_% CAPTURE_%
 settings_route     = %ROUTE% ROUTING_% FASTROUTE_% DETAILED_% %ANTENNA% MIN_CLK_%
 settings_final     = FILL_% %FINAL% GDS_% %DENSITY_FILL%
@@ -47,9 +48,14 @@ previous_route     = cts
 previous_final     = route
 previous_abstract  = final
 
-stage_settings = $(foreach name,$(sort $(filter $(settings_$(1)),$(.VARIABLES))),$(name)=$($(name)))
+# Variables from the caller's environment are left out, and paths are hashed
+# relative to the checkout, so that a clone elsewhere reuses the same stages.
+name_matches = $(if $(filter \%%%,$(2)),$(findstring $(subst %,,$(2)),$(1)),$(filter $(2),$(1)))
+stage_names = $(sort $(foreach name,$(.VARIABLES),$(if $(filter environment%,$(origin $(name))),,\
+	$(if $(strip $(foreach pattern,$(settings_$(1)),$(call name_matches,$(name),$(pattern)))),$(name)))))
+stage_settings = $(subst $(CURDIR)/,,$(foreach name,$(call stage_names,$(1)),$(name)=$($(name))))
 only_files = $(foreach file,$(1),$(if $(wildcard $(file)/.),,$(file)))
-stage_files = $(sort $(files_$(1)) $(call only_files,$(wildcard $(foreach name,$(filter $(settings_$(1)),$(.VARIABLES)),$($(name))))))
+stage_files = $(sort $(files_$(1)) $(call only_files,$(wildcard $(foreach name,$(call stage_names,$(1)),$($(name))))))
 
 .PHONY: $(stages) force
 $(stages): %: $(stamps)/%.done
@@ -112,7 +118,7 @@ $(stamps)/final.done: $(stamps)/final.hash
 # Views for the top, one session a corner
 $(stamps)/abstract.done: $(stamps)/abstract.hash
 	@echo "$(LEVEL) abstract: running"
-	$(foreach corner,$(CORNERS),\
+	$(foreach corner,$(VIEW_CORNERS),\
 		VIEW_CORNER=$(corner) VIEW_LIB_FILES="$(VIEW_LIB_FILES_$(corner))" SDC_FOR_VIEWS=1 SIGNOFF_MODE=func \
 		RESULTS_DIR=$(results) $(PNR_RUN) flow/common/abstract.tcl > $(logs)/7_abstract_$(corner).log 2>&1 &&) true
 	touch $@
@@ -127,3 +133,33 @@ define stage_reports
 	done
 	RESULTS_DIR=$(results) REPORTS_DIR=$(reports) STAGE=$(1) $(VIEWER_RUN) flow/common/picture.tcl > $(logs)/$(1)_picture.log 2>&1
 endef
+
+# Integration checks of the last built stage, in both modes. CHECK_STAGE
+# names another stage's database (5_route, for example).
+databases := synth:1_synth floorplan:2_floorplan place:3_place cts:4_cts route:5_route final:6_final
+last_built = $(lastword $(foreach pair,$(databases),$(if $(wildcard $(stamps)/$(firstword $(subst :, ,$(pair))).done),$(lastword $(subst :, ,$(pair))))))
+CHECK_STAGE ?= $(last_built)
+checks := $(WORK_HOME)/checks
+
+.PHONY: check
+check:
+	@test -n "$(CHECK_STAGE)" || { echo "$(LEVEL) check: no stage is built"; exit 1; }
+	@mkdir -p $(checks)
+	@echo "$(LEVEL) check: $(CHECK_STAGE)"
+	for mode in func shift; do \
+		SIGNOFF_MODE=$$mode RESULTS_DIR=$(results) STAGE=$(CHECK_STAGE) CHECK_FILE=$(checks)/$(CHECK_STAGE)_$$mode.chk \
+			$(PNR_RUN) flow/common/check_stage.tcl > $(logs)/$(CHECK_STAGE)_check_$$mode.log 2>&1 \
+			|| { tail -20 $(logs)/$(CHECK_STAGE)_check_$$mode.log; exit 1; }; \
+		cat $(checks)/$(CHECK_STAGE)_$$mode.chk; \
+	done
+
+# Clock insertion and skew of the same stage, at each corner
+.PHONY: clocks
+clocks:
+	@test -n "$(CHECK_STAGE)" || { echo "$(LEVEL) clocks: no stage is built"; exit 1; }
+	@mkdir -p $(checks)
+	$(foreach corner,$(CORNERS),\
+		SIGNOFF_MODE=func VIEW_CORNER=$(corner) VIEW_LIB_FILES="$(VIEW_LIB_FILES_$(corner))" RESULTS_DIR=$(results) \
+		STAGE=$(CHECK_STAGE) CLOCK_REPORT=$(checks)/$(CHECK_STAGE)_clocks_$(corner).rpt \
+		$(PNR_RUN) flow/common/clock_report.tcl > $(logs)/$(CHECK_STAGE)_clocks_$(corner).log 2>&1 &&) true
+	@grep -h -E "^(Clock|Latency|Skew|  *[0-9-])" $(checks)/$(CHECK_STAGE)_clocks_*.rpt | head -40

@@ -20,5 +20,23 @@ top_place_partition_views,pending,ingress_cluster,place,-108.8,-8075.2,34.0,,,,,
 top_place_scan_bound,pending,ingress_cluster,place,-71.6,-2199.6,32.8,,,,,scan ports bounded by set_max_delay outside shift; worst a straggling sl2vl pipe flop into u_port0 and the route SRAM read stage
 top_place_settings_regions,pending,ingress_cluster,place,-1052.6,-138628.5,28.3,,,,,regions for the settings pipes under the partitions kept the lookup engine out of the middle band; reverted
 top_place_table_ready,pending,ingress_cluster,place,-687.3,-289463.3,29.0,,,144079,18180,RTL with table_ready into every credit_init register in one cycle; repair grew the top to 144079 cells and 48% SLVT
-top_place_final,pending,ingress_cluster,place,-18.7,-190.6,16.9,,,113007,14076,last RTL on the partition's own views; shift WNS 551.2 ps; SLVT 14.7%; 61.8% utilization; 23 failing endpoints, 17 in the lookup engine
+top_place_final,pending,ingress_cluster,place,-18.7,-190.6,16.9,,,113007,14076,last RTL on the partition's own views; shift WNS 551.2 ps; SLVT 14.7%; 61.8% utilization; 23 failing endpoints (17 in the lookup engine)
 top_early_partition_views,pending,ingress_cluster,place,,,,,,113007,,early sign-off on the last placement with the partition's own views; only the partition derate fails
+top_scan_port_net,pending,ingress_cluster,place,-486.8,-67862.1,22.5,,,,,top flops swapped and stitched; chains started behind the synthesis buffers at scan_out; scan_en timed over one core period; stopped in the tree stage
+top_scan_partition_pin,pending,ingress_cluster,place,-258.2,-9488.3,23.8,,,,,chains start at the partition pin and its synthesis buffers are dropped; scan_en bounded to half the scan period
+top_cts_first_trunk,pending,ingress_cluster,cts,-427.0,-469208.2,-652.9,,,,,eight LVT trunk buffers to the sink centre; SS insertion 906 to 1269 ps at the top's flops and 1429 to 1707 ps at cfg_clk flops; 26845 hold buffers; shift hold -509.5 ps
+top_cts_clock_gates,pending,ingress_cluster,cts,-363.3,-442458.7,-2.9,,,,225844,RTL with 1097 clock gates; first trunk buffer at the mux; spread 339.6 ps across both levels; shift hold -479.5 ps; global route overflow 1746 tracks at the SRAM seam; stopped
+port_synth_rx_gating,pending,ingress_port,synth,,,,,,37681,7900.4,kit-cell rx clock mux and FIFO crossing bound written by clock; 2599 clock gates for 15261 bits against 1675 for 9717; 47750 cells and 8539.1 um2 before
+port_route_shift_ports,pending,ingress_port,route,15.3,0.0,30.3,,,,,lane inputs and rx_rst_n at 2500 ps in shift; M5 clock wires and BUFx12f/BUFx8 LVT tree; shift hold -152.5 ps on scan steps from the core tree to the rx tree
+port_route_scan_clock,pending,ingress_port,route,17.3,0.0,28.8,,,,,scan_clk in the flow after the tree; 6944 hold buffers; shift hold -201.1 ps where SI endpoints keep func setup
+port_route_rx_first,pending,ingress_port,route,7.8,0.0,36.1,,0,,10660,rx clock gates; rx flops first in each chain; shift hold -187.8 ps at the four steps from scan_in
+port_route_scan_ports,pending,ingress_port,route,18.9,0.0,37.2,,0,,10666,scan ports on scan_clk in the flow; shift hold -140.6 ps at the same four endpoints
+port_route_scan_in_setup,pending,ingress_port,route,-505.5,-1765.9,33.5,,,,,setup from scan_in to the rx flops left out of the flow; func misses at those four SI endpoints; reverted
+port_route_rx_last,pending,ingress_port,route,13.6,0.0,30.0,,0,,10638,rx flops last in each chain; shift WNS 2356.9 ps and hold 30.0 ps as read on the propagated tree
+port_route_clock_slvt,pending,ingress_port,route,7.4,0.0,33.7,,0,50812,10628,SLVT BUFx12f/BUFx8 tree; core_clk insertion 174.0-229.6 ps SS and 107.3-146.9 ps FF; shift WNS 2361.7 ps and hold 33.7 ps; SLVT 7.7%; no unconnected supply pin
+port_place_depth4,pending,ingress_port,place,11.8,,8.7,,,34744,7686,DESKEW_DEPTH 4 in a trial copy; synthesis 31479 cells; die 142.83 um high
+port_place_depth8,pending,ingress_port,place,11.2,,8.7,,,37289,8253,DESKEW_DEPTH 8 in a trial copy; synthesis 34010 cells; nearest 37000 placed
+port_place_depth9,pending,ingress_port,place,13.0,,9.9,,,37390,8361,DESKEW_DEPTH 9 in a trial copy; synthesis 33741 cells
+port_place_depth18,pending,ingress_port,place,23.8,,10.1,,,41497,9542,DESKEW_DEPTH 18 as committed; synthesis 37681 cells; die 176.04 um high
+port_early_budgets,pending,ingress_port,place,,,,,,41497,,early sign-off with the partition's own port budgets; lock placement exceptions constrained sdc pass; SIGNOFF PARTIAL
+top_route_first,pending,ingress_cluster,route,-287.6,-276999.4,4.5,1252 tracks,7,162771,227962,route SRAM row 4.32 um above the packet SRAMs; divider on the trunk tap; 35783 hold buffers; shift hold -423.0 ps at the AXI outputs; M4 spacing where route SRAM pairs abut; GDS written with the partition's GDS

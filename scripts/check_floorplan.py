@@ -325,9 +325,12 @@ def check_scan(design, masters, level, settings, report):
     chains = 0
     ports = sorted((p for p in design["pins"] if p.startswith("scan_in")), key=lambda p: int(re.sub(r"\D", "", p) or 0))
     broken = []
+    misrouted = []
+    stitched = set()
     for port in ports:
         net = net_of.get(("PIN", port))
         ended = False
+        through = []
         for _ in range(200000):
             stage = next_stage(net) if net else None
             if stage is None:
@@ -336,11 +339,23 @@ def check_scan(design, masters, level, settings, report):
             if instance == "PIN":
                 ended = True
                 break
+            if design["components"][instance]["master"] == "ingress_port":
+                through.append(f"{instance}/{pin}")
+            else:
+                stitched.add(instance)
             net = net_of.get((instance, next_output(instance, pin)))
         if ended:
             chains += 1
         else:
             broken.append(port)
+
+        # Chain c of the top runs through chain c % 4 of partition u_port{c / 4}
+        if level == "ingress_cluster" and ended:
+            chain = int(re.sub(r"\D", "", port))
+            per_port = LEVELS["ingress_port"]["chains"]
+            wanted_pin = f"u_port{chain // per_port}/scan_in[{chain % per_port}]"
+            if [re.sub(r"\\", "", name) for name in through] != [wanted_pin]:
+                misrouted.append(f"{port} through {', '.join(through) or 'no partition'}")
     wanted = LEVELS[level]["chains"]
     setting = settings.get("SCAN_CHAINS")
     if setting is None:
@@ -349,6 +364,12 @@ def check_scan(design, masters, level, settings, report):
         report.check(int(setting) == wanted, f"SCAN_CHAINS {setting} in the settings, wanted {wanted}")
     report.check(chains == wanted, f"{chains} scan chains traced from scan_in to scan_out, wanted {wanted}"
                  + (f": broken at {', '.join(broken[:4])}" if broken else ""))
+    if level == "ingress_cluster":
+        report.check(not misrouted, "each chain runs through its own partition chain"
+                     + (f": {'; '.join(misrouted[:4])}" if misrouted else ""))
+    scan_flops = {name for name, component in design["components"].items() if component["master"].startswith("SDF")}
+    report.check(scan_flops <= stitched, f"{len(stitched & scan_flops)} of {len(scan_flops)} scan flops on the chains"
+                 + (f": {', '.join(sorted(scan_flops - stitched)[:4])} left out" if scan_flops - stitched else ""))
 
 
 def main():

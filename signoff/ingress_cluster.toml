@@ -33,6 +33,25 @@ lef = "build/flow/ingress_port/results/asap7/ingress_port/base/ingress_port.lef"
 gds = "build/flow/ingress_port/results/asap7/ingress_port/base/6_final.gds"
 lib = { slow = "build/flow/ingress_port/results/asap7/ingress_port/base/ingress_port_slow.lib", typical = "build/flow/ingress_port/results/asap7/ingress_port/base/ingress_port_typical.lib", fast = "build/flow/ingress_port/results/asap7/ingress_port/base/ingress_port_fast.lib" }
 
+# Scan ports outside shift: bounded to four core cycles, no budget of their own
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.064]
+output_ns = [0.0, 0.064]
+
+# Every port in shift: the tester's strobe
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -19,6 +19,73 @@ name = "shift"
 sdc = ["constraints/ingress_port.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# Port budgets of the partition, in ns. Core ports are wire-only stages to
+# or from top registers, counted from the mean clock arrival.
+[[timing.port]]
+name = "rx_lane_*"
+modes = ["func"]
+input_ns = [-0.340, 0.340]
+against = "pin"
+
+# The tester holds the lanes and the lane reset still in shift, and moves them
+# half a shift period after the scan clock edge
+[[timing.port]]
+name = "rx_lane_*"
+modes = ["shift"]
+input_ns = [2.5, 2.5]
+
+[[timing.port]]
+name = "rx_rst_n"
+modes = ["shift"]
+input_ns = [2.5, 2.5]
+
+[[timing.port]]
+name = "credit_*"
+output_ns = [0.0, 0.280]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "lookup_*"
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "eg_*"
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "buf_*"
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "stat_event*"
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 # Lane words cross into core_clk as FIFO entries behind the Gray write pointer
 [[crossing]]
 scheme = "synchroniser"

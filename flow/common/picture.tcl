@@ -4,10 +4,15 @@ set stage $::env(STAGE)
 set platform $::env(FLOW_HOME)/platforms/$::env(PLATFORM)/lef
 puts "picture: $stage"
 
-# Read the layout as DEF
+# Read the kit, the macros and the layout as DEF
 read_lef $platform/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+if {[info exists ::env(ADDITIONAL_LEFS)]} {
+    foreach lef $::env(ADDITIONAL_LEFS) {
+        read_lef $lef
+    }
 }
 read_def $::env(RESULTS_DIR)/$stage.def
 

@@ -25,6 +25,13 @@ if {[string match {[56]_*} $stage]} {
     estimate_parasitics -placement
 }
 
+# Read the constraints again on the propagated tree. Read first, the port
+# budgets count from a register chosen among ideal clocks, all alike.
+if {[info exists ::clock_tree_built]} {
+    read_sdc $::env(CONSTRAINTS_SDC)
+    set_propagated_clock [all_clocks]
+}
+
 # Write slacks and the worst paths
 set report $::env(REPORTS_DIR)/${stage}_$mode.rpt
 set out [open $report w]

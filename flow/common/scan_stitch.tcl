@@ -3,12 +3,36 @@
 # Stitch the scan flops into SCAN_CHAINS chains of equal length by place:
 # the core is cut into upright bands of equal flop count, one a chain, and
 # each chain snakes through its band from north to south, so that it ends
-# near the scan_out pins. SDFH has only QN, so every stage inverts the
-# shifted data.
+# near the scan_out pins unless SCAN_LAST_ROOTS puts flops behind the rest.
+# SDFH has only QN, so every stage inverts the shifted data.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
 set row_pitch [expr {round(5.4 * $dbu)}]
+
+# Find a flop's clock root, the port or cell that drives its clock through
+# any clock gates
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} { return "" }
+        if {![string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+        set net [[$driver findITerm CLK] getNet]
+    }
+    return ""
+}
+
+# Flops on the roots of SCAN_LAST_ROOTS end each chain. In shift mode such a
+# root gets the scan clock later than the core tree, so a chain that went back
+# and forth between the trees would miss hold at every step onto the later
+# one. Each chain now steps onto it once, from a flop, where hold repair has
+# the core period's slack to spend, and leaves it at scan_out.
+set last_roots [expr {[info exists ::env(SCAN_LAST_ROOTS)] ? $::env(SCAN_LAST_ROOTS) : ""}]
 
 # Collect scan flops with their places
 set flops {}
@@ -32,7 +56,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set key [expr {$row % 2 ? -$x : $x}]
         lappend band [list $inst $row $key]
     }
-    set order [lsort -integer -decreasing -index 1 [lsort -integer -index 2 $band]]
+    set snake [lsort -integer -decreasing -index 1 [lsort -integer -index 2 $band]]
+    set early {}
+    set late {}
+    foreach flop $snake {
+        set root [clock_root [lindex $flop 0]]
+        set later 0
+        foreach pattern $last_roots {
+            if {[string match $pattern $root]} { set later 1 }
+        }
+        if {$later} { lappend late $flop } else { lappend early $flop }
+    }
+    set order [concat $early $late]
 
     # Join scan_in to the first flop, each flop to the next, the last to scan_out
     set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -66,5 +101,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
         if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
     }
-    puts "scan: chain $chain holds [llength $order] flops"
+    puts "scan: chain $chain holds [llength $order] flops, the last [llength $late] on a later root"
 }

@@ -35,6 +35,7 @@ SRAMS                  = fakeram_256x128 fakeram7_256x256
 SRAM_LIBS              = $(foreach sram,$(SRAMS),$(PLATFORM_VIEWS)/lib/NLDM/$(sram).lib)
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_VIEWS)/lef/$(sram).lef) $(PARTITION_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PARTITION_LIB_SLOW)
+export ADDITIONAL_GDS  = $(wildcard $(PARTITION_RESULTS)/6_final.gds)
 
 # Corners and thresholds
 # The first threshold gives taps, ties, fill and the trunk buffers.
@@ -80,17 +81,31 @@ export FOOTPRINT_TCL       = $(LEVEL_DIR)/floorplan.tcl
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
 export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 2.16
+export MACRO_ROW_GAP       = 4.32
 export PARTITION_CHANNEL   = 4.32
 export NORTH_STRIP         = 4.32
 export SOUTHWEST_KEEPOUT   = 20 40
+
+# Scan
+# The top's flops become scan flops after the floorplan. The reset synchronizers keep their asynchronous reset
+# and stay plain, out of the chains.
+export POST_FLOORPLAN_TCL  = $(LEVEL_DIR)/scan_swap.tcl
 export SCAN_CHAINS         = 32
+export SCAN_EXCLUDE        = u_core_reset.chain* u_cfg_reset.chain*
 
 # Placement
 export PLACE_DENSITY       = 0.60
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 
 # Clock tree
+# The hook builds the core_clk trunk and both trees, so the stock step keeps them.
+export PRE_CTS_TCL         = $(LEVEL_DIR)/cts.tcl
+export CTS_TRUNK_BUFFER    = BUFx16f_ASAP7_75t_L
+export CTS_TRUNK_SPACING   = 100
+export CTS_MAX_SKEW        = 40
+export CTS_ARGS            = -keep_tree -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(COMMON_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN   = 15
@@ -100,6 +115,6 @@ export SETUP_SLACK_MARGIN  = 0
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 
 # Run
-export NUM_CORES           = 4
+export NUM_CORES           = 6
 export OR_SEED             = 1
 export SKIP_REPORT_METRICS = 1

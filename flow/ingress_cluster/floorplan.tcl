@@ -88,8 +88,9 @@ for {set port 0} {$port < 8} {incr port} {
 puts [format "floorplan: packet SRAM pairs with %.2f um channels, %.2f um apart" $buffer_channel $pair_gap]
 
 # Place the route SRAMs in one row of eight mirrored pairs, centred under u_port2 to u_port5
-# The row sits on the packet SRAMs, so the band above it, up to the partitions, holds the lookup engine, stash
-# and insertion unit. Way w takes pairs 2w and 2w+1. Neighbouring pairs abut on their pinless edges, and each
+# The row sits MACRO_ROW_GAP above the packet SRAMs, so the band above it, up to the partitions, holds the lookup
+# engine, stash and insertion unit. Over the SRAMs only M6 runs east to west, and with the rows abutting, global
+# routing overflowed on M6 along their seam; the gap gives M2 and M4 tracks there. Way w takes pairs 2w and 2w+1. Neighbouring pairs abut on their pinless edges, and each
 # channel keeps 14 um of rows inside the halos, the least that still gets taps, to keep the row short: the
 # read stage gathers words from all sixteen banks in the SRAM's own cycle.
 lassign [master_size [dict get $route_banks 0]] route_width
@@ -98,7 +99,7 @@ set route_pair [expr {2 * $route_width + $route_channel}]
 set route_row [expr {8 * $route_pair}]
 set route_centre [expr {([lindex $partition_x 2] + [lindex $partition_x 5] + $partition_width) / 2}]
 set buffer_top [expr {double([[[dict get $buffer_banks 0 0] getBBox] yMax]) / $dbu}]
-set route_y [expr {$core_bottom + ceil(($buffer_top - $core_bottom) / $row - 0.001) * $row}]
+set route_y [expr {$core_bottom + ceil(($buffer_top + $::env(MACRO_ROW_GAP) - $core_bottom) / $row - 0.001) * $row}]
 set route_west [expr {$route_centre - $route_row / 2}]
 set left [snap $route_west $site]
 for {set pair 0} {$pair < 8} {incr pair} {

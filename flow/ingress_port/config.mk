@@ -62,6 +62,9 @@ export POST_FLOORPLAN_TCL  = $(LEVEL_DIR)/floorplan.tcl
 # Scan chains, synchronizers kept out
 export SCAN_CHAINS         = 4
 export SCAN_EXCLUDE        = *.u_sync.chain* u_rx_reset_core_sync.chain*
+# The rx flops end each chain, so that it steps from the core tree to the rx
+# tree once and never back.
+export SCAN_LAST_ROOTS     = u_rx_clock_mux.*
 
 # Lane capture strip, where LANE stands for the lane number
 export STRIP_INSTANCES     = u_aligner.g_lane*LANE*.u_lane.capture*
@@ -78,6 +81,9 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export PRE_CTS_TCL         = $(LEVEL_DIR)/cts.tcl
 export CAPTURE_INSTANCES   = u_aligner.g_lane*.u_lane.capture*
 export CAPTURE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+# Strong SLVT buffers keep the core_clk tree short, toward the 180 ps share
+# of the insertion cap that the partition has.
+export CTS_BUF_LIST        = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(COMMON_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN   = 15
@@ -89,7 +95,9 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 # Views, one corner a session
 corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,$(ASAP7_USE_VT),$(foreach group,AO INVBUF OA SEQ SIMPLE,\
                 $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))))
+export VIEW_CORNERS        = slow typical fast
 export VIEW_LIB_FILES_slow = $(call corner_libs,SS)
+export VIEW_LIB_FILES_typical = $(call corner_libs,TT)
 export VIEW_LIB_FILES_fast = $(call corner_libs,FF)
 
 # Run

@@ -54,4 +54,12 @@ foreach iterm $sinks {
         $iterm connect [dict get $branches rx_domain_clock]
     }
 }
+
+# Join the new buffers to the supply nets
+global_connect
+
 puts "cts: $count capture registers and [expr {[llength $sinks] - $count}] other rx sinks on their own branches from [$mux getName]"
+
+# Time the tree on M5 wires, whose resistance is 19 ohm/um against the
+# platform's 51, so that the builder spaces its buffers for the wire it gets
+set_wire_rc -clock -layer M5

@@ -1,0 +1,253 @@
+# Top clock trunk and tree
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set um [expr {double($dbu)}]
+
+# Find the core clock root behind the test mux at core_clk
+set mux [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
+foreach iterm [$mux getITerms] {
+    if {[$iterm isOutputSignal]} { set root [$iterm getNet] }
+}
+
+# Find the cfg_clk root, the test mux behind the cfg_clk_out port buffers
+set pin [lindex [[[$block findBTerm cfg_clk_out] getNet] getITerms] 0]
+while {[string match BUF* [[[$pin getInst] getMaster] getName]]} {
+    set pin [[[$pin getInst] findITerm A] getNet]
+    foreach iterm [$pin getITerms] {
+        if {[$iterm isOutputSignal]} { set pin $iterm }
+    }
+}
+set cfg_root [$pin getNet]
+
+# Collect the core sinks by kind
+set srams {}
+set sinks {}
+set sink_x 0.0
+foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match fakeram* [$master getName]]} {
+        lappend srams $iterm
+    } else {
+        lappend sinks $iterm
+        lassign [$iterm getAvgXY] found x y
+        set sink_x [expr {$sink_x + $x}]
+    }
+}
+set sink_x [expr {$sink_x / [llength $sinks]}]
+puts [format "cts: core_clk root %s with %d sinks and %d SRAMs, sink centre at x %.1f um" \
+    [$root getName] [llength $sinks] [llength $srams] [expr {$sink_x / $um}]]
+
+# Find the middle band between the route SRAM row and the partitions
+set band_bottom [$core yMin]
+set band_top [$core yMax]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    switch [[$inst getMaster] getName] {
+        fakeram_256x128 { set band_bottom [expr {max($band_bottom, [$box yMax])}] }
+        ingress_port    { set band_top [expr {min($band_top, [$box yMin])}] }
+    }
+}
+set band_y [expr {($band_bottom + $band_top) / 2}]
+
+# Hold the mux in the southwest corner beside its pin
+set corner_x [expr {[$core xMin] + round(3 * $dbu)}]
+set corner_y [expr {[$core yMin] + round(3 * $dbu)}]
+$mux setLocation $corner_x $corner_y
+$mux setPlacementStatus PLACED
+
+# Place a line of buffers from the corner up the west edge and along the middle band
+# The first buffer stands at the start, so that the test mux drives no long wire, then one every
+# CTS_TRUNK_SPACING um of the way, and the last one at x_to. Returns the nets driven.
+proc place_line {name source x_from y_from x_to y_to} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set spacing [expr {round($::env(CTS_TRUNK_SPACING) * $dbu)}]
+    set master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
+    set rise [expr {$y_to - $y_from}]
+    set length [expr {$rise + $x_to - $x_from}]
+    set stages [expr {int(ceil(double($length) / $spacing)) + 1}]
+    set previous $source
+    set nets {}
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set along [expr {min(($stage - 1) * $spacing, $length)}]
+        if {$along <= $rise} {
+            set x $x_from
+            set y [expr {$y_from + $along}]
+        } else {
+            set x [expr {$x_from + $along - $rise}]
+            set y $y_to
+        }
+        set buffer [odb::dbInst_create $block $master ${name}_$stage]
+        set net [odb::dbNet_create $block ${name}_$stage]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set previous $net
+        lappend nets $net
+    }
+    puts [format "cts: %s, %d %s over %.0f um to x %.1f um, y %.1f um" $name $stages [$master getName] \
+        [expr {double($length) / $dbu}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    return $nets
+}
+
+# Place the core_clk trunk to the centre of the sinks
+set trunk [place_line core_trunk $root $corner_x $corner_y [expr {round($sink_x)}] $band_y]
+set tap [lindex $trunk end]
+set trunk_nets [concat [list $root] [lrange $trunk 0 end-1]]
+
+# Find the cfg_clk mux input that scan_clk reaches
+set cfg_mux [[$pin getInst] getName]
+set scan_pins {}
+foreach iterm [[$pin getInst] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver {}
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$net ne "NULL" && [llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "scan_clk"} {
+        lappend scan_pins $iterm
+        set scan_net $net
+    }
+}
+if {$scan_pins eq {}} { error "cts: scan_clk reaches no input of $cfg_mux" }
+
+# Lead scan_clk to the cfg_clk mux along the trunk's way
+# The mux takes scan_clk on two inputs, its select term and the consensus term, and both get the line.
+set scan_line [place_line scan_line $scan_net [expr {$corner_x + round(2 * $dbu)}] $corner_y \
+    [[[$pin getInst] getBBox] xMin] $band_y]
+foreach iterm $scan_pins {
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [lindex $scan_line end]
+
+    # Drop the buffers that led scan_clk there before
+    while {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+        set buffer [[lindex [$old getITerms] 0] getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} break
+        set next [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $old
+        set old $next
+    }
+}
+set trunk_nets [concat $trunk_nets [lrange $scan_line 0 end-1]]
+global_connect
+
+# Find the divider behind the other mux input, through its inverter
+set divider {}
+foreach iterm [[$pin getInst] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    for {set step 0} {$step < 4 && $net ne "NULL"} {incr step} {
+        set driver {}
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq {}} break
+        set master [[$driver getMaster] getName]
+        if {[string match SDF* $master]} {
+            set divider $driver
+            break
+        }
+        if {![regexp {^(INV|BUF)} $master]} break
+        set net [[$driver findITerm A] getNet]
+    }
+}
+if {$divider eq {}} { error "cts: no divider drives $cfg_mux" }
+puts "cts: cfg_clk from divider [$divider getName] through mux $cfg_mux"
+
+# Route the trunk on M6 and M7 at double width and spacing
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_net_routing -layers M6-M7 [get_nets [lmap net $trunk_nets {$net getName}]]
+set_dont_touch [get_cells {core_trunk_* scan_line_*}]
+
+# Move the sinks to the tap, and the SRAMs off the tree
+# The tree builder would give the SRAMs a macro tree of their own, apart from the registers that they talk to,
+# so they are hung on the register tree's leaves once it is built.
+foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $tap
+}
+foreach iterm $srams {
+    $iterm disconnect
+}
+
+# Collect the nets behind the clock gates, which get trees of their own
+set tree_nets [list [$tap getName] [$cfg_root getName]]
+set gates 0
+foreach net [list $tap $cfg_root] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+        set gated [[[$iterm getInst] findITerm GCLK] getNet]
+        if {$gated ne "NULL"} {
+            lappend tree_nets [$gated getName]
+            incr gates
+        }
+    }
+}
+puts "cts: $gates clock gates below the core_clk tap and the cfg_clk root"
+
+# Build the trees below the tap and the cfg_clk root
+# The partitions' own insertion, from their timing views, is taken off the arrival wanted at their pins.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -clk_nets $tree_nets -max_skew $::env(CTS_MAX_SKEW) -apply_ndr root_only
+
+# Clock the divider from the tap
+# Clocked like any register, the divider would start cfg_clk as late as the core_clk registers, and cfg_clk
+# would reach its own registers about 450 ps after them. From the tap, cfg_clk starts a tree depth earlier.
+set divider_clock [$divider findITerm CLK]
+$divider_clock disconnect
+$divider_clock connect $tap
+
+# Find the leaves of the core tree
+set leaves {}
+set queue [list $tap]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|CKINV|INV)} $master]} {
+            lappend queue [[$inst findITerm Y] getNet]
+        } elseif {[string match SDF* $master]} {
+            incr flops
+        }
+    }
+    if {$flops} { lappend leaves $net }
+}
+
+# Hang each SRAM on the nearest leaf of the core tree
+foreach iterm $srams {
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    set best_distance inf
+    foreach net $leaves {
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            lassign [$driver getAvgXY] found driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    $iterm connect $best
+}
+puts [format "cts: %d SRAMs hung on %d leaves of the core tree" [llength $srams] [llength $leaves]]
