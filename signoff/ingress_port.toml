@@ -86,6 +86,28 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Memory models for the top-level bench that tests the partition in place
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+# A packet's start is taken from lane 0
+[[allow]]
+what = "unread_input"
+names = ["rx_lane_start[1]", "rx_lane_start[2]", "rx_lane_start[3]"]
+reason = "every lane flags a packet's start in the same aligned word, and the aligner reads lane 0's flag alone"
+
+# The last flops of each scan chain drive scan_out, which carries data only in shift mode
+[[crossing]]
+scheme = "static"
+from = ["*storage*"]
+to = ["scan_out*"]
+reason = "scan_out is read only in shift mode, where scan_clk clocks every flop; in functional mode it carries no data"
+
 # Lane words cross into core_clk as FIFO entries behind the Gray write pointer
 [[crossing]]
 scheme = "synchroniser"
