@@ -4,10 +4,12 @@ Design review
 The plan was reviewed before design work from the requirements and the plan
 alone, and a second review later worked further cases through it. Rows R1 to
 R13 are the first review's findings and S1 to S4 the second's. Rows F1 to F3
-are faults found while the RTL and the testbench were built. Every finding
-held, and the specification carries its fix. Bench runs are named by their
-``+test`` argument, and all 12 pass on the current RTL. The layout and timing
-runs that cover R9 to R13 have not been run yet.
+are faults found while the RTL and the testbench were built, and F4 to F9
+faults found since in synthesis, the netlist checks and layout. Every finding
+held. The specification carries each fix, and F9 has none yet. Bench runs
+are named by their ``+test`` argument, and all 12 pass on the current RTL at
+``DESKEW_DEPTH`` 8. Layout and timing runs are named by their run record.
+R9 to R13 have layout runs now, and none of them has been through sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +54,9 @@ runs that cover R9 to R13 have not been run yet.
      - serious
      - ``DESKEW_DEPTH`` counts skew words, each FIFO has three more entries,
        the writer never refuses a word and the reader realigns on overflow.
-     - ``test=skew`` at 18 words (no loss) and beyond (realignment counted):
-       passes
+     - ``test=skew`` at ``DESKEW_DEPTH`` (8) words, no loss, and at 16 words
+       on one lane, realignment counted: passes. At depth 8 the plan's
+       18 words are no longer tolerated
    * - R5
      - rst_n alone cleared the read pointers while rx_clk kept writing, so
        the reader replayed old words or lost its skew margin.
@@ -91,35 +94,52 @@ runs that cover R9 to R13 have not been run yet.
      - serious
      - First outlines include the expected growth and are reset from the
        first routed layout.
-     - floorplan check on the final layouts: not yet run
+     - Floorplan check on the routed layouts. The partition reached 65% at
+       depth 18 ("Port partition, routed with views"), below 68 +/- 2, and
+       its outline has since been derived again at depth 8 but not routed.
+       The top reached 63.5% ("Top, first route to GDS"), inside 62 +/- 2:
+       not met for the partition yet
    * - R10
      - Settings launched at the east end missed single-cycle paths of about
        775 um to the partitions, and the LID table stage failed too.
      - serious
      - The LID table sits beside the compare stage. Settings are registered
        into core_clk beside the slave and pass two core stages.
-     - placed timing at SS of the cfg-to-core and lookup paths: not yet run
+     - Placed timing at SS ("Top, placement on the partition's own views"):
+       WNS -18.7 ps, 17 of 23 failing endpoints in the lookup read and
+       compare stages, before the compare left the SRAM cycle. Routed
+       ("Top, first route to GDS"): WNS -287.6 ps, and the settings paths
+       between cfg_clk and core_clk took 35,783 hold buffers: not met yet
    * - R11
      - Egress outputs from partition registers about 216 um above the pins
        missed the 320 ps budget.
      - moderate
      - Every ``eg{p}_*`` signal is registered in the SRAM pair's channel,
        with skid buffers on valid/ready.
-     - egress port paths in sign-off timing: not yet run
+     - Placed timing at SS: one failing endpoint (``eg4_desc_vl``) at WNS
+       -18.7 ps ("Top, placement on the partition's own views"). Routed, the
+       worst path ends in channel 5's descriptor skid buffer at -287.6 ps
+       ("Top, first route to GDS"). Sign-off timing not run: not met yet
    * - R12
      - A capture tree shared with the FIFO flops failed hold and the 40 ps
        within-lane spread.
      - moderate
      - The capture flops get their own first branch, with clock minus data
        between -250 and 250 ps and within 20 ps inside a lane.
-     - per-lane capture-budget report at SS and FF: not yet run
+     - "Port partition, capture branch and chain order": with the branch,
+       func hold at SS went from -143.9 to 29.9 ps and WNS from -115.1 to
+       -10.7 ps. The capture latency and its spread within a lane were not
+       measured, and the per-lane capture-budget report has not been run
    * - R13
      - The farthest core_clk sink is about 1,075 um from the corner, which
        leaves about 55 ps of the 650 ps cap.
      - moderate
      - The trunk is planned for that length with LVT buffers, and the cap is
        split 450 ps to a partition pin and 180 ps inside.
-     - insertion and skew report across both levels at SS and FF: not yet run
+     - Partition core_clk 174.0 to 229.6 ps at SS and 107.3 to 146.9 ps at
+       FF ("Port partition, core_clk insertion"), 50 ps over its share. Top
+       routed at about 1.1 ns to the latest sinks, partition pins 605.6 to
+       744.4 ps ("Top, first route to GDS"): not met, see F9
    * - S1
      - Port 0's younger lookup issues before its older one, which waits on a
        bank, so the older packet leaves with the younger one's route and a
@@ -184,3 +204,62 @@ runs that cover R9 to R13 have not been run yet.
      - The RTL assertion requires at most one bit. Exactly one bit per step
        is proved in the formal harness.
      - ``test=reset_rx`` and every other bench run, and ``make formal``: pass
+   * - F4
+     - Synthesis wrote the regenerated VCRC's variable-offset write back as an
+       out-of-range part-select, which the simulator misread, so the netlist
+       put zeros in the VCRC of every packet whose field lay above the last
+       word's first four bytes.
+     - serious
+     - The field is written at each of its eight constant offsets under a
+       compare.
+     - Found by the unmutated bench of sign-off's mutant run. That run now
+       passes and catches 26 of 30 mutants
+   * - F5
+     - ``axi_bresp`` and ``axi_rresp`` had no reset and were unknown after
+       reset.
+     - moderate
+     - Both are reset to OKAY with the interface.
+     - Four-state check on the top's RTL (``tests/xprop``), which found it:
+       passes, every control output known for 600 cycles after the minimum
+       resets. Not yet run on the top's netlist
+   * - F6
+     - cfg_clk is held while ``rst_n`` is asserted, so the AXI handshake
+       outputs, which are reset on cfg_clk, could show their power-up value
+       until its first edges.
+     - moderate
+     - Every ready and valid output is gated with the cfg_clk interface
+       synchronizer, which takes ``cfg_rst_n && rst_n`` and so clears at the
+       assertion of either reset.
+     - No run yet reads these outputs while ``rst_n`` is asserted. The bench
+       checks them during ``cfg_rst_n`` (``test=reset_cfg``): passes. A
+       first gate with the core-side settings reset left the outputs 29 ps of
+       their budget ("Top, first route to GDS"), and the top has not been
+       routed with the present gate
+   * - F7
+     - The clock mux mapped from an ``assign`` put logic in the rx clock path,
+       so synthesis gated no register behind it and kept an enable
+       multiplexer on every deskew FIFO bit, about 10,000 cells too many.
+     - moderate
+     - The mux is built from two kit cells kept as written, and the FIFO
+       crossing bound is written by clock.
+     - "Port partition, clock gates on the rx domain": 2,599 clock gates over
+       15,261 bits, 37,681 cells against 47,750 at depth 18
+   * - F8
+     - Shift-mode hold missed by 197.3 ps at the lane inputs and ``rx_rst_n``,
+       and wherever a scan chain stepped from the core tree onto the rx tree,
+       which in shift mode runs about 200 ps later.
+     - serious
+     - The lane inputs and ``rx_rst_n`` get a static shift-mode input delay
+       with a written reason, and each chain takes its rx flops last, so it
+       steps onto the rx tree once.
+     - "Port partition, shift-mode hold": shift hold 30.0 ps in run 6 and
+       33.7 ps in run 7, at SS on global-route parasitics
+   * - F9
+     - R13 measured. The test mux and the trunk take about 470 ps to the tap,
+       the partition pins see 605.6 to 744.4 ps at SS against their 450 ps
+       share, and the latest sinks about 1.1 ns against the 650 ps cap. The
+       skew across both levels reads 790 ps against 120 ps.
+     - serious
+     - None yet. The trunk and the split of the cap must be planned again.
+     - "Top, core clock trunk and trees" and "Top, first route to GDS": not
+       met

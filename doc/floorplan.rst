@@ -11,46 +11,95 @@ free of macros for core_clk, rst_n and the scan ports.
 Sizes
 -----
 
-The outlines start from the synthesized area, grown by about 12% for scan
-flops and about 20% for tree, hold and repair buffers, over the target
-utilization. The first estimate counts an ASAP7 flop at about 0.29 um2 and
-another cell at about 0.1 um2. These figures are estimates until the first
-synthesis and are set again from the first routed layout.
+Each outline is derived from the synthesized area, grown by 1.12 for scan
+flops and 1.20 for tree, hold and repair buffers (1.344 in all), over the
+target utilization. The partition's width is fixed by the row, and its
+height follows from the area at 68%, rounded up to whole rows of 0.27 um. The
+flow computes it after synthesis (``flow/common/outline.tcl``). The plan's
+figures were estimates, with an ASAP7 flop at about 0.29 um2 and another cell
+at about 0.1 um2.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Partition, plan
-     - Partition, 24-entry delay FIFO
-   * - flops
+   * - Partition
+     - Plan (estimate)
+     - Depth 18
+     - Depth 8 (built)
+   * - synthesized cells
+     - 40,000
+     - 37,681
+     - 34,010
+   * - registers
      - 15,000
-     - 18,100
-   * - other cells
-     - 25,000
-     - 27,800
+     - 17,559
+     - 14,944
    * - synthesized area
      - 6,850 um2
-     - 8,020 um2
-   * - after growth (x 1.12 x 1.20)
+     - 7,900.4 um2
+     - 6,866.7 um2
+   * - after growth (x 1.344)
      - 9,210 um2
-     - 10,780 um2
-   * - outline at 68%
-     - 13,540 um2, 92 x 147 um
-     - 15,850 um2, 92 x 172 um
+     - 10,618 um2
+     - 9,229 um2
+   * - core at 68%
+     - 92 x 147 um
+     - 89.856 x 173.88 um
+     - 89.856 x 151.20 um
+   * - die (1.08 um margin)
+     -
+     - 92.016 x 176.04 um
+     - 92.016 x 153.36 um
+   * - placed cells (taps aside)
+     -
+     - 41,497
+     - 37,289
 
-The delay FIFO grows from the planned 12 words to the 24 that the
-specification derives, which adds about 3,100 flops and their read mux to each
-partition. The partition keeps its 92 um width, which the row fixes, and grows
-north to south.
+The depth 18 and depth 8 columns come from the record "Port partition, cells
+against deskew depth", whose depth 8 build was a trial placement. The plan's
+column counts a 12-word delay FIFO, and the 24 words that the specification
+derives add about 3,100 flops and their read multiplexer. No routed run of
+the partition at depth 8 is recorded yet.
 
-The top core is 812 um wide: eight partitions of 92 um with seven channels of
-10.9 um, inside the 12 um limit. Its height is the partition row, the route
-SRAM row and the packet SRAM row (84 um each), and 54 um of bands between
-them, which is 147 + 168 + 54 = 369 um (2.2:1) in the plan and 394 um
-(2.06:1) with the taller partition. If the first routed layout keeps the
-taller partition, the width is widened to bring the outline back to about
-2.2:1.
+The top's core is derived the same way at 62%, from the partition at depth 8
+(``flow/ingress_cluster/config.mk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Area
+   * - eight partitions, 92.016 x 153.36 um each
+     - 112,892 um2
+   * - 16 route SRAMs
+     - 22,472 um2
+   * - 16 packet SRAMs
+     - 44,688 um2
+   * - the top's own cells
+     - 18,500 um2
+   * - total, and the core at 62%
+     - 198,552 um2, 320,245 um2
+   * - core, die
+     - 810.432 x 395.01 um, 812.592 x 397.17 um
+
+The top's own cells took 20,880 um2 on the first routed layout, 2,900 um2 of
+it in hold buffers between the core_clk and cfg_clk trees, and 18,500 um2 is
+allowed for them with the trees balanced. The partitions stand in one row
+with channels of 4.32 um between them, well inside the 12 um limit, so the
+row is 8 x 92.016 + 7 x 4.32 = 766.4 um wide. The core is made just wide
+enough for the row to clear the 20 um southwest corner keepout, with 22 um
+at each end, and the rest of the area goes into height. The outline is
+therefore 2.05:1, a little short of the 2.2:1 that the requirements ask. A strip of 4.32 um
+north of the row holds the buffers of the lane and credit pins. The route
+SRAM row stands 4.32 um above the packet SRAMs, and the band of 64.7 um
+between it and the partitions holds the lookup engine, stash and insertion
+unit.
+
+The top's placements on the partition's own views and its first route were
+made on an earlier core of 888.192 x 403.92 um, derived from a partition
+190.62 um high (record "Top, placement on the partition's own views"). The
+first routed top reached 63.5% utilization there (record "Top, first route
+to GDS"). The present outline has not been placed or routed.
 
 Macros
 ------
@@ -65,8 +114,9 @@ Macros
    * - ``u_route_w{0..3}_b{0..3}``
      - ``fakeram_256x128``
      - 16.72 x 84 um
-     - one row of eight mirrored pairs under ``u_port2`` to ``u_port5``
-       (401 um), about 50 um a pair with a 17 um channel
+     - one row of eight mirrored pairs centred under ``u_port2`` to
+       ``u_port5``, 4.32 um above the packet SRAMs, 51.8 um a pair with an
+       18.36 um channel
    * - ``u_buf{p}_{0,1}``
      - ``fakeram7_256x256``
      - 33.25 x 84 um
@@ -92,30 +142,68 @@ centre. Core logic flows south to the pins on the south edge, and
 Clock trees
 -----------
 
-``core_clk`` enters at the southwest corner. A trunk on M6 and M7 with a
-double-width rule and LVT buffers runs along the middle band to the centre of
-the sinks, and a balanced tree then reaches the eight partition clock pins,
-the 32 SRAM clock pins and the top's flops. The pin of ``u_port7`` is about
-1,060 um of wire from the corner, and its northeast flops about 120 um
-further. The 650 ps insertion cap is split as 450 ps from the corner to a
-partition's clock pin and 180 ps inside the partition, which leaves 20 ps. The
-trunk must therefore average 42 ps per 100 um or better at SS, shift mux
-included. The partition's own insertion is subtracted from the arrival wanted
-at its pin, so that skew stays within 120 ps across both levels.
+``core_clk`` enters at the southwest corner through the test clock mux. A
+trunk of ``BUFx16f`` buffers at a fixed spacing (``CTS_TRUNK_BUFFER`` and
+``CTS_TRUNK_SPACING``), on M6 and M7 with a double-width rule, runs up the
+west edge and along the middle band to the centre of the sinks. The runs
+below used LVT buffers every 100 um, with the sink centre at x 467.5 um. Balanced trees below its tap reach the
+eight partition clock pins, the top's flops and, from the nearest leaves, the
+32 SRAM clock pins. The cfg_clk divider is clocked from the tap, and the
+cfg_clk tree is built from its output.
 
-cfg_clk is divided from core_clk beside the slave at the east end and is
-balanced against core_clk there, within its 765 ps insertion cap.
+The plan splits the 650 ps insertion cap as 450 ps from the corner to a
+partition's clock pin and 180 ps inside the partition, which leaves 20 ps.
+The partition's own insertion is subtracted from the arrival wanted at its
+pin, so that skew stays within 120 ps across both levels. The runs so far
+measured the following at SS, on global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Share
+     - Measured
+     - Run record
+   * - corner to partition clock pin
+     - 450 ps
+     - 605.6 to 744.4 ps
+     - "Top, first route to GDS"
+   * - partition pin to its registers
+     - 180 ps
+     - 174.0 to 229.6 ps (107.3 to 146.9 ps at FF)
+     - "Port partition, core_clk insertion"
+   * - corner to every flop and SRAM
+     - 650 ps
+     - 431.0 to 1,221.0 ps (top flops), 896.7 to 1,098.7 ps (SRAMs),
+       864.4 to 1,055.0 ps (partition flops)
+     - "Top, first route to GDS"
+   * - skew across both levels
+     - 120 ps
+     - 790 ps as reported, most of it the divider flop on the tap, and not
+       read without that flop
+     - "Top, first route to GDS"
+
+The 650 ps cap and the 120 ps skew are not met yet. The top's routed run
+took the partition's insertion from its older views (258.8 to 310.6 ps), not
+from the SLVT tree. The mux and trunk alone take about 470 ps to the tap
+(record "Top, core clock trunk and trees"), so the plan's split cannot be met
+with this trunk, and the partition's latest registers are still 50 ps past
+their 180 ps share. cfg_clk insertion (917.7 to 1,130.6 ps at its flops) is
+over its 765 ps cap as well.
 
 Each ``rx_clk{p}`` enters at the centre of its partition's north edge. The
-264 lane capture flops (four lanes of 64 data bits and two flags) hang on
-their own first branch, and the FIFO tree for the 5,544 deskew flops (four
-lanes of 21 entries of 66 bits) follows it. The lane data is valid 300 ps
-either side of each rising edge, so at each capture flop the clock arrival
-minus the data arrival must stay between -250 and 250 ps at SS and FF, which
-keeps 50 ps of the window on each side. It must also stay within 20 ps of the
-lane's other capture flops, half the 40 ps lane budget, and the port's lanes
-within the 80 ps port budget. The capture branch is held to the 380 ps
-insertion cap and 60 ps skew.
+lane capture registers hang on their own first branch, and the FIFO tree for
+the 2,904 deskew flops (four lanes of 11 entries of 66 bits at depth 8)
+follows it. The lane data is valid 300 ps either side of each rising edge, so
+at each capture flop the clock arrival minus the data arrival must stay
+between -250 and 250 ps at SS and FF, which keeps 50 ps of the window on each
+side. It must also stay within 20 ps of the lane's other capture flops, half
+the 40 ps lane budget, and the port's lanes within the 80 ps port budget. The
+capture branch is held to the 380 ps insertion cap and 60 ps skew. The
+branch is built and meets hold at SS (record "Port partition, capture branch
+and chain order"), but the capture latency, its spread within each lane and
+the rx skew have not been measured, and the per-lane capture-budget report
+has not been run.
 
 Power grid
 ----------

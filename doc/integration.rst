@@ -54,6 +54,15 @@ else, and ``test_mode`` and ``scan_en`` are 0. In ``shift``, ``scan_clk``
 drives every root and ``test_mode`` and ``scan_en`` are 1. cfg_clk_out stops
 low while rst_n is low.
 
+The clock insertion targets are not met yet. The first routed layout of the
+block measured, at SS, about 1.1 ns from the core_clk pin to its latest
+sinks against the 650 ps cap, a skew across both levels of 790 ps as
+reported (most of it one flop) against 120 ps, and 917.7 to 1,130.6 ps at the cfg_clk flops against 765 ps. Inside
+the partition the core_clk tree takes 174.0 to 229.6 ps at SS and 107.3 to
+146.9 ps at FF. :doc:`floorplan` gives the split and the runs. Until the
+block is signed off, balance your clocks against the figures of its
+delivered timing models, not against the targets.
+
 Receive timing
 --------------
 
@@ -90,8 +99,14 @@ Resets and their order
 
 At power-up you can apply all resets together. Each reset can also be applied
 alone in traffic, with the effects given in the specification. Lane words
-are ignored until the port has aligned on markers, so the PCS may start
-sending at any time after its rx reset.
+are ignored until the port has aligned on markers, so the PCS may send
+markers and idle words at any time after its rx reset. Packets must wait for
+``credit{p}_init`` to fall.
+
+Your AXI4-Lite master sees every ready and valid at 0 from the assertion of
+``rst_n`` or ``cfg_rst_n`` until the interface leaves reset, a few cfg_clk
+cycles after the later release (the specification gives the edges). Wait
+for the readies rather than counting edges.
 
 Hand-off views
 --------------
@@ -107,13 +122,17 @@ What you must keep
 * The PCS must send alignment markers on all four lanes at the same position,
   at least once in every 4,096 lane words (``MARKER_INTERVAL``). The deskew
   relies on this spacing to absorb a lane clock 100 ppm fast.
-* The lane skew of a port must stay within ``DESKEW_DEPTH`` lane words
-  (23.04 ns at the planned depth of 18).
+* The lane skew of a port must stay within ``DESKEW_DEPTH`` lane words.
+  The block is built at depth 8, which tolerates 8 words (10.24 ns), not the
+  23 ns of the plan. A larger skew makes the port realign again and again.
 * The link partner must keep the credit account of the specification: cells
   of 256 bytes, charged to the packet's VL as sent, with a per-VL reserve and
   a shared pool. It must send only when the packet's cells fit, stop while
   ``credit{p}_init`` is 1, and restart its counts from ``VL_RESERVE`` and the
-  shared pool when it falls.
+  shared pool when it falls. ``credit{p}_init`` falls only once the lanes
+  are aligned again, and a packet sent before that is discarded with no
+  credit returned, so the partner must wait for it after every reset and
+  realignment.
 * Your egress must read every stored packet and free its cells. A port whose
   link restarts drains its buffer and aligns its lanes before it returns
   credit again.

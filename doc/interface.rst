@@ -248,7 +248,9 @@ read at a time: ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``,
 ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``, ``axi_arvalid``,
 ``axi_arready``, ``axi_araddr[11:0]``, ``axi_rvalid``, ``axi_rready``,
 ``axi_rdata[31:0]``, ``axi_rresp[1:0]``. An address that maps to no register
-answers SLVERR (2), and its write changes nothing.
+answers SLVERR (2), and its write changes nothing. While ``rst_n`` or
+``cfg_rst_n`` holds the interface in reset, every ready and valid is 0, as
+the specification's section on resets gives.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +353,9 @@ each read that it takes.
      - as at the top; ``core_clk`` is already muxed at the top
    * - ``rst_n``
      - in
-     - core reset, synchronous to ``core_clk``, from the top's synchronizer
+     - core reset, synchronous to ``core_clk``, from the second of the top's
+       two distribution registers for the partition, and registered once more
+       at the pin
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - scan chains

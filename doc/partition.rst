@@ -2,9 +2,8 @@ Port partition implementation
 =============================
 
 The port partition ``ingress_port`` is hardened once and placed eight times
-in the north row of the top. This page gives its constraints, its outline and
-pin plan, its power grid and its scan chains as the flow builds them, and how
-you run that flow.
+in the north row of the top. Its flow builds it stage by stage, from the RTL
+to the views that the top reads.
 
 Running the flow
 ----------------
@@ -176,34 +175,24 @@ exception names.
 Outline
 -------
 
-The outline is set after synthesis by ``flow/common/outline.tcl``. Its width
-is the top's partition pitch, 92.016 um, so that eight partitions and seven
-channels of 10.9 um fill the 812 um core. Its height follows from the
-synthesized area, grown by 1.12 for scan flops and 1.20 for tree, hold and
-repair buffers, at the 68% target, and rounded to whole rows. The core is
-inset by 1.08 um on every side.
+The outline is set after synthesis by ``flow/common/outline.tcl``, which
+writes it to ``build/flow/ingress_port/outline.mk``. Its width is fixed at
+92.016 um, and the top places the eight outlines at a pitch of 96.336 um
+(channels of 4.32 um). Its height follows from the synthesized area, grown by
+1.344 for scan flops and buffers, at the 68% target, and rounded up to whole
+rows of 0.27 um. The core is inset by 1.08 um on every side. At depth 8 the
+synthesized area of 6,866.7 um2 gives a core of 89.856 x 151.20 um and a die
+of 92.016 x 153.36 um, 4 um taller than the plan's core. The derivation for
+each depth is in :doc:`floorplan`.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Value
-   * - synthesized area
-     - 7,900.4 um2
-   * - grown area (x 1.344)
-     - 10,618 um2
-   * - core at 68%
-     - 89.86 x 173.88 um
-   * - die
-     - 92.016 x 176.04 um
-
-These figures are from the last routed run, whose synthesis gave 37,681
-cells (17,559 registers) at the planned deskew depth of 18. The partition is
-29 um taller than the plan's 147 um, and the top's height grows by the same
-amount. That run placed 41,497 cells (taps aside) at 61% utilization, which
-the tree, hold buffers and routing repair took to 68%. A depth of 8 or 9
-brings the placed partition to about 37,000 cells (record "Port partition,
-cells against deskew depth").
+At depth 8 the partition has been placed only in a trial copy (record "Port
+partition, cells against deskew depth"), where it took 37,289 cells. The
+routed figures on this page come from the last recorded routed run, run 7 of
+"Port partition, shift-mode hold" (record "Port partition, core_clk
+insertion"), which was built at depth 18 on a die of 92.016 x 176.04 um. The
+routed partition at depth 18 on its earlier 190.08 um outline reached 65%
+utilization (record "Port partition, routed with views"), below the
+68 +/- 2% band.
 
 Pins
 ----
@@ -250,7 +239,10 @@ Clock trees
 The rx clock mux (``rtl/clock_mux.sv``) is built from two kit cells under
 ``dont_touch``, an inverter and an ``OA222x2`` with the consensus term. Mapped
 from an ``assign``, the clock passed through logic, and synthesis then gated
-no register behind it.
+no register behind it. With the kit cells, and the FIFO crossing bound
+written by clock, synthesis at depth 18 inferred 2,599 clock gates over
+15,261 bits, and the partition fell from 47,750 to 37,681 cells (record
+"Port partition, clock gates on the rx domain").
 
 Before the tree is built, ``flow/ingress_port/cts.tcl`` places the rx clock
 mux under the ``rx_clk`` pin and puts two buffers behind it. One drives the
@@ -262,6 +254,9 @@ well before that.
 The trees are built from ``BUFx12f`` and ``BUFx8`` SLVT buffers (``CTS_BUF_LIST``)
 and timed on M5 wires (``set_wire_rc -clock -layer M5``), whose resistance
 is about a third of the platform's estimate for clock wires.
+
+The insertion that the tree reached, against its 180 ps share of the cap, is
+given in :doc:`floorplan`.
 
 After the tree is built, the constraints are read again with
 ``::clock_tree_built`` set, so that the port budgets count from the measured
@@ -299,7 +294,7 @@ driven across the partition, under the crossing bound in func mode.
 ``scan_out[c]``. The ASAP7 scan flop has only an inverted output, so the
 shifted data inverts at every stage.
 
-.. list-table:: Scan in the last routed run
+.. list-table:: Scan in the last routed run (depth 18)
    :header-rows: 1
 
    * - Item

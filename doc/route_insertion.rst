@@ -3,7 +3,7 @@ Route insertion
 
 The route table is changed only by the insertion unit, which takes INSERT and DELETE commands from the AXI4-Lite slave and runs them one at a time, in the order they were written. Lookups keep running while it works. This page gives the rules that the insertion RTL implements so that a lookup never misses a key that is present, and the two Murphi models that check them.
 
-The table is a four-way cuckoo hash on the 64-bit prefix. Way w holds banks ``u_route_w{w}_b{0..3}`` of 256 words each, and a key has exactly one candidate slot in every way. A 16-entry stash in flops holds keys that found no slot. A lookup reads its four candidates in one cycle and compares the stash two cycles later, in the compare stage.
+The table is a four-way cuckoo hash on the 64-bit prefix. Way w holds banks ``u_route_w{w}_b{0..3}`` of 256 words each, and a key has exactly one candidate slot in every way. A 16-entry stash in flops holds keys that found no slot. A lookup reads its four candidates in one cycle (the SRAM stage) and chooses its result two cycles later, in the compare stage. Its stash match is formed in the read stage between them, against the stash as the compare cycle will hold it.
 
 Command flow
 ------------
@@ -71,7 +71,7 @@ This is safe for three reasons:
 
 * A lookup reads all four of its candidates in one cycle, and the read data are held in its pipeline registers. A write after that cycle cannot change them.
 * Every write that matters to a lookup is to one of its own candidate banks, so the write and the read cannot share a cycle. In every cycle boundary a moved entry is in its old slot, its new slot or both.
-* The only state that the compare stage reads live is the stash, and no entry moves between the table and the stash.
+* The only state that the compare stage reads live is the LID and port of the stash entries. Its stash match is formed one cycle earlier, in the read stage, from the registered prefix against the stash with that cycle's stash write applied, which is the stash that the compare cycle holds. This early match with its write bypass gives the same result as the models' compare of the stash in the compare cycle. No entry moves between the table and the stash.
 
 All four reads of one lookup must issue in the same cycle. A lookup that is short of a bank waits whole, and never reads some ways now and the rest later. If a later change makes entries move out of the stash into the table, the table write must land at least two cycles before the stash entry is cleared, and the models must be run again.
 
@@ -141,7 +141,7 @@ Both models are in ``model/murphi`` and are run by ``make model`` through ``mode
 
 The message model has the host, the insertion unit, the table and one lookup agent as separate agents exchanging requests and replies. A reply that an agent does not expect in its state is an error. The table serves requests in any interleaving, so the gap between a lookup's bank read and its stash compare is unbounded there. The search follows the chain of candidates, tries way 0 first and then way 1, and gives a key to the stash when both fail. A new key may take either free candidate.
 
-The pipeline model steps the issue, SRAM and read registers of the lookup pipeline, the bank and stash contents, the reserve counter and the insertion unit cycle by cycle. Insertion reads return their data two cycles after issue. The compare stage checks the stash as it stands in its cycle. It has no stall or bypass besides the reserved cycle.
+The pipeline model steps the issue, SRAM and read registers of the lookup pipeline, the bank and stash contents, the reserve counter and the insertion unit cycle by cycle. Insertion reads return their data two cycles after issue. The compare stage checks the stash as it stands in its cycle. It has no stall or bypass besides the reserved cycle. The RTL's early stash match with the bypass of the read cycle's stash write reads the same stash, so the model leaves that bypass out.
 
 Both run times were taken on a loaded machine and are close to the five-minute limit, so a model that grows must give up something else. Both models leave things out to stay under that limit. Only key 1 is looked up, and the other keys differ from it only in their hash. There is one lookup per cycle, so the second lookup slot and the sharing of reads between equal prefixes are not modelled (sharing changes no read time). The response stage, parity, reset and the AXI4-Lite handshake are left out, and so are the hash functions: candidates come from a fixed table. A full stash error is reached in the pipeline model but not in the message model at its size. Paths longer than two moves are not checked, because every move repeats the same copy step.
 

@@ -64,7 +64,10 @@ Levels, clocks and modes
 The block has two modes. In functional mode ``test_mode`` and ``scan_en`` are
 0. In shift mode both are 1, and a clock mux behind a wrapper puts
 ``scan_clk`` on every clock root (the core and cfg roots at the top and the rx
-root in each partition). Every flop in the chains has a synchronous reset,
+root in each partition). The mux is built from two kit cells that synthesis
+keeps as written, an inverter and an OA222 with the consensus term, because a
+mux mapped from an ``assign`` puts logic in the clock path and synthesis then
+gates no register behind it. Every flop in the chains has a synchronous reset,
 because the ASAP7 scan flops have none. Reset and data synchronizers are built
 from their own wrapper cells and stay out of the chains.
 
@@ -90,7 +93,7 @@ entries hold the lane skew, and the three others cover the crossing: a
 written word is seen by the reader after the three-stage pointer synchronizer
 and one compare cycle (four core cycles, two lane words), and the word at the
 head waits one more slot for its pop. The skew tolerated is ``DESKEW_DEPTH``
-lane words:
+lane words, that is ``DESKEW_DEPTH x 1.28`` ns, for any depth from 4 to 20:
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +104,9 @@ lane words:
    * - 4 (smallest)
      - 7
      - 5.12 ns
+   * - 8 (built)
+     - 11
+     - 10.24 ns
    * - 18 (planned)
      - 21
      - 23.04 ns
@@ -108,14 +114,20 @@ lane words:
      - 23
      - 25.60 ns
 
+The RTL sets ``DESKEW_DEPTH`` to 8, the depth at which the placed partition
+comes nearest its planned 37,000 cells (34,744 at depth 4, 37,289 at 8,
+37,390 at 9 and 41,497 at 18, run record "Port partition, cells against
+deskew depth"). The block therefore tolerates 8 lane words (10.24 ns) of
+skew, not the 18 words (23 ns) of the plan.
+
 Both pointers step through ``2 x DESKEW_ENTRIES`` consecutive codes of the
 6-bit reflected Gray code, from binary ``32 - DESKEW_ENTRIES`` to
 ``31 + DESKEW_ENTRIES``. The reflected code is symmetric about its middle, so
 the last and first codes differ only in bit 5 and the wrap changes one bit,
-like every other step. A plain Gray count modulo 42 would change several bits
-at the wrap. The entry addressed is the pointer's offset from the first code,
-modulo ``DESKEW_ENTRIES``. The self-test checks the one-bit rule for every
-depth from 4 to 20.
+like every other step. A plain Gray count modulo 22 (depth 8) would change
+five bits at the wrap. The entry addressed is the pointer's offset from the
+first code, modulo ``DESKEW_ENTRIES``. The self-test checks the one-bit rule
+for every depth from 4 to 20.
 
 The reader (core_clk) keeps one read pointer per lane and compares it with
 the synchronized write pointer, so it knows each lane's count. While it is
@@ -312,6 +324,52 @@ once, except for the moment during a displacement when an entry is in its old
 and new slot with equal contents. A lookup that then hits both takes the
 lower way.
 
+Pipeline
+~~~~~~~~
+
+A lookup takes eight core cycles from the partition's request register to
+its result register when it waits for no bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 1
+     - receive
+     - wire from the partition to the top's receive register
+   * - 2
+     - hash
+     - the four indices are formed and the lookup joins its port's queue
+   * - 3
+     - issue
+     - two slots are filled and their bank addresses registered
+   * - 4
+     - SRAM
+     - the banks are read, or written by the insertion
+   * - 5
+     - read
+     - each way's word is selected from its bank and registered, and the
+       stash match is formed
+   * - 6
+     - compare
+     - prefix compares, parity and the choice between ways and stash
+   * - 7
+     - response
+     - the source LID is read from ``PORT_LID``, and the result is
+       registered for the ports
+   * - 8
+     - return
+     - wire to the partition's result register
+
+The read stage forms the stash match from the registered prefix against the
+stash as the compare cycle will hold it, that is, with the stash write of the
+read cycle applied. The compare stage reads the matching stash entry's LID
+and port live. The early match with its write bypass gives the same result as
+the Murphi pipeline model's compare, which reads the whole stash as it stands
+in cycle 6.
+
 Issue
 ~~~~~
 
@@ -374,9 +432,11 @@ VL buffer manager and credits
 -----------------------------
 
 Each port owns 64 cells of 256 bytes (eight words) in its two 256x256 SRAMs.
-Bank ``h`` holds cells ``32h`` to ``32h + 31`` and takes writes on even core
-cycles and reads on odd ones, so one write and one read every two cycles never
-meet. Cell links, the free map (one bit a cell), per-cell arrival VL and
+Bank ``h`` holds cells ``32h`` to ``32h + 31``. The buffer channel alternates
+read and write cycles, starting with a read in the top's first cycle after
+reset, so one write and one read every two cycles never meet. The partitions
+leave reset two cycles after the top, so their first cycle is a read cycle
+as well. Cell links, the free map (one bit a cell), per-cell arrival VL and
 per-VL counts are flops.
 
 A packet of ``n`` words is charged ``ceil(n / 8)`` cells on its arrival VL,
@@ -551,10 +611,11 @@ domain that it clears:
      - Release path
    * - ``rst_n``
      - two-stage reset synchronizer on core_clk, then one distribution
-       register for the top and one for each partition; each partition
-       registers it once more at its pin
+       register for the top and two in series for each partition, and one
+       more register at each partition's pin
    * - ``cfg_rst_n``
-     - three-stage reset synchronizer on cfg_clk
+     - three-stage reset synchronizer on cfg_clk (``u_cfg_reset``), whose
+       input is ``cfg_rst_n && rst_n``
    * - ``rx{p}_rst_n``
      - three-stage reset synchronizer on ``rx_clk{p}`` for the writer, and a
        three-stage synchronizer on core_clk for the core side of port ``p``
@@ -562,7 +623,12 @@ domain that it clears:
 No interface accepts a transfer while the logic behind it is in reset:
 ``eg{p}_rd_ready`` and every AXI ready are 0, ``eg{p}_desc_valid``,
 ``eg{p}_rdata_valid`` and ``credit{p}_valid`` are 0, ``credit{p}_init`` is 1,
-and lane words are discarded.
+and lane words are discarded. Every AXI ready and valid output is gated with
+the output of ``u_cfg_reset``, which either reset clears at once, so these
+outputs are 0 from the assertion of ``rst_n`` or ``cfg_rst_n`` until the
+interface leaves reset, even while cfg_clk is held. ``axi_bresp`` and
+``axi_rresp`` are reset to OKAY from the first cfg_clk edge of the interface
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -572,9 +638,9 @@ and lane words are discarded.
      - Minimum length
    * - ``rst_n``
      - clears the core side of every port, the lookup and insertion pipelines,
-       the stash, the buffer managers, the counters and the configuration
-       registers; flushes every deskew FIFO; holds cfg_clk low; then sweeps
-       the route table clear
+       the stash, the buffer managers, the counters, the configuration
+       registers and the AXI4-Lite handshake; flushes every deskew FIFO;
+       holds cfg_clk low; then sweeps the route table clear
      - 4 core_clk cycles
    * - ``cfg_rst_n``
      - clears the AXI4-Lite handshake and drops the transfer in flight; a
@@ -589,22 +655,24 @@ and lane words are discarded.
 
 The lengths are derived as follows.
 
-* ``rst_n``: the synchronizer clears on assertion, and after release the top
-  stays in reset for three core edges and the partitions for four. The
-  deskew flush loads each read pointer from the synchronized write pointer in
-  every cycle of the reset. That synchronizer is not reset, because a reset
-  value would not be the pointer, and it carries the current pointer within
-  three cycles (review finding R5). rx_clk need not run, because a still
-  pointer is carried as well. Every other core flop, the eight-cycle lookup
-  pipeline and the egress and credit handshakes clear on one core edge. The
-  cfg_clk registers are reset after release, over the first three cfg_clk
+* ``rst_n``: the synchronizer clears on assertion. The top enters reset at the
+  next core edge and the partitions three edges after the assertion. After
+  release the top stays in reset for three core edges and the partitions for
+  five. The deskew flush loads each read pointer from the synchronized write
+  pointer in every cycle of the reset. That synchronizer is not reset, because
+  a reset value would not be the pointer, and it carries the current pointer
+  within three cycles (review finding R5). rx_clk need not run, because a
+  still pointer is carried as well. Every other core flop, the eight-cycle
+  lookup pipeline and the egress and credit handshakes clear on one core edge.
+  The cfg_clk registers are reset after release, over the first three cfg_clk
   edges, so they add nothing. Because the release alone gives these lengths,
-  four cycles are more than the logic needs, and they are the length that
-  the testbench applies. The clear sweep (256 cycles, all 16 banks in
-  parallel) runs after release.
-* ``cfg_rst_n``: the AXI handshake flops clear on one cfg_clk edge, and the
-  synchronizer holds them for three more after release. Two cycles make sure
-  that the assertion meets a cfg_clk edge.
+  four cycles are more than the logic needs, and they are the length that the
+  testbench applies. The clear sweep (256 cycles, all 16 banks in parallel)
+  runs after release.
+* ``cfg_rst_n``: the synchronizer and the AXI handshake outputs clear at
+  once. The handshake flops clear on one cfg_clk edge, and the synchronizer
+  holds them for three more after release. Two cycles make sure that the
+  assertion meets a cfg_clk edge.
 * ``rx{p}_rst_n``: the write pointer returns to its first code on the first
   rx_clk edge of the reset, while the core side is already flushing. The
   core side's synchronizer sees a pulse of two rx_clk cycles (four core
@@ -623,14 +691,16 @@ which the reset pin is high (E1).
    * - Reset
      - First cycles after release
    * - ``rst_n``
-     - The top leaves reset after E3, and the partitions after E4. From E4
+     - The top leaves reset after E3, and the partitions after E5. The
+       top's first cycle, from E3 to E4, is a read cycle of every buffer
+       channel, and so is the partitions' first cycle, from E5. From E4
        ``eg{p}_rd_ready`` is 1 and the clear sweep runs, and a read taken
        then waits in the skid buffer until its partition has left reset.
-       After E4 every deskew reader hunts for markers. cfg_clk first rises at
-       E4. The configuration
-       registers are reset over the cfg_clk edges at E4, E6 and E8, and the
-       AXI readies rise at E10, so the first transfer is taken at E12.
-       ``STATUS`` bit 0 rises when the sweep ends, 256 cycles after E4. Every
+       After E5 every deskew reader hunts for markers. cfg_clk first rises at
+       E4. The interface synchronizer is released over the cfg_clk edges at
+       E4, E6 and E8, and the configuration registers are reset over the
+       same edges. The AXI readies rise at E10, so the first transfer is
+       taken at E12. ``STATUS`` bit 0 rises when the sweep ends, 256 cycles after E4. Every
        ``credit{p}_init`` stays 1 until then and until its port is aligned.
        The table is empty, every counter is 0, ``SL2VL`` is 0, ``VL_RESERVE``
        is 2 and every cell is free.
@@ -668,7 +738,8 @@ and never predicts cell numbers. Its runs are selected with ``+test=NAME``:
    * - ``collide``
      - lookups from four and then eight ports that meet in one bank
    * - ``skew``
-     - 18 words of lane skew, then more, with the realignment counted
+     - ``DESKEW_DEPTH`` (8) words of lane skew, then 16 on one lane, with
+       the realignment counted
    * - ``ppm``
      - every rx clock 100 ppm fast over several marker periods
    * - ``keys``
