@@ -40,3 +40,6 @@ port_place_depth9,pending,ingress_port,place,13.0,,9.9,,,37390,8361,DESKEW_DEPTH
 port_place_depth18,pending,ingress_port,place,23.8,,10.1,,,41497,9542,DESKEW_DEPTH 18 as committed; synthesis 37681 cells; die 176.04 um high
 port_early_budgets,pending,ingress_port,place,,,,,,41497,,early sign-off with the partition's own port budgets; lock placement exceptions constrained sdc pass; SIGNOFF PARTIAL
 top_route_first,pending,ingress_cluster,route,-287.6,-276999.4,4.5,1252 tracks,7,162771,227962,route SRAM row 4.32 um above the packet SRAMs; divider on the trunk tap; 35783 hold buffers; shift hold -423.0 ps at the AXI outputs; M4 spacing where route SRAM pairs abut; GDS written with the partition's GDS
+top_route_outline_clock,pending,ingress_cluster,route,-107.4,-82533.1,-287.1,289 tracks,0,150593,200080,new outline 810.4 x 395.0 um core and 64.5 um band; route SRAM pairs 1.08 um apart; SLVT trunk and partition H-tree; tree slew aim 70 ps; SS insertion to 748.3 ps; hold miss at the scan divider only; partition views of 23:46
+top_route_band_density,pending,ingress_cluster,cts,-150.3,-101352.4,3.2,466 tracks,,,,45% density limits in the band and route SRAM channels and 6.48 um seam; placement WNS -153.6 ps; divider out of the chains; shift hold -91.6 ps; stopped in detailed routing; reverted
+top_route_divider_lead,pending,ingress_cluster,route,-148.8,-96888.2,-12.3,527 tracks,0,158441,200880,layout left in the build; partition views of 00:08; divider plain and two trunk stages ahead of the tap; H-tree buffers joined to the supplies; SS insertion to 824.3 ps and spread 296.5 ps; cfg_clk to 745.7 ps; shift hold -59.4 ps; 31389 hold buffers

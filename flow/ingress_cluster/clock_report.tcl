@@ -23,7 +23,7 @@ set partition_late $::env(PARTITION_INSERTION_LATE)
 set partition_early $::env(PARTITION_INSERTION_EARLY)
 
 # Gather the rising arrival at each core_clk and cfg_clk sink by kind
-set groups {partitions srams top_flops cfg_flops}
+set groups {partitions srams top_flops cfg_flops divider}
 foreach group $groups {
     dict set low $group inf
     dict set high $group -inf
@@ -40,6 +40,9 @@ foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk
         set group partitions
     } elseif {[string match fakeram* $ref]} {
         set group srams
+    } elseif {[string match u_cfg_divider.* [get_full_name $cell]]} {
+        # The divider talks to itself alone, and starts cfg_clk from the trunk
+        set group divider
     } elseif {$clock eq "cfg_clk"} {
         set group cfg_flops
     } elseif {$clock eq "core_clk"} {

@@ -38,7 +38,7 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PARTITION_LIB_SLOW)
 export ADDITIONAL_GDS  = $(wildcard $(PARTITION_RESULTS)/6_final.gds)
 
 # Corners and thresholds
-# The first threshold gives taps, ties, fill and the trunk buffers.
+# The first threshold gives taps, ties and fill.
 export ASAP7_USE_VT   = LVT RVT SLVT
 export CORNER         = WC
 export CORNERS        = slow fast
@@ -61,16 +61,18 @@ export SYNTH_LAYOUT_FIGURES = derate 0.05
 export SYNTH_MEMORY_MAX_BITS = 1000000
 
 # Outline
-# The core is derived from instance area at 62% and a 2.2:1 aspect. The partitions take 8 x 92.016 x 190.62 =
-# 140,321 um2, the route SRAMs 16 x 1,404 = 22,472 um2 and the packet SRAMs 16 x 2,793 = 44,688 um2. The top's
-# own cells took 11,028 um2 in the first synthesis and grow by scan and repair (1.344) to 14,822 um2. That is
-# 222,303 um2 over 0.62, or 358,550 um2, so a core of 888.192 x 403.92 um. The partition row takes
-# 8 x 92.016 + 7 x 4.32 = 766.4 um of the width, which leaves 61 um at each end, and the north strip of
-# 4.32 um above it holds the buffers of the lane and credit pins.
-export DIE_AREA            = 0 0 890.352 406.08
-export CORE_AREA           = 1.08 1.08 889.272 405.0
+# The core is derived from instance area at 62%. The partitions take 8 x 92.016 x 153.36 = 112,892 um2, the route
+# SRAMs 16 x 1,404 = 22,472 um2 and the packet SRAMs 16 x 2,793 = 44,688 um2. The top's own cells took 20,880 um2
+# on the last routed layout, 2,900 um2 of it in hold buffers between the two clock trees; with the trees
+# balanced, 18,500 um2 is allowed. That is 198,552 um2 over 0.62, or 320,245 um2, so a core of
+# 810.432 x 395.01 um. The partition row takes 8 x 92.016 + 7 x 4.32 = 766.4 um of the width, which leaves
+# 22 um at each end, just clear of the 20 um southwest corner, so that the height goes to the band between the
+# route SRAM row and the partitions (64.5 um). The north strip of 4.32 um above the row holds the buffers of the
+# lane and credit pins.
+export DIE_AREA            = 0 0 812.592 397.17
+export CORE_AREA           = 1.08 1.08 811.512 396.09
 # The common outline step runs at every level, but its result serves the partition only.
-export OUTLINE_WIDTH       = 890.352
+export OUTLINE_WIDTH       = 812.592
 export OUTLINE_GROWTH      = 1.344
 export OUTLINE_UTILIZATION = 0.62
 export OUTLINE_MARGIN      = 1.08
@@ -82,16 +84,19 @@ export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
 export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 2.16
 export MACRO_ROW_GAP       = 4.32
+export MACRO_PAIR_GAP      = 1.08
 export PARTITION_CHANNEL   = 4.32
 export NORTH_STRIP         = 4.32
 export SOUTHWEST_KEEPOUT   = 20 40
 
 # Scan
 # The top's flops become scan flops after the floorplan. The reset synchronizers keep their asynchronous reset
-# and stay plain, out of the chains.
+# and stay plain, out of the chains. So does the cfg_clk divider: clocked from the trunk ahead of the tree, it
+# launched 290 ps before its neighbour's clock in the chain, past what hold repair padded, and in shift the
+# cfg_clk mux takes scan_clk in its place.
 export POST_FLOORPLAN_TCL  = $(LEVEL_DIR)/scan_swap.tcl
 export SCAN_CHAINS         = 32
-export SCAN_EXCLUDE        = u_core_reset.chain* u_cfg_reset.chain*
+export SCAN_EXCLUDE        = u_core_reset.chain* u_cfg_reset.chain* u_cfg_divider.*
 
 # Placement
 export PLACE_DENSITY       = 0.60
@@ -102,9 +107,13 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 # Clock tree
 # The hook builds the core_clk trunk and both trees, so the stock step keeps them.
 export PRE_CTS_TCL         = $(LEVEL_DIR)/cts.tcl
-export CTS_TRUNK_BUFFER    = BUFx16f_ASAP7_75t_L
-export CTS_TRUNK_SPACING   = 100
+export CTS_TRUNK_BUFFER    = BUFx16f_ASAP7_75t_SL
+export CTS_TRUNK_SPACING   = 90
 export CTS_MAX_SKEW        = 40
+# At the libraries' own slew aim of 33 ps the tree below the tap took 540 ps; at 70 ps it takes 300 to 340 ps.
+export CTS_MAX_SLEW        = 70
+# cfg_clk starts at the divider, clocked that many trunk stages ahead of the tap.
+export CTS_DIVIDER_LEAD    = 2
 export CTS_ARGS            = -keep_tree -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(COMMON_DIR)/cts_repair.tcl
@@ -115,6 +124,6 @@ export SETUP_SLACK_MARGIN  = 0
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 
 # Run
-export NUM_CORES           = 6
+export NUM_CORES           = 8
 export OR_SEED             = 1
 export SKIP_REPORT_METRICS = 1

@@ -23,6 +23,7 @@ set cfg_root [$pin getNet]
 
 # Collect the core sinks by kind
 set srams {}
+set partition_pins {}
 set sinks {}
 set sink_x 0.0
 foreach iterm [$root getITerms] {
@@ -30,6 +31,8 @@ foreach iterm [$root getITerms] {
     set master [[$iterm getInst] getMaster]
     if {[string match fakeram* [$master getName]]} {
         lappend srams $iterm
+    } elseif {[$master getName] eq "ingress_port"} {
+        lappend partition_pins $iterm
     } else {
         lappend sinks $iterm
         lassign [$iterm getAvgXY] found x y
@@ -37,8 +40,8 @@ foreach iterm [$root getITerms] {
     }
 }
 set sink_x [expr {$sink_x / [llength $sinks]}]
-puts [format "cts: core_clk root %s with %d sinks and %d SRAMs, sink centre at x %.1f um" \
-    [$root getName] [llength $sinks] [llength $srams] [expr {$sink_x / $um}]]
+puts [format "cts: core_clk root %s with %d sinks, %d partitions and %d SRAMs, sink centre at x %.1f um" \
+    [$root getName] [llength $sinks] [llength $partition_pins] [llength $srams] [expr {$sink_x / $um}]]
 
 # Find the middle band between the route SRAM row and the partitions
 set band_bottom [$core yMin]
@@ -141,7 +144,6 @@ foreach iterm $scan_pins {
     }
 }
 set trunk_nets [concat $trunk_nets [lrange $scan_line 0 end-1]]
-global_connect
 
 # Find the divider behind the other mux input, through its inverter
 set divider {}
@@ -155,7 +157,7 @@ foreach iterm [[$pin getInst] getITerms] {
         }
         if {$driver eq {}} break
         set master [[$driver getMaster] getName]
-        if {[string match SDF* $master]} {
+        if {[regexp {^(SDF|DFF)} $master]} {
             set divider $driver
             break
         }
@@ -166,13 +168,65 @@ foreach iterm [[$pin getInst] getITerms] {
 if {$divider eq {}} { error "cts: no divider drives $cfg_mux" }
 puts "cts: cfg_clk from divider [$divider getName] through mux $cfg_mux"
 
+# Place a clock buffer on a net, and return the net that it drives
+proc place_buffer {name source x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+# Lead core_clk to the partitions by an H-tree under their row
+# Left to the tree builder, the partition pins took their clock 330 to 450 ps after the tap, and every register
+# waited for them and the partition's own insertion. Here each pin lies 3.5 partition pitches of wire and four
+# buffers from the root, so all eight get it alike. The root hangs on the trunk beside the tap's buffer, since
+# the tree builder takes over any buffer on the tap.
+set pins_x [lsort -real [lmap iterm $partition_pins {lindex [$iterm getAvgXY] 1}]]
+set h_pitch [expr {([lindex $pins_x end] - [lindex $pins_x 0]) / 7.0}]
+set h_x [expr {round(([lindex $pins_x 0] + [lindex $pins_x end]) / 2)}]
+set h_y [expr {$band_top - round(5.4 * $dbu)}]
+set h_root [place_buffer partition_tree_root [lindex $trunk end-1] $h_x $h_y]
+set h_nets [list $h_root]
+set h_leaves {}
+foreach side {west east} sign {-1 1} {
+    set mid [place_buffer partition_tree_${side}_mid $h_root [expr {round($h_x + $sign * $h_pitch)}] $h_y]
+    set node [place_buffer partition_tree_${side} $mid [expr {round($h_x + 2 * $sign * $h_pitch)}] $h_y]
+    lappend h_nets $mid $node
+    foreach branch {0 1} {
+        set x [expr {round($h_x + $sign * (2 + 2 * $branch - 1) * $h_pitch)}]
+        set leaf [place_buffer partition_tree_${side}_$branch $node $x $h_y]
+        lappend h_nets $leaf
+        lappend h_leaves [list $x $leaf]
+    }
+}
+
+# Hang each partition pin on the nearest leaf of the H-tree
+foreach iterm $partition_pins {
+    set x [lindex [$iterm getAvgXY] 1]
+    set best [lindex [lsort -real -index 0 [lmap leaf $h_leaves {list [expr {abs([lindex $leaf 0] - $x)}] \
+        [lindex $leaf 1]}]] 0 1]
+    $iterm disconnect
+    $iterm connect $best
+}
+set trunk_nets [concat $trunk_nets $h_nets]
+puts [format "cts: H-tree of %d buffers to %d partition pins, root at x %.1f um, y %.1f um, pitch %.1f um" \
+    [llength $h_nets] [llength $partition_pins] [expr {$h_x / $um}] [expr {$h_y / $um}] [expr {$h_pitch / $um}]]
+
+# Join the new buffers to the supplies
+global_connect
+
 # Route the trunk on M6 and M7 at double width and spacing
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 set_net_routing -layers M6-M7 [get_nets [lmap net $trunk_nets {$net getName}]]
-set_dont_touch [get_cells {core_trunk_* scan_line_*}]
+set_dont_touch [get_cells {core_trunk_* scan_line_* partition_tree_*}]
 
 # Move the sinks to the tap, and the SRAMs off the tree
 # The tree builder would give the SRAMs a macro tree of their own, apart from the registers that they talk to,
@@ -200,17 +254,27 @@ foreach net [list $tap $cfg_root] {
 }
 puts "cts: $gates clock gates below the core_clk tap and the cfg_clk root"
 
-# Build the trees below the tap and the cfg_clk root
-# The partitions' own insertion, from their timing views, is taken off the arrival wanted at their pins.
+# Build the gated trees first
+# Built in one call with the rest, the gated trees came after the tree above their gates, and the gated flops
+# took their clock about 150 ps after their gate. Built again below the tap, the tree takes in the flops behind
+# the buffered gates as its own sinks.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -clk_nets $tree_nets -max_skew $::env(CTS_MAX_SKEW) -apply_ndr root_only
+clock_tree_synthesis -clk_nets [lrange $tree_nets 2 end] -max_skew $::env(CTS_MAX_SKEW) \
+    -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none
 
-# Clock the divider from the tap
+# Build the trees below the tap and the cfg_clk root
+clock_tree_synthesis -clk_nets [lrange $tree_nets 0 1] -max_skew $::env(CTS_MAX_SKEW) \
+    -max_slew $::env(CTS_MAX_SLEW) -apply_ndr root_only
+
+# Clock the divider from the trunk, CTS_DIVIDER_LEAD stages ahead of the tap
 # Clocked like any register, the divider would start cfg_clk as late as the core_clk registers, and cfg_clk
-# would reach its own registers about 450 ps after them. From the tap, cfg_clk starts a tree depth earlier.
+# would reach its own registers about 450 ps after them. From the tap, in a trial, cfg_clk still came with the
+# latest core_clk registers; two trunk stages earlier it comes among them.
+set divider_net [lindex $trunk end-$::env(CTS_DIVIDER_LEAD)]
 set divider_clock [$divider findITerm CLK]
 $divider_clock disconnect
-$divider_clock connect $tap
+$divider_clock connect $divider_net
+puts "cts: divider clocked from [$divider_net getName], $::env(CTS_DIVIDER_LEAD) stages ahead of the tap"
 
 # Find the leaves of the core tree
 set leaves {}

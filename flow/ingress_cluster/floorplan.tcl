@@ -90,13 +90,16 @@ puts [format "floorplan: packet SRAM pairs with %.2f um channels, %.2f um apart"
 # Place the route SRAMs in one row of eight mirrored pairs, centred under u_port2 to u_port5
 # The row sits MACRO_ROW_GAP above the packet SRAMs, so the band above it, up to the partitions, holds the lookup
 # engine, stash and insertion unit. Over the SRAMs only M6 runs east to west, and with the rows abutting, global
-# routing overflowed on M6 along their seam; the gap gives M2 and M4 tracks there. Way w takes pairs 2w and 2w+1. Neighbouring pairs abut on their pinless edges, and each
-# channel keeps 14 um of rows inside the halos, the least that still gets taps, to keep the row short: the
-# read stage gathers words from all sixteen banks in the SRAM's own cycle.
+# routing overflowed on M6 along their seam; the gap gives M2 and M4 tracks there. Way w takes pairs 2w and 2w+1.
+# Each channel keeps 14 um of rows inside the halos, the least that still gets taps, to keep the row short: the
+# read stage gathers words from all sixteen banks in the SRAM's own cycle. Neighbouring pairs stand
+# MACRO_PAIR_GAP apart on their pinless edges, since abutting SRAMs put their M4 shapes closer than the spacing
+# rule; the halos cover the gap, so it gets no rows.
 lassign [master_size [dict get $route_banks 0]] route_width
 set route_channel [expr {14.04 + 2 * $::env(MACRO_ROWS_HALO_X)}]
 set route_pair [expr {2 * $route_width + $route_channel}]
-set route_row [expr {8 * $route_pair}]
+set route_gap $::env(MACRO_PAIR_GAP)
+set route_row [expr {8 * $route_pair + 7 * $route_gap}]
 set route_centre [expr {([lindex $partition_x 2] + [lindex $partition_x 5] + $partition_width) / 2}]
 set buffer_top [expr {double([[[dict get $buffer_banks 0 0] getBBox] yMax]) / $dbu}]
 set route_y [expr {$core_bottom + ceil(($buffer_top + $::env(MACRO_ROW_GAP) - $core_bottom) / $row - 0.001) * $row}]
@@ -108,10 +111,10 @@ for {set pair 0} {$pair < 8} {incr pair} {
         -location [list $left $route_y] -orientation MY
     set upper [dict get $route_banks [expr {2 * $pair + 1}]]
     place_macro -macro_name [$upper getName] -location [list $right $route_y] -orientation R0
-    set left [expr {ceil(double([[$upper getBBox] xMax]) / $dbu / $site - 0.001) * $site}]
+    set left [snap [expr {double([[$upper getBBox] xMax]) / $dbu + $route_gap}] $site]
 }
-puts [format "floorplan: route SRAM row at y %.2f um, x %.2f to %.2f um, band of %.2f um above it" \
-    $route_y $route_west [expr {$route_west + $route_row}] [expr {$partition_y - $route_y - $sram_height}]]
+puts [format "floorplan: route SRAM row at y %.2f um, x %.2f to %.2f um, pairs %.2f um apart, band of %.2f um above it" \
+    $route_y $route_west [expr {$route_west + $route_row}] $route_gap [expr {$partition_y - $route_y - $sram_height}]]
 
 # Keep the core reset synchronizer beside its pin in the southwest corner
 # Left free, the placer pulls it toward the reset registers in the middle band, and rst_n then crosses the core.
