@@ -4,9 +4,9 @@ Design review
 The plan was reviewed before design work from the requirements and the plan
 alone, and a second review later worked further cases through it. Rows R1 to
 R13 are the first review's findings and S1 to S4 the second's. Rows F1 to F3
-are faults found while the RTL and the testbench were built, and F4 to F9
+are faults found while the RTL and the testbench were built, and F4 to F10
 faults found since in synthesis, the netlist checks and layout. Every finding
-held. The specification carries each fix, and F9 has none yet. Bench runs
+held. The specification carries each fix, and F9 and F10 have none yet. Bench runs
 are named by their ``+test`` argument, and all 12 pass on the current RTL at
 ``DESKEW_DEPTH`` 8. Layout and timing runs are named by their run record.
 R9 to R13 have layout runs now, and none of them has been through sign-off.
@@ -263,3 +263,19 @@ R9 to R13 have layout runs now, and none of them has been through sign-off.
      - None yet. The trunk and the split of the cap must be planned again.
      - "Top, core clock trunk and trees" and "Top, first route to GDS": not
        met
+   * - F10
+     - Back-to-back 66-byte packets on every port to prefixes sharing one
+       bank (``test=small_packets``), with the lane traffic one word slot
+       later than in the zero-start run, fill port 1's delay FIFO to its 24
+       words at about 4,100 ns. The FIFO's output side drains one word every
+       two cycles, the rate at which words arrive, so a backlog left by a
+       long lookup wait never drains while traffic continues. Words are then
+       overwritten, and packets leave with the routes of later packets. The
+       derivation that 24 words cannot overflow assumed the backlog drains.
+     - serious
+     - None yet. A packet must be dropped whole at its start when the FIFO
+       cannot hold its worst wait, or the output side must drain faster than
+       the input fills it.
+     - Gate-level runs of ``test=small_packets`` from random starts (seeds 2
+       and 3, all ones) and the RTL from a zero start with the traffic moved
+       one slot: fails, and the ``never_full`` assertion fires at 4,205 ns

@@ -43,3 +43,5 @@ top_route_first,pending,ingress_cluster,route,-287.6,-276999.4,4.5,1252 tracks,7
 top_route_outline_clock,pending,ingress_cluster,route,-107.4,-82533.1,-287.1,289 tracks,0,150593,200080,new outline 810.4 x 395.0 um core and 64.5 um band; route SRAM pairs 1.08 um apart; SLVT trunk and partition H-tree; tree slew aim 70 ps; SS insertion to 748.3 ps; hold miss at the scan divider only; partition views of 23:46
 top_route_band_density,pending,ingress_cluster,cts,-150.3,-101352.4,3.2,466 tracks,,,,45% density limits in the band and route SRAM channels and 6.48 um seam; placement WNS -153.6 ps; divider out of the chains; shift hold -91.6 ps; stopped in detailed routing; reverted
 top_route_divider_lead,pending,ingress_cluster,route,-148.8,-96888.2,-12.3,527 tracks,0,158441,200880,layout left in the build; partition views of 00:08; divider plain and two trunk stages ahead of the tap; H-tree buffers joined to the supplies; SS insertion to 824.3 ps and spread 296.5 ps; cfg_clk to 745.7 ps; shift hold -59.4 ps; 31389 hold buffers
+signoff_ingress_port,pending,ingress_port,signoff,20.5,0.0,10.8,0,0,45659,9131,whole sign-off at depth 8: 25 checks pass; gatesim fails in small_packets (delay FIFO overflow); IR 0.68%; utilization 67.6%
+signoff_ingress_cluster_timing,pending,ingress_cluster,signoff,-160.3,-47300.0,-8.4,,0,158441,200880,slack and electrical groups alone on the first routed top; worst paths partition scan_out into top scan flops in func; 11 clock pins over 320 ps slew

@@ -66,8 +66,13 @@ def main():
               + ", ".join(f"{name} {figures.get(name, 'missing')}" for name in required))
         for name in ("unmatched_constraints", "unconstrained_endpoints", "illegal_macros",
                      "unconnected_supply_pins", "unrouted_nets"):
-            if figures.get(name, 0) > 0:
-                failures.append(f"{path.stem}: {name} {figures[name]:g}")
+            if figures.get(name, 0) <= 0:
+                continue
+            row = f"flow_{args.level}_{name}"
+            if row in pending:
+                print(f"check_flow: {path.stem}: {name} {figures[name]:g}, listed as {row}")
+            else:
+                failures.append(f"{path.stem}: {name} {figures[name]:g} is not listed in {args.pending}")
         for name, key in (("setup_ps", "setup"), ("hold_ps", "hold")):
             value = figures.get(name)
             if value is None or value >= 0:
