@@ -1,47 +1,47 @@
 run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
-port_place_first,pending,ingress_port,place,-154.5,-10766.6,-8.9,,,48210,,first placement of the partition RTL; synthesis at medium effort; no repair after placement
-port_place_repair,pending,ingress_port,place,-172.5,-14861.2,9.8,,,,,synthesis at high effort with 5% derate figure; repair after placement; full adder cells on the worst sums
-port_place_adders,pending,ingress_port,place,-20.4,-461.6,17.0,,,54828,10197,full adder cell barred; router at high effort; 61% utilization
-port_cts_first,pending,ingress_port,cts,-58.5,-5446.4,7.5,,,62671,10932,stock tree; 6037 hold buffers; rx tree skew 256 ps; shift hold -83.2 ps on the rx reset synchronizer
-top_place_first,pending,ingress_cluster,place,-67.7,-1867.8,29.9,,,,,provisional partition view; rst_n synchronizer placed mid-band; shift hold -2403.8 ps on an inferred gating check at the cfg_clk mux
-top_place_reset_region,pending,ingress_cluster,place,-87.2,-1978.1,35.6,,,,,reset synchronizer held in the southwest corner; newer RTL; route SRAM to read stage paths worst; shift report not run
-top_place_short_row,pending,ingress_cluster,place,-40.5,-748.3,37.2,,,85248,11095,route SRAM row shortened to 414 um; shift hold -2.2 ps on cfg_rst_n removal; 61.0% utilization
-top_place_scan_budget,pending,ingress_cluster,place,-116.3,-3634.5,33.9,,,,,newer RTL with the parity split between read and compare stages; func scan_out budget of 64 ps across the row; shift rst_n under 1000 ps input delay
-top_place_provisional,pending,ingress_cluster,place,18.5,0.0,42.9,,,85667,11160,scan ports four core cycles outside shift; shift WNS 583.6 ps; SLVT 9.7%; 61.0% utilization; provisional partition view
-top_early_netlist,pending,ingress_cluster,synth,,,,,,70622,,early sign-off on the netlist; constrained 15 of 19 and sdc 19 of 29 before the port and clock-port fixes
-top_early_place,pending,ingress_cluster,place,,,,,,85667,,early sign-off on the placed DEF; all but the partition derate pass; provisional partition view counts as typical only
-top_check_rotated,pending,ingress_cluster,floorplan,,,,,,,,floorplan check on a DEF with u_route_w1_b2 turned to R180; two items fail and it exits 1
-port_route_strip,pending,ingress_port,route,,,,25.6%,,,,lane strip of all lane cells: global routing overflow; route not reached
-port_route_capture_strip,pending,ingress_port,route,-115.1,-617.4,-143.9,0.0%,0,,10852,strip of capture registers only; chains end at the north edge; capture registers on the common rx tree
-port_route_capture_branch,pending,ingress_port,route,-10.7,-18.5,29.9,0.0%,0,54879,11137,capture registers on their own rx branch; chains end at the south edge; shift hold -169.1 ps; 66% utilization
-port_route_rtl_update,pending,ingress_port,route,9.7,0.0,32.1,0.0%,0,54542,11012,same flow on the RTL after its pipelining changes; place WNS 11.3 ps; shift hold -210.0 ps; views and GDS written
-port_route_no_floorplan_repair,pending,ingress_port,route,22.2,0.0,25.6,0.0%,0,54567,11046,floorplan removes synthesis buffers instead of its repair; barred xp cells 7650 to 0 at the floorplan and 2928 after placement; shift hold -197.3 ps
-top_place_partition_views,pending,ingress_cluster,place,-108.8,-8075.2,34.0,,,,,partition's own views and 190.62 um outline; core widened to 888.19 x 403.92 um; scan_in reaches rx_clk scan flops inside the partitions
-top_place_scan_bound,pending,ingress_cluster,place,-71.6,-2199.6,32.8,,,,,scan ports bounded by set_max_delay outside shift; worst a straggling sl2vl pipe flop into u_port0 and the route SRAM read stage
-top_place_settings_regions,pending,ingress_cluster,place,-1052.6,-138628.5,28.3,,,,,regions for the settings pipes under the partitions kept the lookup engine out of the middle band; reverted
-top_place_table_ready,pending,ingress_cluster,place,-687.3,-289463.3,29.0,,,144079,18180,RTL with table_ready into every credit_init register in one cycle; repair grew the top to 144079 cells and 48% SLVT
-top_place_final,pending,ingress_cluster,place,-18.7,-190.6,16.9,,,113007,14076,last RTL on the partition's own views; shift WNS 551.2 ps; SLVT 14.7%; 61.8% utilization; 23 failing endpoints (17 in the lookup engine)
-top_early_partition_views,pending,ingress_cluster,place,,,,,,113007,,early sign-off on the last placement with the partition's own views; only the partition derate fails
-top_scan_port_net,pending,ingress_cluster,place,-486.8,-67862.1,22.5,,,,,top flops swapped and stitched; chains started behind the synthesis buffers at scan_out; scan_en timed over one core period; stopped in the tree stage
-top_scan_partition_pin,pending,ingress_cluster,place,-258.2,-9488.3,23.8,,,,,chains start at the partition pin and its synthesis buffers are dropped; scan_en bounded to half the scan period
-top_cts_first_trunk,pending,ingress_cluster,cts,-427.0,-469208.2,-652.9,,,,,eight LVT trunk buffers to the sink centre; SS insertion 906 to 1269 ps at the top's flops and 1429 to 1707 ps at cfg_clk flops; 26845 hold buffers; shift hold -509.5 ps
-top_cts_clock_gates,pending,ingress_cluster,cts,-363.3,-442458.7,-2.9,,,,225844,RTL with 1097 clock gates; first trunk buffer at the mux; spread 339.6 ps across both levels; shift hold -479.5 ps; global route overflow 1746 tracks at the SRAM seam; stopped
-port_synth_rx_gating,pending,ingress_port,synth,,,,,,37681,7900.4,kit-cell rx clock mux and FIFO crossing bound written by clock; 2599 clock gates for 15261 bits against 1675 for 9717; 47750 cells and 8539.1 um2 before
-port_route_shift_ports,pending,ingress_port,route,15.3,0.0,30.3,,,,,lane inputs and rx_rst_n at 2500 ps in shift; M5 clock wires and BUFx12f/BUFx8 LVT tree; shift hold -152.5 ps on scan steps from the core tree to the rx tree
-port_route_scan_clock,pending,ingress_port,route,17.3,0.0,28.8,,,,,scan_clk in the flow after the tree; 6944 hold buffers; shift hold -201.1 ps where SI endpoints keep func setup
-port_route_rx_first,pending,ingress_port,route,7.8,0.0,36.1,,0,,10660,rx clock gates; rx flops first in each chain; shift hold -187.8 ps at the four steps from scan_in
-port_route_scan_ports,pending,ingress_port,route,18.9,0.0,37.2,,0,,10666,scan ports on scan_clk in the flow; shift hold -140.6 ps at the same four endpoints
-port_route_scan_in_setup,pending,ingress_port,route,-505.5,-1765.9,33.5,,,,,setup from scan_in to the rx flops left out of the flow; func misses at those four SI endpoints; reverted
-port_route_rx_last,pending,ingress_port,route,13.6,0.0,30.0,,0,,10638,rx flops last in each chain; shift WNS 2356.9 ps and hold 30.0 ps as read on the propagated tree
-port_route_clock_slvt,pending,ingress_port,route,7.4,0.0,33.7,,0,50812,10628,SLVT BUFx12f/BUFx8 tree; core_clk insertion 174.0-229.6 ps SS and 107.3-146.9 ps FF; shift WNS 2361.7 ps and hold 33.7 ps; SLVT 7.7%; no unconnected supply pin
-port_place_depth4,pending,ingress_port,place,11.8,,8.7,,,34744,7686,DESKEW_DEPTH 4 in a trial copy; synthesis 31479 cells; die 142.83 um high
-port_place_depth8,pending,ingress_port,place,11.2,,8.7,,,37289,8253,DESKEW_DEPTH 8 in a trial copy; synthesis 34010 cells; nearest 37000 placed
-port_place_depth9,pending,ingress_port,place,13.0,,9.9,,,37390,8361,DESKEW_DEPTH 9 in a trial copy; synthesis 33741 cells
-port_place_depth18,pending,ingress_port,place,23.8,,10.1,,,41497,9542,DESKEW_DEPTH 18 as committed; synthesis 37681 cells; die 176.04 um high
-port_early_budgets,pending,ingress_port,place,,,,,,41497,,early sign-off with the partition's own port budgets; lock placement exceptions constrained sdc pass; SIGNOFF PARTIAL
-top_route_first,pending,ingress_cluster,route,-287.6,-276999.4,4.5,1252 tracks,7,162771,227962,route SRAM row 4.32 um above the packet SRAMs; divider on the trunk tap; 35783 hold buffers; shift hold -423.0 ps at the AXI outputs; M4 spacing where route SRAM pairs abut; GDS written with the partition's GDS
-top_route_outline_clock,pending,ingress_cluster,route,-107.4,-82533.1,-287.1,289 tracks,0,150593,200080,new outline 810.4 x 395.0 um core and 64.5 um band; route SRAM pairs 1.08 um apart; SLVT trunk and partition H-tree; tree slew aim 70 ps; SS insertion to 748.3 ps; hold miss at the scan divider only; partition views of 23:46
-top_route_band_density,pending,ingress_cluster,cts,-150.3,-101352.4,3.2,466 tracks,,,,45% density limits in the band and route SRAM channels and 6.48 um seam; placement WNS -153.6 ps; divider out of the chains; shift hold -91.6 ps; stopped in detailed routing; reverted
-top_route_divider_lead,pending,ingress_cluster,route,-148.8,-96888.2,-12.3,527 tracks,0,158441,200880,layout left in the build; partition views of 00:08; divider plain and two trunk stages ahead of the tap; H-tree buffers joined to the supplies; SS insertion to 824.3 ps and spread 296.5 ps; cfg_clk to 745.7 ps; shift hold -59.4 ps; 31389 hold buffers
-signoff_ingress_port,pending,ingress_port,signoff,20.5,0.0,10.8,0,0,45659,9131,whole sign-off at depth 8: 25 checks pass; gatesim fails in small_packets (delay FIFO overflow); IR 0.68%; utilization 67.6%
-signoff_ingress_cluster_timing,pending,ingress_cluster,signoff,-160.3,-47300.0,-8.4,,0,158441,200880,slack and electrical groups alone on the first routed top; worst paths partition scan_out into top scan flops in func; 11 clock pins over 320 ps slew
+port_place_first,8a7a3ae,ingress_port,place,-154.5,-10766.6,-8.9,,,48210,,first placement of the partition RTL; synthesis at medium effort; no repair after placement
+port_place_repair,8a7a3ae,ingress_port,place,-172.5,-14861.2,9.8,,,,,synthesis at high effort with 5% derate figure; repair after placement; full adder cells on the worst sums
+port_place_adders,8a7a3ae,ingress_port,place,-20.4,-461.6,17.0,,,54828,10197,full adder cell barred; router at high effort; 61% utilization
+port_cts_first,8a7a3ae,ingress_port,cts,-58.5,-5446.4,7.5,,,62671,10932,stock tree; 6037 hold buffers; rx tree skew 256 ps; shift hold -83.2 ps on the rx reset synchronizer
+top_place_first,8a7a3ae,ingress_cluster,place,-67.7,-1867.8,29.9,,,,,provisional partition view; rst_n synchronizer placed mid-band; shift hold -2403.8 ps on an inferred gating check at the cfg_clk mux
+top_place_reset_region,8a7a3ae,ingress_cluster,place,-87.2,-1978.1,35.6,,,,,reset synchronizer held in the southwest corner; newer RTL; route SRAM to read stage paths worst; shift report not run
+top_place_short_row,8a7a3ae,ingress_cluster,place,-40.5,-748.3,37.2,,,85248,11095,route SRAM row shortened to 414 um; shift hold -2.2 ps on cfg_rst_n removal; 61.0% utilization
+top_place_scan_budget,8a7a3ae,ingress_cluster,place,-116.3,-3634.5,33.9,,,,,newer RTL with the parity split between read and compare stages; func scan_out budget of 64 ps across the row; shift rst_n under 1000 ps input delay
+top_place_provisional,f054691,ingress_cluster,place,18.5,0.0,42.9,,,85667,11160,scan ports four core cycles outside shift; shift WNS 583.6 ps; SLVT 9.7%; 61.0% utilization; provisional partition view
+top_early_netlist,8a7a3ae,ingress_cluster,synth,,,,,,70622,,early sign-off on the netlist; constrained 15 of 19 and sdc 19 of 29 before the port and clock-port fixes
+top_early_place,8a7a3ae,ingress_cluster,place,,,,,,85667,,early sign-off on the placed DEF; all but the partition derate pass; provisional partition view counts as typical only
+top_check_rotated,8a7a3ae,ingress_cluster,floorplan,,,,,,,,floorplan check on a DEF with u_route_w1_b2 turned to R180; two items fail and it exits 1
+port_route_strip,8a7a3ae,ingress_port,route,,,,25.6%,,,,lane strip of all lane cells: global routing overflow; route not reached
+port_route_capture_strip,8a7a3ae,ingress_port,route,-115.1,-617.4,-143.9,0.0%,0,,10852,strip of capture registers only; chains end at the north edge; capture registers on the common rx tree
+port_route_capture_branch,8a7a3ae,ingress_port,route,-10.7,-18.5,29.9,0.0%,0,54879,11137,capture registers on their own rx branch; chains end at the south edge; shift hold -169.1 ps; 66% utilization
+port_route_rtl_update,8a7a3ae,ingress_port,route,9.7,0.0,32.1,0.0%,0,54542,11012,same flow on the RTL after its pipelining changes; place WNS 11.3 ps; shift hold -210.0 ps; views and GDS written
+port_route_no_floorplan_repair,8a7a3ae,ingress_port,route,22.2,0.0,25.6,0.0%,0,54567,11046,floorplan removes synthesis buffers instead of its repair; barred xp cells 7650 to 0 at the floorplan and 2928 after placement; shift hold -197.3 ps
+top_place_partition_views,f054691,ingress_cluster,place,-108.8,-8075.2,34.0,,,,,partition's own views and 190.62 um outline; core widened to 888.19 x 403.92 um; scan_in reaches rx_clk scan flops inside the partitions
+top_place_scan_bound,f054691,ingress_cluster,place,-71.6,-2199.6,32.8,,,,,scan ports bounded by set_max_delay outside shift; worst a straggling sl2vl pipe flop into u_port0 and the route SRAM read stage
+top_place_settings_regions,f054691,ingress_cluster,place,-1052.6,-138628.5,28.3,,,,,regions for the settings pipes under the partitions kept the lookup engine out of the middle band; reverted
+top_place_table_ready,f054691,ingress_cluster,place,-687.3,-289463.3,29.0,,,144079,18180,RTL with table_ready into every credit_init register in one cycle; repair grew the top to 144079 cells and 48% SLVT
+top_place_final,8a7a3ae,ingress_cluster,place,-18.7,-190.6,16.9,,,113007,14076,last RTL on the partition's own views; shift WNS 551.2 ps; SLVT 14.7%; 61.8% utilization; 23 failing endpoints (17 in the lookup engine)
+top_early_partition_views,f054691,ingress_cluster,place,,,,,,113007,,early sign-off on the last placement with the partition's own views; only the partition derate fails
+top_scan_port_net,a4b2735,ingress_cluster,place,-486.8,-67862.1,22.5,,,,,top flops swapped and stitched; chains started behind the synthesis buffers at scan_out; scan_en timed over one core period; stopped in the tree stage
+top_scan_partition_pin,a4b2735,ingress_cluster,place,-258.2,-9488.3,23.8,,,,,chains start at the partition pin and its synthesis buffers are dropped; scan_en bounded to half the scan period
+top_cts_first_trunk,a4b2735,ingress_cluster,cts,-427.0,-469208.2,-652.9,,,,,eight LVT trunk buffers to the sink centre; SS insertion 906 to 1269 ps at the top's flops and 1429 to 1707 ps at cfg_clk flops; 26845 hold buffers; shift hold -509.5 ps
+top_cts_clock_gates,a4b2735,ingress_cluster,cts,-363.3,-442458.7,-2.9,,,,225844,RTL with 1097 clock gates; first trunk buffer at the mux; spread 339.6 ps across both levels; shift hold -479.5 ps; global route overflow 1746 tracks at the SRAM seam; stopped
+port_synth_rx_gating,a4b2735,ingress_port,synth,,,,,,37681,7900.4,kit-cell rx clock mux and FIFO crossing bound written by clock; 2599 clock gates for 15261 bits against 1675 for 9717; 47750 cells and 8539.1 um2 before
+port_route_shift_ports,a4b2735,ingress_port,route,15.3,0.0,30.3,,,,,lane inputs and rx_rst_n at 2500 ps in shift; M5 clock wires and BUFx12f/BUFx8 LVT tree; shift hold -152.5 ps on scan steps from the core tree to the rx tree
+port_route_scan_clock,a4b2735,ingress_port,route,17.3,0.0,28.8,,,,,scan_clk in the flow after the tree; 6944 hold buffers; shift hold -201.1 ps where SI endpoints keep func setup
+port_route_rx_first,a4b2735,ingress_port,route,7.8,0.0,36.1,,0,,10660,rx clock gates; rx flops first in each chain; shift hold -187.8 ps at the four steps from scan_in
+port_route_scan_ports,a4b2735,ingress_port,route,18.9,0.0,37.2,,0,,10666,scan ports on scan_clk in the flow; shift hold -140.6 ps at the same four endpoints
+port_route_scan_in_setup,a4b2735,ingress_port,route,-505.5,-1765.9,33.5,,,,,setup from scan_in to the rx flops left out of the flow; func misses at those four SI endpoints; reverted
+port_route_rx_last,a4b2735,ingress_port,route,13.6,0.0,30.0,,0,,10638,rx flops last in each chain; shift WNS 2356.9 ps and hold 30.0 ps as read on the propagated tree
+port_route_clock_slvt,a4b2735,ingress_port,route,7.4,0.0,33.7,,0,50812,10628,SLVT BUFx12f/BUFx8 tree; core_clk insertion 174.0-229.6 ps SS and 107.3-146.9 ps FF; shift WNS 2361.7 ps and hold 33.7 ps; SLVT 7.7%; no unconnected supply pin
+port_place_depth4,a4b2735,ingress_port,place,11.8,,8.7,,,34744,7686,DESKEW_DEPTH 4 in a trial copy; synthesis 31479 cells; die 142.83 um high
+port_place_depth8,a4b2735,ingress_port,place,11.2,,8.7,,,37289,8253,DESKEW_DEPTH 8 in a trial copy; synthesis 34010 cells; nearest 37000 placed
+port_place_depth9,a4b2735,ingress_port,place,13.0,,9.9,,,37390,8361,DESKEW_DEPTH 9 in a trial copy; synthesis 33741 cells
+port_place_depth18,a4b2735,ingress_port,place,23.8,,10.1,,,41497,9542,DESKEW_DEPTH 18 as committed; synthesis 37681 cells; die 176.04 um high
+port_early_budgets,a4b2735,ingress_port,place,,,,,,41497,,early sign-off with the partition's own port budgets; lock placement exceptions constrained sdc pass; SIGNOFF PARTIAL
+top_route_first,a4b2735,ingress_cluster,route,-287.6,-276999.4,4.5,1252 tracks,7,162771,227962,route SRAM row 4.32 um above the packet SRAMs; divider on the trunk tap; 35783 hold buffers; shift hold -423.0 ps at the AXI outputs; M4 spacing where route SRAM pairs abut; GDS written with the partition's GDS
+top_route_outline_clock,d67fbb5,ingress_cluster,route,-107.4,-82533.1,-287.1,289 tracks,0,150593,200080,new outline 810.4 x 395.0 um core and 64.5 um band; route SRAM pairs 1.08 um apart; SLVT trunk and partition H-tree; tree slew aim 70 ps; SS insertion to 748.3 ps; hold miss at the scan divider only; partition views of 23:46
+top_route_band_density,d67fbb5,ingress_cluster,cts,-150.3,-101352.4,3.2,466 tracks,,,,45% density limits in the band and route SRAM channels and 6.48 um seam; placement WNS -153.6 ps; divider out of the chains; shift hold -91.6 ps; stopped in detailed routing; reverted
+top_route_divider_lead,d67fbb5,ingress_cluster,route,-148.8,-96888.2,-12.3,527 tracks,0,158441,200880,layout left in the build; partition views of 00:08; divider plain and two trunk stages ahead of the tap; H-tree buffers joined to the supplies; SS insertion to 824.3 ps and spread 296.5 ps; cfg_clk to 745.7 ps; shift hold -59.4 ps; 31389 hold buffers
+signoff_ingress_port,d81c137,ingress_port,signoff,20.5,0.0,10.8,0,0,45659,9131,whole sign-off at depth 8: 25 checks pass; gatesim fails in small_packets (delay FIFO overflow); IR 0.68%; utilization 67.6%
+signoff_ingress_cluster_timing,d81c137,ingress_cluster,signoff,-160.3,-47300.0,-8.4,,0,158441,200880,slack and electrical groups alone on the first routed top; worst paths partition scan_out into top scan flops in func; 11 clock pins over 320 ps slew
