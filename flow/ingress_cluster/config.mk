@@ -109,6 +109,7 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export PRE_CTS_TCL         = $(LEVEL_DIR)/cts.tcl
 export CTS_TRUNK_BUFFER    = BUFx16f_ASAP7_75t_SL
 export CTS_TRUNK_SPACING   = 90
+export CTS_TREE_SCRIPT     = $(PROJECT_DIR)/tools/cts_tree.tcl
 export CTS_MAX_SKEW        = 40
 # At the libraries' own slew aim of 33 ps the tree below the tap took 540 ps; at 70 ps it takes 300 to 340 ps.
 export CTS_MAX_SLEW        = 70

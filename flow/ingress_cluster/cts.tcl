@@ -254,17 +254,20 @@ foreach net [list $tap $cfg_root] {
 }
 puts "cts: $gates clock gates below the core_clk tap and the cfg_clk root"
 
+# Read the tree builder's bounds
+source $::env(CTS_TREE_SCRIPT)
+
 # Build the gated trees first
 # Built in one call with the rest, the gated trees came after the tree above their gates, and the gated flops
 # took their clock about 150 ps after their gate. Built again below the tap, the tree takes in the flops behind
 # the buffered gates as its own sinks.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -clk_nets [lrange $tree_nets 2 end] -max_skew $::env(CTS_MAX_SKEW) \
-    -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none
+clock_tree_synthesis -clk_nets [lrange $tree_nets 2 end] {*}$tree_args \
+    -apply_ndr none
 
 # Build the trees below the tap and the cfg_clk root
-clock_tree_synthesis -clk_nets [lrange $tree_nets 0 1] -max_skew $::env(CTS_MAX_SKEW) \
-    -max_slew $::env(CTS_MAX_SLEW) -apply_ndr root_only
+clock_tree_synthesis -clk_nets [lrange $tree_nets 0 1] {*}$tree_args \
+    -apply_ndr root_only
 
 # Clock the divider from the trunk, CTS_DIVIDER_LEAD stages ahead of the tap
 # Clocked like any register, the divider would start cfg_clk as late as the core_clk registers, and cfg_clk
