@@ -6,11 +6,11 @@ SIGNOFF_OUT  := build/signoff
 
 # Stage that integration runs each level to
 ci_stage_ingress_port    ?= abstract
-ci_stage_ingress_cluster ?= place
+ci_stage_ingress_cluster ?= final
 
 # Stage database whose results the checks read
 check_db_ingress_port    ?= 5_route
-check_db_ingress_cluster ?= 3_place
+check_db_ingress_cluster ?= 5_route
 
 .PHONY: ci test model-test bench model formal signoff ci-function ci-flow ci-checks ci-early ci-equiv
 
