@@ -39,7 +39,7 @@ runs are named in `runs/runs.csv` and `runs/signoff.csv`.
 | Static IR drop | 0.75% / 1.75% per rail | 0.68% (sign-off) | not run |
 | Routing | M1-M6 / M1-M7, no markers | 0 markers, DRC and LVS pass (sign-off) | 0 markers, 527 tracks of global-route overflow |
 | Coverage | 90% lines and branches | 99.2% lines, 97.8% branches (sign-off) | not run at the top |
-| Mutants | 26 of 30, 14 of 20 in control | caught 26 of 30, 18 of 20 (sign-off) | caught 26 of 30, 19 of 20 |
+| Mutants | 26 of 30, 14 of 20 in control | caught 26 of 30, 18 of 20 (sign-off) | caught 25 of 30, 19 of 20: missed, survivors listed |
 
 The partition's outline is 92.0 x 153.4 um (14,112 um2). The top's die is
 812.6 x 397.2 um (322,750 um2, 2.05:1), with 4.32 um channels between the
@@ -79,9 +79,18 @@ to `/var/cache/igr/build` where that folder exists.
 - Top clock: core_clk insertion (824 ps) and spread (297 ps) miss the 650 ps
   cap and 120 ps skew. The SRAM clock pins hang on far tree leaves.
 - Top routing: 527 tracks of global-route overflow in the middle band.
-- Gate-level simulation from random start states: `test=small_packets` pairs
-  lookup results with the wrong packets at port 1, so some state is not
-  cleared by reset.
+- Delay FIFO overflow (design review F10): with back-to-back 66-byte
+  packets and the lane traffic one word slot later, port 1's 24-word delay
+  FIFO fills and packets leave with later packets' routes. Gate-level runs
+  from random starts show it in `test=small_packets`; the room check at
+  packet start must be redesigned.
+- The top's mutant draw catches 25 of 30 (26 needed); the survivors are
+  listed in `signoff/pending`.
+- The partition's timing views have arcs for functional mode only, so the
+  top's scan paths behind a partition's `scan_out` are untimed in shift and
+  timed through rx_clk in func.
+- The floorplan stage's input hash leaves out the top's footprint script and
+  its die and core areas, so a change there needs `make clean` of that level.
 - The top has not had a whole sign-off run: at 158,441 placed cells it is
   beyond what the command fits on this machine, and the hold buffers must
   come down first. Its timing, electrical and clock groups were run alone.
