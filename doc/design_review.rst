@@ -8,7 +8,7 @@ are faults found while the RTL and the testbench were built, and F4 to F10
 faults found since in synthesis, the netlist checks and layout. Every finding
 held. The specification carries each fix, and F9 and F10 have none yet. Bench runs
 are named by their ``+test`` argument, and all 12 pass on the current RTL at
-``DESKEW_DEPTH`` 8. Layout and timing runs are named by their run record.
+``DESKEW_DEPTH`` 8 from a zero start. Layout and timing runs are named by their run record.
 R9 to R13 have layout runs now, and none of them has been through sign-off.
 
 .. list-table::
@@ -178,7 +178,9 @@ R9 to R13 have layout runs now, and none of them has been through sign-off.
      - A packet whose port has ``LOOKUP_CREDITS`` lookups outstanding at its
        first word is dropped whole as no_room before its lookup, and its
        credit is returned.
-     - ``test=small_packets``: passes, with packets dropped for room
+     - ``test=small_packets``: passes from a zero start, with packets
+       dropped for room; fails from random starts, where the traffic lies
+       one word slot later and the delay FIFO still overflows (F10): open
    * - F1
      - Under age order with the room check the worst bank wait is 34 cycles,
        so a first word waits up to 46 cycles and the plan's 12-word delay
