@@ -288,8 +288,10 @@ each chain, in their snake order, and the flops of the rx domain
 tree once, from a core flop. In shift mode the rx tree is the later one, and
 a chain that stepped onto it many times missed hold by up to 300 ps at each
 step. Hold repair delays the one step, where the core period leaves room for
-it. Each chain therefore ends near the north edge, and its ``scan_out`` is
-driven across the partition, under the crossing bound in func mode.
+it. The core flop that the snake reaches last then closes the chain, so
+that ``scan_out`` is driven from core_clk near the south edge, and the top
+times it against the clock that its own chains run on. The step back from
+the rx tree is launched late and caught early, so it needs no hold repair.
 ``scan_in[c]`` feeds the first flop of chain ``c`` and the last drives
 ``scan_out[c]``. The ASAP7 scan flop has only an inverted output, so the
 shifted data inverts at every stage.

@@ -2,8 +2,9 @@
 
 # Stitch the scan flops into SCAN_CHAINS chains of equal length by place:
 # the core is cut into upright bands of equal flop count, one a chain, and
-# each chain snakes through its band from north to south, so that it ends
-# near the scan_out pins unless SCAN_LAST_ROOTS puts flops behind the rest.
+# each chain snakes through its band from north to south towards the
+# scan_out pins. Flops on SCAN_LAST_ROOTS go behind the rest, ahead of the
+# chain's last flop.
 # SDFH has only QN, so every stage inverts the shifted data.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -69,6 +70,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set order [concat $early $late]
 
+    # End the chain on a core flop again
+    # scan_out then leaves on core_clk, as the top's chains do in both modes, and the partition's view times it
+    # from that clock. The step back off the later root is launched late and caught early, so it holds.
+    if {[llength $late] && [llength $early] > 1} {
+        set order [concat [lrange $early 0 end-1] $late [lrange $early end end]]
+    }
+
     # Join scan_in to the first flop, each flop to the next, the last to scan_out
     set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     if {$in_net eq "NULL"} {
@@ -101,5 +109,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
         if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
     }
-    puts "scan: chain $chain holds [llength $order] flops, the last [llength $late] on a later root"
+    puts "scan: chain $chain holds [llength $order] flops, [llength $late] on a later root ahead of the last"
 }
