@@ -28,6 +28,9 @@ ingress_cluster_models   = $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.
 ingress_port_rtl         = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ingress_cluster_rtl      = $(ingress_port_rtl) $(ingress_cluster_models)
 
+# Kit cells that the RTL's clock mux wrapper instantiates
+RTL_CELL_MODELS = $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(CELL_MODELS)/asap7sc7p5t_OA_RVT_TT_201020.v
+
 .PHONY: sim-checks $(SIM_CHECKS)
 .SECONDEXPANSION:
 
@@ -70,7 +73,7 @@ $(addsuffix .xprop,$(SIM_LEVELS)): %.xprop: $(SIM_BUILD)/cells/models.f $$($$*_n
 	@test -f tests/xprop/$*_xprop_tb.sv || { echo "xprop: FAIL no testbench for $*"; exit 1; }
 	@cp $(SIM_BUILD)/cells/models.f $(SIM_BUILD)/$@/gate.f
 	@for file in $(abspath $($*_models) $($*_netlists) tests/xprop/$*_xprop_tb.sv); do echo $$file; done >> $(SIM_BUILD)/$@/gate.f
-	@for file in $(abspath $($*_rtl) tests/xprop/$*_xprop_tb.sv); do echo $$file; done > $(SIM_BUILD)/$@/rtl.f
+	@for file in $(RTL_CELL_MODELS) $(abspath $($*_rtl) tests/xprop/$*_xprop_tb.sv); do echo $$file; done > $(SIM_BUILD)/$@/rtl.f
 	@echo "xprop: $* netlist"
 	@cd $(SIM_BUILD)/$@ && $(SIM_EXE) sim -f gate.f --top $*_xprop_tb $(SIM_GATE_ARGS) --seed $(SIM_SEED)
 	@echo "xprop: $* RTL"
