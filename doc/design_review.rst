@@ -6,7 +6,7 @@ alone, and a second review later worked further cases through it. Rows R1 to
 R13 are the first review's findings and S1 to S4 the second's. Rows F1 to F3
 are faults found while the RTL and the testbench were built, and F4 to F10
 faults found since in synthesis, the netlist checks and layout. Every finding
-held. The specification carries each fix, and F9 and F10 have none yet. Bench runs
+held. The specification carries each fix, and F9 has none yet. Bench runs
 are named by their ``+test`` argument, and all 12 pass on the current RTL at
 ``DESKEW_DEPTH`` 8 from a zero start. Layout and timing runs are named by their run record.
 R9 to R13 have layout runs now, and none of them has been through sign-off.
@@ -178,9 +178,8 @@ R9 to R13 have layout runs now, and none of them has been through sign-off.
      - A packet whose port has ``LOOKUP_CREDITS`` lookups outstanding at its
        first word is dropped whole as no_room before its lookup, and its
        credit is returned.
-     - ``test=small_packets``: passes from a zero start, with packets
-       dropped for room; fails from random starts, where the traffic lies
-       one word slot later and the delay FIFO still overflows (F10): open
+     - ``test=small_packets``: passes from a zero start and, since the fix
+       of F10, from random starts, with packets dropped for room
    * - F1
      - Under age order with the room check the worst bank wait is 34 cycles,
        so a first word waits up to 46 cycles and the plan's 12-word delay
@@ -275,9 +274,17 @@ R9 to R13 have layout runs now, and none of them has been through sign-off.
        overwritten, and packets leave with the routes of later packets. The
        derivation that 24 words cannot overflow assumed the backlog drains.
      - serious
-     - None yet. A packet must be dropped whole at its start when the FIFO
-       cannot hold its worst wait, or the output side must drain faster than
-       the input fills it.
-     - Gate-level runs of ``test=small_packets`` from random starts (seeds 2
-       and 3, all ones) and the RTL from a zero start with the traffic moved
-       one slot: fails, and the ``never_full`` assertion fires at 4,205 ns
+     - The lost slot was the end of each packet cut short after its lookup,
+       which took an output slot of its own (the run cuts a fifth of its
+       packets short).
+       Such a packet now ends with its last stored word, which the parse
+       stage flags as last when the next start arrives. A packet known to
+       fail when its first word leaves takes no cells, and only a packet that
+       will free cells waits for the chain walker. The output side then loses
+       no slot behind a backlog, and the 24 words derived in the
+       specification hold.
+     - RTL runs of ``test=small_packets`` from random starts (seeds 1 to 6
+       with random initial values, and all ones) and from a zero start:
+       all pass, and the fullest delay FIFO holds 12 words, where the zero
+       start reached 24 before. The other 11 runs pass, at 99.98% line rate.
+       The gate-level runs have not been repeated
