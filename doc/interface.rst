@@ -215,7 +215,7 @@ Egress
    * - ``eg{p}_rd_valid``, ``eg{p}_rd_ready``
      - in, out
      - read request; the port takes at most one every two cycles, and
-       ``eg{p}_rd_ready`` falls when its two-entry skid buffer is full
+       ``eg{p}_rd_ready`` falls when its two skid buffers are full
    * - ``eg{p}_rd_cell[5:0]``, ``eg{p}_rd_word[2:0]``
      - in
      - cell and word to read
@@ -224,10 +224,10 @@ Egress
      - 1 frees the cell after this read and returns its credit
    * - ``eg{p}_rdata_valid``
      - out
-     - read data valid, in request order, ``EGRESS_READ_LATENCY`` (7)
+     - read data valid, in request order, ``EGRESS_READ_LATENCY`` (8)
        cycles after the request is taken when requests are taken at least two
        cycles apart, and later by the cycles that a request waits in the skid
-       buffer
+       buffers
    * - ``eg{p}_rdata[255:0]``
      - out
      - the stored word

@@ -224,10 +224,11 @@ Every dropped packet pulses exactly one event, chosen by this priority:
      - accepted (0)
      - none of the above; the descriptor is sent
 
-The event of a packet dropped at rank 1 to 5 is pulsed with its last word at
+The event of a packet that issues no lookup is pulsed with its last word at
 the parse stage. Route_miss and no_buffer are pulsed when the packet's last
-word leaves the delay FIFO. A packet that took cells and then fails VCRC pulses
-vcrc when its last word is stored, and its cells are freed.
+word leaves the delay FIFO. A packet that issued its lookup and is then cut
+short or fails VCRC pulses header or vcrc when its last word leaves the delay
+FIFO, and any cells that it took are freed.
 
 Room check
 ~~~~~~~~~~
@@ -236,8 +237,9 @@ A lookup is outstanding from its request until its result reaches the
 partition. A packet whose word 0 finds ``LOOKUP_CREDITS`` (4) lookups
 outstanding is dropped whole as no_room before its lookup, and its credit is
 returned. This bounds the lookup queue at the top at 32 entries, and with it
-the wait of every lookup, so the delay FIFO sized below can never overflow and
-needs no check of its own.
+the wait of every lookup. The delay FIFO needs no check of its own, because
+its output side loses no word slot (see below), and the bound on the wait
+alone sizes it.
 
 Lookup request and delay FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -271,9 +273,36 @@ wait:
 
 At one word every two cycles, 23 words arrive in 46 cycles, and one more
 entry covers the cycle in which the first word is read as the next is
-written. The delay FIFO has 24 entries. A later packet never waits longer
-behind an earlier one, because words leave at the rate that they arrive, so
-the FIFO holds at most the words of the last 46 cycles.
+written. The delay FIFO has 24 entries.
+
+A later packet never waits longer behind an earlier one. Once the packet at
+the head has its result, the output side takes a word every two cycles and
+loses no slot between packets. A backlog left by one long wait therefore
+drains no faster than words arrive, but it never grows, and the FIFO holds at
+most the words of the last 46 cycles. Because one lost slot per packet
+would add up over a stream of packets and overflow the FIFO, the output side
+follows these rules:
+
+* A packet cut short by the next start ends with its last stored word. When
+  the start arrives the parse stage flags that word as the last, in its FIFO
+  write if it is written in the same cycle, so the cut takes no slot of its
+  own. Only when the word has already left, and the FIFO held nothing behind
+  it, does the end take a slot.
+* A packet that is known to be cut short or to have failed VCRC when its
+  first word leaves takes no cells and is dropped as its last word leaves.
+* At its last word, only a packet that holds cells and will free them waits
+  while the buffer manager is still freeing the cells of an earlier dropped
+  packet, which it does one cell a cycle along the links. Such a packet's
+  first word left before its cut or VCRC result was known, at most three
+  cycles after the next packet's start. Egress reads free at most one cell
+  every two cycles and go first, so the manager frees a chain of up to 17
+  cells within 35 cycles. The next packet's first word then leaves at most
+  39 cycles after its start, inside the 46 cycles of the table.
+
+The last word of a packet also waits for its VCRC result, four cycles after
+it arrived, which stays inside the same 46 cycles. After an rx reset or a
+realignment cuts a packet short, its end takes a slot, but the port then
+drops every packet until it has drained (see restart and credit_init below).
 
 Rewrite
 ~~~~~~~
@@ -524,19 +553,20 @@ The egress crossbar reads a stored word by cell and word number. Read data
 comes in request order, with the cell's link beside it, and a read with
 ``eg{p}_rd_free`` returns the stored word and frees the cell after it. A read
 of a free cell returns undefined data and changes nothing. All ``eg{p}_*``
-signals are registered in the channel of the port's SRAM pair, with a
-two-entry skid buffer on each valid/ready pair.
+signals are registered in the channel of the port's SRAM pair. Each
+valid/ready pair passes two two-entry skid buffers in series, one in the
+channel beside the pins and one beside the partition, because both ends of
+the pair arrive late in the cycle and each buffer can then take its late end
+from close by.
 
 The partition takes at most one read every two cycles. Its ready falls for
-one cycle after each read that it takes, and the skid buffer holds a request
-that comes sooner. When requests are taken at the pins at least two cycles
-apart, ``eg{p}_rdata_valid`` rises ``EGRESS_READ_LATENCY`` (7) cycles after the
-cycle in which the request was taken. A request that waits in the skid buffer
-returns that many cycles later, still in order. A crossbar that requests in
-every cycle has its first three requests taken in consecutive cycles. After
-that ``eg{p}_rd_ready`` is 0 in every other cycle, one read is taken every two
-cycles, and the data returns 9 cycles after each request is taken (7 and 8
-for the first two).
+one cycle after each read that it takes, and the skid buffers hold requests
+that come sooner. Count for each request the cycle in which it was taken at
+the pins, or two cycles after the count of the request before it if that is
+later. ``eg{p}_rdata_valid`` rises ``EGRESS_READ_LATENCY`` (8) cycles after
+that count, in request order. Requests taken at least two cycles apart
+therefore return 8 cycles after they are taken. ``eg{p}_rd_ready`` falls only
+when both skid buffers are full.
 
 Configuration and counters
 --------------------------
@@ -573,7 +603,7 @@ Meeting requests
    * - the insertion and a lookup on one bank, or with no free slot
      - the lookup goes first, except in the reserved cycle
    * - egress read requests in consecutive cycles
-     - taken one every two cycles after the skid buffer fills, data in
+     - taken one every two cycles after the skid buffers fill, data in
        request order
    * - a lookup and an insertion access on one entry
      - see :doc:`route_insertion`; a lookup never misses a key that is
@@ -695,7 +725,7 @@ which the reset pin is high (E1).
        top's first cycle, from E3 to E4, is a read cycle of every buffer
        channel, and so is the partitions' first cycle, from E5. From E4
        ``eg{p}_rd_ready`` is 1 and the clear sweep runs, and a read taken
-       then waits in the skid buffer until its partition has left reset.
+       then waits in the skid buffers until its partition has left reset.
        After E5 every deskew reader hunts for markers. cfg_clk first rises at
        E4. The interface synchronizer is released over the cfg_clk edges at
        E4, E6 and E8, and the configuration registers are reset over the
@@ -754,7 +784,8 @@ and never predicts cell numbers. Its runs are selected with ``+test=NAME``:
    * - ``reset_all +seed=7``
      - all resets together from a random start state
    * - ``small_packets``
-     - 66-byte packets back to back to one way-0 bank, with room drops
+     - 66-byte packets back to back to one way-0 bank, a fifth of them cut
+       short, with room drops
 
 The one-bit pointer step is proved for every depth from 4 to 20 by
 ``tests/formal/run_gray_step.sh`` (``make formal``), and the two Murphi models
