@@ -57,3 +57,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# Lockup latches where a scan chain changes clock tree
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "each passes a chain's shifted bit on the falling edge of the launching flop's clock, so that the step onto another tree meets hold in shift; in func mode scan_en keeps the scan inputs unselected"

@@ -101,13 +101,6 @@ what = "unread_input"
 names = ["rx_lane_start[1]", "rx_lane_start[2]", "rx_lane_start[3]"]
 reason = "every lane flags a packet's start in the same aligned word, and the aligner reads lane 0's flag alone"
 
-# The last flops of each scan chain drive scan_out, which carries data only in shift mode
-[[crossing]]
-scheme = "static"
-from = ["*storage*"]
-to = ["scan_out*"]
-reason = "scan_out is read only in shift mode, where scan_clk clocks every flop; in functional mode it carries no data"
-
 # Lane words cross into core_clk as FIFO entries behind the Gray write pointer
 [[crossing]]
 scheme = "synchroniser"
@@ -130,3 +123,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# Lockup latches where a scan chain changes clock tree
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "each passes a chain's shifted bit on the falling edge of the launching flop's clock, so that the step onto another tree meets hold in shift; in func mode scan_en keeps the scan inputs unselected"

@@ -28,11 +28,42 @@ proc clock_root {inst} {
     return ""
 }
 
-# Flops on the roots of SCAN_LAST_ROOTS end each chain. In shift mode such a
-# root gets the scan clock later than the core tree, so a chain that went back
-# and forth between the trees would miss hold at every step onto the later
-# one. Each chain now steps onto it once, from a flop, where hold repair has
-# the core period's slack to spend, and leaves it at scan_out.
+# Drive a scan_out port through a buffer of its own, since the last flop's output also feeds logic
+proc port_buffer {data port name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm A] connect $data
+    [$buffer findITerm Y] connect $net
+    $port connect $net
+    foreach term [$data getITerms] {
+        if {[$term isOutputSignal]} {
+            lassign [[$term getInst] getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+        }
+    }
+}
+
+# Latch a chain's shifted bit on the launching flop's clock, and return the net that the latch drives
+proc lockup_latch {data launching name} {
+    set block [ord::get_db_block]
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_LOCKUP_CELL)] $name]
+    set net [odb::dbNet_create $block ${name}_q]
+    [$latch findITerm D] connect $data
+    [$latch findITerm CLK] connect [[$launching findITerm CLK] getNet]
+    [$latch findITerm Q] connect $net
+    lassign [$launching getLocation] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    return $net
+}
+
+# Flops on the roots of SCAN_LAST_ROOTS follow the rest of each chain. In
+# shift mode such a root gets the scan clock later than the core tree, and a
+# chain that went back and forth between the trees needed hold repair at every
+# step onto the later one. Each chain now steps onto it once and back once,
+# each time through a lockup latch.
 set last_roots [expr {[info exists ::env(SCAN_LAST_ROOTS)] ? $::env(SCAN_LAST_ROOTS) : ""}]
 
 # Collect scan flops with their places
@@ -66,13 +97,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         foreach pattern $last_roots {
             if {[string match $pattern $root]} { set later 1 }
         }
-        if {$later} { lappend late $flop } else { lappend early $flop }
+        if {$later} { lappend late [concat $flop 1] } else { lappend early [concat $flop 0] }
     }
     set order [concat $early $late]
 
     # End the chain on a core flop again
     # scan_out then leaves on core_clk, as the top's chains do in both modes, and the partition's view times it
-    # from that clock. The step back off the later root is launched late and caught early, so it holds.
+    # from that clock.
     if {[llength $late] && [llength $early] > 1} {
         set order [concat [lrange $early 0 end-1] $late [lrange $early end end]]
     }
@@ -84,8 +115,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         [$block findBTerm "scan_in\[$chain\]"] connect $in_net
     }
     set previous $in_net
+    set previous_tree {}
+    set lockups 0
     foreach flop $order {
         set inst [lindex $flop 0]
+
+        # Put a lockup latch where the chain changes tree
+        # The latch opens when the launching flop's clock falls, so the flop on the other tree takes the shifted
+        # bit half a scan period later, whichever tree is late.
+        set tree [lindex $flop 3]
+        if {$previous_tree ne {} && $tree != $previous_tree} {
+            set previous [lockup_latch $previous $launching "scan_lockup${chain}_[incr lockups]"]
+        }
+        set previous_tree $tree
+        set launching $inst
+
         set si [$inst findITerm SI]
         if {[$si getNet] ne "NULL"} { $si disconnect }
         $si connect $previous
@@ -99,7 +143,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set out_port [$block findBTerm "scan_out\[$chain\]"]
     set old [$out_port getNet]
     $out_port disconnect
-    $out_port connect $previous
+    port_buffer $previous $out_port "scan_out_buffer$chain"
 
     # Drop the tie that held scan_out
     if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
@@ -109,5 +153,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
         if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
     }
-    puts "scan: chain $chain holds [llength $order] flops, [llength $late] on a later root ahead of the last"
+    puts "scan: chain $chain holds [llength $order] flops, [llength $late] on a later root ahead of the last,\
+        $lockups lockup latches"
 }

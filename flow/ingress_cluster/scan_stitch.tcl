@@ -10,6 +10,37 @@ set dbu [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
 set row_pitch [expr {round(5.4 * $dbu)}]
 
+# Drive a scan_out port through a buffer of its own, since the last flop's output also feeds logic
+proc port_buffer {data port name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm A] connect $data
+    [$buffer findITerm Y] connect $net
+    $port connect $net
+    foreach term [$data getITerms] {
+        if {[$term isOutputSignal]} {
+            lassign [[$term getInst] getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+        }
+    }
+}
+
+# Latch a chain's shifted bit on the launching flop's clock, and return the net that the latch drives
+proc lockup_latch {data launching name} {
+    set block [ord::get_db_block]
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_LOCKUP_CELL)] $name]
+    set net [odb::dbNet_create $block ${name}_q]
+    [$latch findITerm D] connect $data
+    [$latch findITerm CLK] connect [[$launching findITerm CLK] getNet]
+    [$latch findITerm Q] connect $net
+    lassign [$launching getLocation] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    return $net
+}
+
 # Find the partition centres
 set centres {}
 foreach inst [$block getInsts] {
@@ -63,7 +94,7 @@ for {set port 0} {$port < $ports} {incr port} {
                 }
             }
             set domain [expr {[$clock getName] eq $cfg_root_name}]
-            lappend band [list $inst [expr {$domain * 100000 - $row}] [expr {$row % 2 ? -$x : $x}]]
+            lappend band [list $inst [expr {$domain * 100000 - $row}] [expr {$row % 2 ? -$x : $x}] $domain]
         }
         set order [lsort -integer -index 1 [lsort -integer -index 2 $band]]
 
@@ -96,9 +127,18 @@ for {set port 0} {$port < $ports} {incr port} {
             }
         }
 
-        # Lead the partition's chain through the band to scan_out
+        # Lead the partition's chain through the band to scan_out, with a lockup latch where it leaves core_clk
+        # The latch opens when the last core_clk flop's clock falls, so the cfg_clk flops take the shifted bit half
+        # a scan period later.
+        set previous_domain 0
+        set lockups 0
         foreach flop $order {
             set inst [lindex $flop 0]
+            if {[lindex $flop 3] != $previous_domain && [info exists launching]} {
+                set previous [lockup_latch $previous $launching "scan_lockup${chain}_[incr lockups]"]
+            }
+            set previous_domain [lindex $flop 3]
+            set launching $inst
             set si [$inst findITerm SI]
             if {[$si getNet] ne "NULL"} { $si disconnect }
             $si connect $previous
@@ -109,7 +149,9 @@ for {set port 0} {$port < $ports} {incr port} {
                 $qn connect $previous
             }
         }
-        $out_port connect $previous
-        puts "scan: chain $chain from $source through [llength $order] top flops, [llength $buffers] buffers dropped"
+        port_buffer $previous $out_port "scan_out_buffer$chain"
+        unset -nocomplain launching
+        puts "scan: chain $chain from $source through [llength $order] top flops and $lockups lockup latches,\
+            [llength $buffers] buffers dropped"
     }
 }

@@ -62,9 +62,11 @@ export POST_FLOORPLAN_TCL  = $(LEVEL_DIR)/floorplan.tcl
 # Scan chains, synchronizers kept out
 export SCAN_CHAINS         = 4
 export SCAN_EXCLUDE        = *.u_sync.chain* u_rx_reset_core_sync.chain*
-# The rx flops end each chain, so that it steps from the core tree to the rx
-# tree once and never back.
+# The rx flops come last in each chain but one core flop, so that it steps
+# from the core tree to the rx tree and back once, through a lockup latch.
 export SCAN_LAST_ROOTS     = u_rx_clock_mux.*
+export SCAN_LOCKUP_CELL    = DLLx1_ASAP7_75t_R
+export SCAN_OUT_BUFFER     = BUFx4f_ASAP7_75t_R
 
 # Lane capture strip, where LANE stands for the lane number
 export STRIP_INSTANCES     = u_aligner.g_lane*LANE*.u_lane.capture*

@@ -9,6 +9,7 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUFx|HB\dxp|CKBUF)")
 INVERTER = re.compile(r"^(INVx|INVxp|CKINVDC)")
+LOCKUP = re.compile(r"^DLLx")
 NAME = r"(?:\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)"
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(" + NAME + r"|\{[^}]*\})\s*\)")
 
@@ -134,6 +135,9 @@ def trace(modules, module, chain, memo):
             net = resolve(module, pins["SI"])
         elif BUFFER.match(cell):
             net = resolve(module, pins["A"])
+        elif LOCKUP.match(cell) and pin == "Q":
+            # A lockup latch passes the bit within the shift cycle, so it adds no stage
+            net = resolve(module, pins["D"])
         elif INVERTER.match(cell):
             inversions += 1
             net = resolve(module, pins["A"])
