@@ -96,6 +96,8 @@ export SOUTHWEST_KEEPOUT   = 20 40
 # cfg_clk mux takes scan_clk in its place.
 export POST_FLOORPLAN_TCL  = $(LEVEL_DIR)/scan_swap.tcl
 export SCAN_CHAINS         = 32
+export SCAN_LOCKUP_CELL    = DLLx1_ASAP7_75t_R
+export SCAN_OUT_BUFFER     = BUFx4f_ASAP7_75t_R
 export SCAN_EXCLUDE        = u_core_reset.chain* u_cfg_reset.chain* u_cfg_divider.*
 
 # Placement
@@ -115,6 +117,10 @@ export CTS_MAX_SKEW        = 40
 export CTS_MAX_SLEW        = 70
 # cfg_clk starts at the divider, clocked that many trunk stages ahead of the tap.
 export CTS_DIVIDER_LEAD    = 2
+export CTS_SCAN_DELAY_CELL = HB4xp67_ASAP7_75t_SL
+export CTS_SCAN_DELAY_STAGES = 6
+# Rounds in which an SRAM clocked after the registers' median moves one tree level up
+export CTS_SRAM_ROUNDS     = 2
 export CTS_ARGS            = -keep_tree -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(COMMON_DIR)/cts_repair.tcl

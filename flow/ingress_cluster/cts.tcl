@@ -128,10 +128,28 @@ if {$scan_pins eq {}} { error "cts: scan_clk reaches no input of $cfg_mux" }
 # The mux takes scan_clk on two inputs, its select term and the consensus term, and both get the line.
 set scan_line [place_line scan_line $scan_net [expr {$corner_x + round(2 * $dbu)}] $corner_y \
     [[[$pin getInst] getBBox] xMin] $band_y]
+
+# Delay scan_clk at the end of the line by CTS_SCAN_DELAY_STAGES delay cells
+# In shift, scan_clk reached the cfg_clk registers at 422 ps through the line and the core_clk registers at
+# 721 ps through the core mux and the trunk, and hold missed by 139 ps from the one to the other.
+set scan_end [lindex $scan_line end]
+lassign [[$pin getInst] getLocation] mux_x mux_y
+set delay_master [[ord::get_db] findMaster $::env(CTS_SCAN_DELAY_CELL)]
+for {set stage 1} {$stage <= $::env(CTS_SCAN_DELAY_STAGES)} {incr stage} {
+    set cell [odb::dbInst_create $block $delay_master scan_delay_$stage]
+    set net [odb::dbNet_create $block scan_delay_$stage]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $scan_end
+    [$cell findITerm Y] connect $net
+    $cell setLocation $mux_x $mux_y
+    $cell setPlacementStatus PLACED
+    set scan_end $net
+}
+
 foreach iterm $scan_pins {
     set old [$iterm getNet]
     $iterm disconnect
-    $iterm connect [lindex $scan_line end]
+    $iterm connect $scan_end
 
     # Drop the buffers that led scan_clk there before
     while {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
@@ -226,7 +244,7 @@ foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 set_net_routing -layers M6-M7 [get_nets [lmap net $trunk_nets {$net getName}]]
-set_dont_touch [get_cells {core_trunk_* scan_line_* partition_tree_*}]
+set_dont_touch [get_cells {core_trunk_* scan_line_* scan_delay_* partition_tree_*}]
 
 # Move the sinks to the tap, and the SRAMs off the tree
 # The tree builder would give the SRAMs a macro tree of their own, apart from the registers that they talk to,
@@ -299,22 +317,92 @@ while {[llength $queue]} {
     if {$flops} { lappend leaves $net }
 }
 
-# Hang each SRAM on the nearest leaf of the core tree
+# Give each SRAM a buffer of its own, a sibling of the leaf buffers under the nearest parent
+# Hung on a leaf, an SRAM took its clock through the leaf's wire at up to 270 ps of slew and 214 ps after
+# the read stage's flops. A sibling of the leaf buffers, placed at the SRAM's pin, reaches it at the depth of
+# the flops, and the parent whose driver stands nearest keeps the wire to it short.
+set parents {}
+foreach net $leaves {
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} continue
+        set leaf_buffer [$term getInst]
+        if {![string match BUF* [[$leaf_buffer getMaster] getName]]} continue
+        set parent [[$leaf_buffer findITerm A] getNet]
+        foreach above [$parent getITerms] {
+            if {[$above isOutputSignal]} {
+                lassign [$above getAvgXY] found parent_x parent_y
+                dict set parents $parent [list $parent_x $parent_y [$leaf_buffer getMaster]]
+            }
+        }
+    }
+}
+set sram_buffers 0
 foreach iterm $srams {
     lassign [$iterm getAvgXY] found x y
     set best {}
     set best_distance inf
-    foreach net $leaves {
-        foreach driver [$net getITerms] {
-            if {![$driver isOutputSignal]} continue
-            lassign [$driver getAvgXY] found driver_x driver_y
-            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-            if {$distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
+    dict for {parent place} $parents {
+        lassign $place parent_x parent_y master
+        set distance [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $parent
+            set best_distance $distance
         }
     }
-    $iterm connect $best
+    lassign [dict get $parents $best] parent_x parent_y master
+    set name sram_clock_[incr sram_buffers]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    set macro [[$iterm getInst] getBBox]
+    if {$parent_y > [$macro yMax]} {
+        set buffer_y [expr {[$macro yMax] + round(1.08 * $dbu)}]
+    } else {
+        set buffer_y [expr {max([$core yMin], [$macro yMin] - round(2.16 * $dbu))}]
+    }
+    $buffer setLocation $x $buffer_y
+    $buffer setPlacementStatus PLACED
+    $iterm connect $net
 }
-puts [format "cts: %d SRAMs hung on %d leaves of the core tree" [llength $srams] [llength $leaves]]
+global_connect
+puts [format "cts: %d SRAMs clocked by buffers of their own under %d parents of leaves" \
+    [llength $srams] [dict size $parents]]
+
+# Lift the latest SRAM buffers up the tree, one level a round
+# A sibling buffer can stand far from the leaf's parent, and its wire then brought the clock up to 137 ps after
+# the registers' median. The read stage gathers the words in the SRAM's own cycle, so an SRAM may be early but
+# not late.
+set_propagated_clock [all_clocks]
+proc rise_arrival {iterm} {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    return [get_property $pin arrival_max_rise]
+}
+for {set round 1} {$round <= $::env(CTS_SRAM_ROUNDS)} {incr round} {
+    estimate_parasitics -placement
+    set flop_arrivals [lsort -real [lmap iterm $sinks {rise_arrival $iterm}]]
+    set median [lindex $flop_arrivals [expr {[llength $flop_arrivals] / 2}]]
+    set lifted 0
+    foreach iterm $srams {
+        if {[rise_arrival $iterm] <= $median} continue
+        set buffer {}
+        foreach term [[$iterm getNet] getITerms] {
+            if {[$term isOutputSignal]} { set buffer [$term getInst] }
+        }
+        set input [[$buffer findITerm A] getNet]
+        set driver {}
+        foreach term [$input getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+
+        # Step over buffers only, since an inverter would turn the SRAM's clock over
+        if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set above [[$driver findITerm A] getNet]
+        if {$above eq "NULL" || $above eq $tap} continue
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $above
+        incr lifted
+    }
+    puts [format "cts: round %d, register median %.1f ps, %d SRAM buffers lifted a level" $round $median $lifted]
+}
