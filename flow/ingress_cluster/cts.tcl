@@ -5,8 +5,21 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set um [expr {double($dbu)}]
 
-# Find the core clock root behind the test mux at core_clk
-set mux [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
+# Drive the test mux from a buffer at the core_clk port, so that the port meets no logic
+set port_net [[$block findBTerm core_clk] getNet]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)] core_clk_port_buffer]
+set buffered [odb::dbNet_create $block core_clk_port_buffered]
+$buffered setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $buffered
+
+# Find the core clock root behind the test mux
+set mux [[lindex [$buffered getITerms] 0] getInst]
+if {$mux eq $port_buffer} { set mux [[lindex [$buffered getITerms] 1] getInst] }
 foreach iterm [$mux getITerms] {
     if {[$iterm isOutputSignal]} { set root [$iterm getNet] }
 }
@@ -60,6 +73,8 @@ set corner_x [expr {[$core xMin] + round(3 * $dbu)}]
 set corner_y [expr {[$core yMin] + round(3 * $dbu)}]
 $mux setLocation $corner_x $corner_y
 $mux setPlacementStatus PLACED
+$port_buffer setLocation [$core xMin] $corner_y
+$port_buffer setPlacementStatus PLACED
 
 # Place a line of buffers from the corner up the west edge and along the middle band
 # The first buffer stands at the start, so that the test mux drives no long wire, then one every
@@ -244,7 +259,7 @@ foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 set_net_routing -layers M6-M7 [get_nets [lmap net $trunk_nets {$net getName}]]
-set_dont_touch [get_cells {core_trunk_* scan_line_* scan_delay_* partition_tree_*}]
+set_dont_touch [get_cells {core_clk_port_buffer core_trunk_* scan_line_* scan_delay_* partition_tree_*}]
 
 # Move the sinks to the tap, and the SRAMs off the tree
 # The tree builder would give the SRAMs a macro tree of their own, apart from the registers that they talk to,

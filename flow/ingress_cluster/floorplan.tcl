@@ -132,27 +132,6 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: $synchronizer reset synchronizer flops held in the southwest corner"
 
-# Keep each port's pin-side skid buffers in its packet SRAM channel, beside the egress pins
-# The egress pins arrive 320 ps into the cycle. Left free, the placer put a port's skid buffers up to 183 um from
-# its pins (-65 ps), pulled by the partition's outputs, which arrive as late. The partition-side skid buffers now
-# take those, and the pin-side ones stay here.
-set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
-set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
-set skids 0
-for {set port 0} {$port < 8} {incr port} {
-    lassign [lindex $buffer_channels $port] from to
-    set region [odb::dbRegion_create $block egress_skid$port]
-    odb::dbBox_create $region [expr {round($from * $dbu) + $halo_x}] [$core yMin] \
-        [expr {round($to * $dbu) - $halo_x}] [expr {round($buffer_top * $dbu) - $halo_y}]
-    set group [odb::dbGroup_create $region egress_skid$port]
-    foreach inst [$block getInsts] {
-        if {[string match "u_channel$port.u_*_pin_skid.*" [$inst getName]]} {
-            $group addInst $inst
-            incr skids
-        }
-    }
-}
-puts "floorplan: $skids pin-side skid buffer flops held in the packet SRAM channels"
 
 # Fix every macro
 foreach inst [$block getInsts] {
