@@ -46,3 +46,5 @@ top_route_divider_lead,d67fbb5,ingress_cluster,route,-148.8,-96888.2,-12.3,527 t
 signoff_ingress_port,d81c137,ingress_port,signoff,20.5,0.0,10.8,0,0,45659,9131,whole sign-off at depth 8: 25 checks pass; gatesim fails in small_packets (delay FIFO overflow); IR 0.68%; utilization 67.6%
 signoff_ingress_cluster_timing,d81c137,ingress_cluster,signoff,-160.3,-47300.0,-8.4,,0,158441,200880,slack and electrical groups alone on the first routed top; worst paths partition scan_out into top scan flops in func; 11 clock pins over 320 ps slew
 top_route_skid_settings,b13d1d4,ingress_cluster,route,-49.1,-15014.4,3.3,285 tracks,0,,200324,one-hot skid buffers and three-stage settings pipes; SRAMs on sibling buffers of the nearest leaf; shift hold -139.0 ps from the cfg_clk registers; egress handshakes and a route SRAM read worst
+top_place_skid_held,29780d4,ingress_cluster,place,-79.9,-16909.9,21.6,,,,,pin-side skid buffers held in the packet SRAM channels by a region; half-perimeter wire 2290159 um
+top_place_two_skids,29780d4,ingress_cluster,place,-29.8,-157.4,21.8,,,,197116,two skid buffers on each egress pair left free; half-perimeter wire 1683869 um; worst the pin-side read skid buffer of port 3 and the eastern reset registers
