@@ -447,9 +447,9 @@ table, as seen through the registers, is fixed by the reference model:
   way ``w``, one access reads its four candidates. If one of its candidates in
   ways ``w + 1``, ``w + 2``, ``w + 3`` (modulo 4, in that order) is free, the
   first such is the free end of the path. Otherwise the next entry displaced
-  is its candidate in the first of those ways that is not already on the path.
-  The walk gives up after ``MAX_KICKS`` (8) displaced entries, or when all
-  three ways are on the path.
+  is its candidate in the first of those ways whose candidate slot is not
+  already on the path. The walk gives up after ``MAX_KICKS`` (8) displaced
+  entries, or when all three candidate slots are on the path.
 * A path is executed from its free end back to the new key, so every entry is
   written to its new slot before its old slot is overwritten. ROUTE_RESULT
   reports the entries moved (0 to 8).
@@ -773,14 +773,19 @@ and never predicts cell numbers. Its runs are selected with ``+test=NAME``:
    * - ``ppm``
      - every rx clock 100 ppm fast over several marker periods
    * - ``keys``
-     - route commands, the Murphi counterexamples and a full stash, with
-       lookups running
+     - route commands, the Murphi counterexamples, a full stash, an update
+       of a stashed key and a displacement walk of five moves that steps
+       over a slot already on its path, with lookups running
    * - ``credit``
-     - dropped packets only, non-identity SL-to-VL maps, full buffers, and
-       rst_n with full buffers
+     - dropped packets only, non-identity SL-to-VL maps, full buffers, rst_n
+       with full buffers, packets on VL 15, bad VCRC with hop limit 0,
+       packets with PktLen out of range, and test_mode held with scan_clk
+       high while the lanes are idle
    * - ``reset_core``, ``reset_rx``, ``reset_cfg``
      - each reset alone, at its minimum length and in mid-traffic, then
-       traffic or register accesses as soon as the interfaces are ready
+       traffic or register accesses as soon as the interfaces are ready;
+       after the lane reset, packets while credit_init is still 1; every
+       read-write register read back and written byte by byte
    * - ``reset_all +seed=7``
      - all resets together from a random start state
    * - ``small_packets``
