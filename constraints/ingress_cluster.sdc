@@ -222,6 +222,14 @@ if {!$shift} {
     set_false_path -hold -from [get_ports scan_in*]
     set_max_delay 2560 -ignore_clock_latency -to [get_ports scan_out*]
     set_false_path -hold -to [get_ports scan_out*]
+
+    # A lockup latch passes a chain's bit on the falling edge of its core_clk flop, onto a cfg_clk flop's scan
+    # input. Outside shift scan_en keeps every scan input unselected, so the half-cycle path that func timing
+    # reads through the latch carries nothing. The latches exist once the chains are stitched.
+    set lockups [get_cells -quiet scan_lockup*]
+    if {[llength $lockups]} {
+        set_false_path -through [get_pins -of_objects $lockups -filter "direction == output"]
+    }
 }
 
 # Scan enable

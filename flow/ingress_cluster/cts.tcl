@@ -146,7 +146,8 @@ set scan_line [place_line scan_line $scan_net [expr {$corner_x + round(2 * $dbu)
 
 # Delay scan_clk at the end of the line by CTS_SCAN_DELAY_STAGES delay cells
 # In shift, scan_clk reached the cfg_clk registers at 422 ps through the line and the core_clk registers at
-# 721 ps through the core mux and the trunk, and hold missed by 139 ps from the one to the other.
+# 721 ps through the core mux and the trunk, and hold missed by 139 ps from the one to the other. Six cells of
+# about 76 ps brought the cfg_clk registers to 877 ps against 651 ps.
 set scan_end [lindex $scan_line end]
 lassign [[$pin getInst] getLocation] mux_x mux_y
 set delay_master [[ord::get_db] findMaster $::env(CTS_SCAN_DELAY_CELL)]
@@ -391,7 +392,7 @@ puts [format "cts: %d SRAMs clocked by buffers of their own under %d parents of 
 # not late.
 set_propagated_clock [all_clocks]
 proc rise_arrival {iterm} {
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set pin [get_pins "[string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
     return [get_property $pin arrival_max_rise]
 }
 for {set round 1} {$round <= $::env(CTS_SRAM_ROUNDS)} {incr round} {
@@ -421,3 +422,6 @@ for {set round 1} {$round <= $::env(CTS_SRAM_ROUNDS)} {incr round} {
     }
     puts [format "cts: round %d, register median %.1f ps, %d SRAM buffers lifted a level" $round $median $lifted]
 }
+
+# Balance the port registers' clocks
+source [file join [file dirname [info script]] port_clocks.tcl]
