@@ -48,3 +48,4 @@ signoff_ingress_cluster_timing,d81c137,ingress_cluster,signoff,-160.3,-47300.0,-
 top_route_skid_settings,b13d1d4,ingress_cluster,route,-49.1,-15014.4,3.3,285 tracks,0,,200324,one-hot skid buffers and three-stage settings pipes; SRAMs on sibling buffers of the nearest leaf; shift hold -139.0 ps from the cfg_clk registers; egress handshakes and a route SRAM read worst
 top_place_skid_held,29780d4,ingress_cluster,place,-79.9,-16909.9,21.6,,,,,pin-side skid buffers held in the packet SRAM channels by a region; half-perimeter wire 2290159 um
 top_place_two_skids,29780d4,ingress_cluster,place,-29.8,-157.4,21.8,,,,197116,two skid buffers on each egress pair left free; half-perimeter wire 1683869 um; worst the pin-side read skid buffer of port 3 and the eastern reset registers
+signoff_ingress_port_lockups,e460eeb,ingress_port,signoff,45.4,0.0,11.4,0,0,45959,9143,whole sign-off with the F10 fix, chains ending on a core flop and lockup latches: 25 checks pass; gatesim passes (pending row to remove) and two recorded figures moved
