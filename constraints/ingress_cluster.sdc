@@ -181,12 +181,18 @@ if {!$shift} {
 
     # Shift every functional port on scan_clk
     set scan_outside [at_mean_arrival scan_clk]
-    set inputs [get_ports -filter "direction == input" {rx*_lane_* eg* axi_*}]
+    set inputs [get_ports -filter "direction == input" {eg* axi_*}]
     set outputs [get_ports -filter "direction == output" {credit* eg* axi_*}]
     set_input_delay {*}$scan_outside -max 1000 $inputs
     set_input_delay {*}$scan_outside -min 0 $inputs
     set_output_delay {*}$scan_outside -max 1000 $outputs
     set_output_delay {*}$scan_outside -min 0 $outputs
+
+    # The tester holds the lanes still through the shift and moves them only with a new pattern, half a shift
+    # period after the scan clock edge, as the partition's budget states.
+    set lanes [get_ports rx*_lane_*]
+    set_input_delay {*}$scan_outside -max 2500 $lanes
+    set_input_delay {*}$scan_outside -min 2500 $lanes
 
     # Resets
     # The resets are asserted asynchronously and released through their synchronizers in shift too, so they keep

@@ -219,4 +219,15 @@ if {!$shift} {
     set_input_delay -clock rx_clk 0 [get_ports rx_rst_n]
     set_max_delay 640 -ignore_clock_latency -from [get_ports rx_rst_n]
     set_false_path -hold -from [get_ports rx_rst_n]
+
+    # A lockup latch passes a chain's bit from a core_clk flop onto an rx_clk
+    # flop's scan input. Outside shift scan_en keeps every scan input
+    # unselected and the two clocks are unrelated, so the path carries nothing.
+    # Flat across the levels it would be read as a synchronous path between
+    # trees some 450 ps apart. The latches exist once the chains are stitched.
+    set lockups [get_cells -quiet scan_lockup*]
+    if {[llength $lockups]} {
+        set_false_path -from [get_clocks core_clk] -to [get_clocks rx_clk] \
+            -through [get_pins -of_objects $lockups -filter "direction == output"]
+    }
 }

@@ -40,7 +40,13 @@ modes = ["func"]
 input_ns = [0.0, 0.064]
 output_ns = [0.0, 0.064]
 
-# Every port in shift: the tester's strobe
+# Lanes in shift: held still by the tester, moved half a shift period after the scan clock edge
+[[timing.port]]
+name = "rx*_lane_*"
+modes = ["shift"]
+input_ns = [2.5, 2.5]
+
+# Every other port in shift: the tester's strobe
 [[timing.port]]
 name = "*"
 modes = ["shift"]
