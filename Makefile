@@ -31,5 +31,6 @@ clean:
 	rm -rf build/flow
 
 include checks.mk
+include signoff_scripts.mk
 include tools/sim.mk
 include tools/equiv.mk

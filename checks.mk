@@ -61,9 +61,15 @@ ci-equiv: | build
 	$(MAKE) --no-print-directory ingress_port.equiv
 	$(MAKE) --no-print-directory ingress_cluster.equiv
 
-# Rebuild every level to GDS, then sign each off, the partition first
+# Rebuild every level to GDS, then run every check, the partition's sign-off first
+# A failed check does not stop the others; the target fails at the end and names each one that failed.
 signoff: | build
 	$(MAKE) --no-print-directory ingress_port.abstract ingress_cluster.final
-	$(MAKE) --no-print-directory sim-checks ci-equiv
-	$(SIGNOFF) run signoff/ingress_port.toml --out $(SIGNOFF_OUT)/ingress_port
-	$(SIGNOFF) run signoff/ingress_cluster.toml --out $(SIGNOFF_OUT)/ingress_cluster
+	@failed=""; \
+	$(MAKE) --no-print-directory sim-checks || failed="$$failed sim-checks"; \
+	$(MAKE) --no-print-directory ci-equiv || failed="$$failed equivalence"; \
+	$(SIGNOFF) run signoff/ingress_port.toml --out $(SIGNOFF_OUT)/ingress_port || failed="$$failed ingress_port"; \
+	$(SIGNOFF) run signoff/ingress_cluster.toml --out $(SIGNOFF_OUT)/ingress_cluster || failed="$$failed ingress_cluster"; \
+	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed signoff-scripts"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
+	echo "signoff: every check ran, and none failed"

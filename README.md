@@ -71,6 +71,30 @@ runs, with their versions and the steps they run, are named in
 `tools/README.rst`. Build results go under `build/`, which the Makefile links
 to `/var/cache/igr/build` where that folder exists.
 
+### Sign-off scripts
+
+The scripts in `scripts/signoff/` cover the targets that the `signoff`
+command does not measure. `make signoff` runs them after the command, and
+`make signoff-scripts` runs them alone on the current final layouts. Each
+script prints its progress, writes a report under `build/signoff_scripts/`,
+and fails where its target is missed or where it cannot read its inputs.
+You can point them at other layouts with `SIGNOFF_TOP_RESULTS` and
+`SIGNOFF_PARTITION_RESULTS`, and tighten a limit on the command line (for
+example `CLOCK_ARGS="--core-skew 100"`).
+
+| Make target | Script | What it checks |
+|---|---|---|
+| `signoff-flat` | `flat_timing.py` | setup and hold of the top with the eight partition netlists and their SPEF, in func and shift at SS and FF |
+| `signoff-clocks` | `clock_tree.py` | core_clk, cfg_clk and rx_clk insertion and skew across both levels, judged at SS |
+| `signoff-lanes` | `lane_budget.py` | the per-lane capture budget of every port at SS and FF (a hand-over report) |
+| `signoff-slvt` | `slvt_share.py` | the SLVT share of cells at each level and over the whole cluster |
+| `signoff-utilization` | `utilization.py` | utilization of both levels and the channels between partitions, read as `scripts/check_floorplan.py` reads them |
+
+A flat session takes about ten minutes and 8 GB. The clock and lane reports
+read the functional sessions of `signoff-flat`, so run that first.
+Neither SDC limits clock slew with `set_max_transition -clock_path`, so no
+clock-pin slew script is needed.
+
 ## What is open
 
 - Top timing: the route SRAM read path crosses about 210 um of the SRAM row
