@@ -77,6 +77,8 @@ $port_buffer setLocation [$core xMin] $corner_y
 $port_buffer setPlacementStatus PLACED
 
 # Place a line of buffers from the corner up the west edge and along the middle band
+# Every new net takes its buffer's name with _clock after it, since a net and a cell of one name stop the
+# netlist readers of sign-off.
 # The first buffer stands at the start, so that the test mux drives no long wire, then one every
 # CTS_TRUNK_SPACING um of the way, and the last one at x_to. Returns the nets driven.
 proc place_line {name source x_from y_from x_to y_to} {
@@ -99,7 +101,7 @@ proc place_line {name source x_from y_from x_to y_to} {
             set y $y_to
         }
         set buffer [odb::dbInst_create $block $master ${name}_$stage]
-        set net [odb::dbNet_create $block ${name}_$stage]
+        set net [odb::dbNet_create $block ${name}_${stage}_clock]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $previous
         [$buffer findITerm Y] connect $net
@@ -153,7 +155,7 @@ lassign [[$pin getInst] getLocation] mux_x mux_y
 set delay_master [[ord::get_db] findMaster $::env(CTS_SCAN_DELAY_CELL)]
 for {set stage 1} {$stage <= $::env(CTS_SCAN_DELAY_STAGES)} {incr stage} {
     set cell [odb::dbInst_create $block $delay_master scan_delay_$stage]
-    set net [odb::dbNet_create $block scan_delay_$stage]
+    set net [odb::dbNet_create $block scan_delay_${stage}_clock]
     $net setSigType CLOCK
     [$cell findITerm A] connect $scan_end
     [$cell findITerm Y] connect $net
@@ -206,7 +208,7 @@ puts "cts: cfg_clk from divider [$divider getName] through mux $cfg_mux"
 proc place_buffer {name source x y} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
@@ -368,7 +370,7 @@ foreach iterm $srams {
     lassign [dict get $parents $best] parent_x parent_y master
     set name sram_clock_[incr sram_buffers]
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $net

@@ -96,7 +96,7 @@ for {set round 1} {$round <= $::env(CTS_PORT_ROUNDS)} {incr round} {
         set lead [tcl::mathfunc::min {*}[lmap item $group {lindex $item 1}]]
         set cell [expr {$lead > $::env(CTS_PORT_SLOW_LEAD) ? $::env(CTS_PORT_SLOW_CELL) : $::env(CTS_PORT_FAST_CELL)}]
         set pins [lmap item $group {clock_pin [lindex $item 0]}]
-        insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name port_clock -net_name port_clock
+        insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name port_clock -net_name port_clock_net
         incr inserted
     }
 }
