@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work from the requirements and the plan
 alone, and a second review later worked further cases through it. Rows R1 to
 R13 are the first review's findings and S1 to S4 the second's. Rows F1 to F3
-are faults found while the RTL and the testbench were built, and F4 to F10
+are faults found while the RTL and the testbench were built, and F4 to F13
 faults found since in synthesis, the netlist checks and layout. Every finding
 held. The specification carries each fix, and F9 has none yet. Bench runs
 are named by their ``+test`` argument, and all 12 pass on the current RTL at
@@ -287,4 +287,35 @@ R9 to R13 have layout runs now, and none of them has been through sign-off.
        with random initial values, and all ones) and from a zero start:
        all pass, and the fullest delay FIFO holds 12 words, where the zero
        start reached 24 before. The other 11 runs pass, at 99.98% line rate.
-       The gate-level runs have not been repeated
+       Gate-level runs of the partition pass from random starts
+       ("Partition, whole sign-off with the F10 fix and lockup latches")
+   * - F11
+     - One top reset register drove every buffer channel's skid buffers and
+       the credit registers across the 800 um row. After the tree the far
+       ones missed setup by up to 162 ps through a chain of 30 buffers.
+     - serious
+     - Each port's channel and credit registers take a reset register of
+       their own, loaded from the synchronizer on the same edge, so the
+       reset timing in the specification is unchanged.
+     - "Top, pin-side skid buffers held in the SRAM channels or left free":
+       the reset registers reach their loads; the copies for the eastern
+       ports are one hop from the southwest corner (-6.9 ps at placement)
+   * - F12
+     - Both ends of each egress valid/ready pair arrive late, the pins at
+       320 ps and the partition's outputs at about 360 ps. One skid buffer
+       between them missed setup by 49 ps after routing wherever it stood.
+     - serious
+     - Two skid buffers stand in series on each pair, one beside the pins
+       and one beside the partition. ``EGRESS_READ_LATENCY`` becomes 8.
+     - all 12 bench runs; "Top, pin-side skid buffers held in the SRAM
+       channels or left free": placed WNS -29.8 ps
+   * - F13
+     - A partition chain ended on rx_clk flops, so the partition's timing
+       view gave ``scan_out`` an arc from rx_clk alone. The top then timed
+       its own scan flops behind it against rx_clk in func (-160.3 ps at
+       sign-off) and left them untimed in shift.
+     - moderate
+     - Each chain ends on a core flop after its rx flops, with a lockup
+       latch at each change of tree, and ``scan_out`` is buffered.
+     - "Partition, whole sign-off with the F10 fix and lockup latches":
+       crossings, scan shift simulation and slack pass
