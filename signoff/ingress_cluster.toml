@@ -69,3 +69,9 @@ reason = "scan flops are swapped in and stitched after synthesis"
 what = "latch"
 names = ["scan_lockup*"]
 reason = "each passes a chain's shifted bit on the falling edge of the launching flop's clock, so that the step onto another tree meets hold in shift; in func mode scan_en keeps the scan inputs unselected"
+
+# The registers are 32-bit words
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is a 32-bit word at a word address, so the byte offset within the word selects nothing; byte lanes come from axi_wstrb"
