@@ -234,7 +234,7 @@ if {!$shift} {
     # reads through the latch carries nothing. The latches exist once the chains are stitched.
     set lockups [get_cells -quiet scan_lockup*]
     if {[llength $lockups]} {
-        set_false_path -through [get_pins -of_objects $lockups -filter "direction == output"]
+        set_false_path -from $lockups
     }
 }
 

@@ -220,14 +220,16 @@ if {!$shift} {
     set_max_delay 640 -ignore_clock_latency -from [get_ports rx_rst_n]
     set_false_path -hold -from [get_ports rx_rst_n]
 
-    # A lockup latch passes a chain's bit from a core_clk flop onto an rx_clk
-    # flop's scan input. Outside shift scan_en keeps every scan input
-    # unselected and the two clocks are unrelated, so the path carries nothing.
-    # Flat across the levels it would be read as a synchronous path between
-    # trees some 450 ps apart. The latches exist once the chains are stitched.
+    # Bound the chains' steps from core_clk onto the rx tree to one core period,
+    # without a hold check. A lockup latch on core_clk passes a chain's bit onto
+    # an rx_clk flop's scan input. Outside shift scan_en keeps every
+    # scan input unselected and the clocks are unrelated, so the step is a
+    # crossing that carries nothing. Timed from the clocks' edges, flat across
+    # the levels, it read as a synchronous path between trees some 450 ps apart.
+    # The latches exist once the chains are stitched.
     set lockups [get_cells -quiet scan_lockup*]
     if {[llength $lockups]} {
-        set_false_path -from [get_clocks core_clk] -to [get_clocks rx_clk] \
-            -through [get_pins -of_objects $lockups -filter "direction == output"]
+        set_max_delay 640 -ignore_clock_latency -from $lockups -to [get_clocks rx_clk]
+        set_false_path -hold -from $lockups -to [get_clocks rx_clk]
     }
 }
