@@ -88,6 +88,10 @@ export MACRO_PAIR_GAP      = 1.08
 export PARTITION_CHANNEL   = 4.32
 export NORTH_STRIP         = 4.32
 export SOUTHWEST_KEEPOUT   = 20 40
+# Region of the core reset synchronizer at the centre of the middle band, and height of the regions at the foot
+# of each packet SRAM channel that hold the pin-side skid buffers, in um
+export FLOORPLAN_RESET_REGION = 20 20
+export FLOORPLAN_SKID_HEIGHT  = 16.2
 
 # Scan
 # The top's flops become scan flops after the floorplan. The reset synchronizers keep their asynchronous reset

@@ -116,13 +116,17 @@ for {set pair 0} {$pair < 8} {incr pair} {
 puts [format "floorplan: route SRAM row at y %.2f um, x %.2f to %.2f um, pairs %.2f um apart, band of %.2f um above it" \
     $route_y $route_west [expr {$route_west + $route_row}] $route_gap [expr {$partition_y - $route_y - $sram_height}]]
 
-# Keep the core reset synchronizer beside its pin in the southwest corner
-# Left free, the placer pulls it toward the reset registers in the middle band, and rst_n then crosses the core.
-lassign $::env(SOUTHWEST_KEEPOUT) keepout_width keepout_height
-set region [odb::dbRegion_create $block southwest_reset]
-odb::dbBox_create $region [$core xMin] [$core yMin] \
-    [expr {[$core xMin] + round($keepout_width * $dbu)}] [expr {[$core yMin] + round($keepout_height * $dbu)}]
-set group [odb::dbGroup_create $region southwest_reset]
+# Hold the core reset synchronizer at the centre of the middle band
+# Beside its pin in the southwest corner, the synchronizer left the credit and channel reset registers of the
+# eastern ports one hop of up to 1,150 um away (-145 ps). From the centre no hop is longer than about 550 um, and
+# the asynchronous rst_n crosses to it within its bound.
+lassign $::env(FLOORPLAN_RESET_REGION) reset_width reset_height
+set reset_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set reset_y [expr {round(($route_y + $sram_height + $partition_y) / 2 * $dbu)}]
+set region [odb::dbRegion_create $block core_reset]
+odb::dbBox_create $region [expr {$reset_x - round($reset_width * $dbu / 2)}] [expr {$reset_y - round($reset_height * $dbu / 2)}] \
+    [expr {$reset_x + round($reset_width * $dbu / 2)}] [expr {$reset_y + round($reset_height * $dbu / 2)}]
+set group [odb::dbGroup_create $region core_reset]
 set synchronizer 0
 foreach inst [$block getInsts] {
     if {[string match u_core_reset.* [$inst getName]]} {
@@ -130,7 +134,29 @@ foreach inst [$block getInsts] {
         incr synchronizer
     }
 }
-puts "floorplan: $synchronizer reset synchronizer flops held in the southwest corner"
+puts [format "floorplan: %d reset synchronizer flops held at x %.1f um, y %.1f um" $synchronizer \
+    [expr {double($reset_x) / $dbu}] [expr {double($reset_y) / $dbu}]]
+
+# Keep each port's pin-side skid buffers at the foot of its packet SRAM channel, beside the egress pins
+# Left free, the placer put them up to 192 um from their pins, and after the tree they missed by up to 131 ps.
+# Held in the whole channel, they made the placer spread the design (half-perimeter wire up from 1.68 to 2.29 m);
+# a region of FLOORPLAN_SKID_HEIGHT at the channel's foot costs 1.73 m.
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set skids 0
+for {set port 0} {$port < 8} {incr port} {
+    lassign [lindex $buffer_channels $port] from to
+    set region [odb::dbRegion_create $block egress_skid$port]
+    odb::dbBox_create $region [expr {round($from * $dbu) + $halo_x}] [$core yMin] \
+        [expr {round($to * $dbu) - $halo_x}] [expr {[$core yMin] + round($::env(FLOORPLAN_SKID_HEIGHT) * $dbu)}]
+    set group [odb::dbGroup_create $region egress_skid$port]
+    foreach inst [$block getInsts] {
+        if {[string match "u_channel$port.u_*_pin_skid.*" [$inst getName]]} {
+            $group addInst $inst
+            incr skids
+        }
+    }
+}
+puts "floorplan: $skids pin-side skid buffer flops held at the foot of the packet SRAM channels"
 
 
 # Fix every macro
