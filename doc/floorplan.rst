@@ -95,6 +95,15 @@ SRAM row stands 4.32 um above the packet SRAMs, and the band of 64.7 um
 between it and the partitions holds the lookup engine, stash and insertion
 unit.
 
+Two placement regions hold registers where their paths need them. The core
+reset synchronizer sits in a 20 um square at the centre of the band, since
+from the southwest corner the reset registers of the eastern credit and
+buffer channel logic were one hop of up to 1,150 um away, more than a core
+period allows. Each port's pin-side skid buffers sit in a region 16.2 um high
+at the foot of its packet SRAM channel, beside the egress pins, because both
+ends of an egress handshake arrive late and the pin side has no time for the
+wire across the SRAM row.
+
 The top's placements on the partition's own views and its first route were
 made on an earlier core of 888.192 x 403.92 um, derived from a partition
 190.62 um high (record "Top, placement on the partition's own views"). The
