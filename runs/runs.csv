@@ -49,3 +49,6 @@ top_route_skid_settings,b13d1d4,ingress_cluster,route,-49.1,-15014.4,3.3,285 tra
 top_place_skid_held,29780d4,ingress_cluster,place,-79.9,-16909.9,21.6,,,,,pin-side skid buffers held in the packet SRAM channels by a region; half-perimeter wire 2290159 um
 top_place_two_skids,29780d4,ingress_cluster,place,-29.8,-157.4,21.8,,,,197116,two skid buffers on each egress pair left free; half-perimeter wire 1683869 um; worst the pin-side read skid buffer of port 3 and the eastern reset registers
 signoff_ingress_port_lockups,e460eeb,ingress_port,signoff,45.4,0.0,11.4,0,0,45959,9143,whole sign-off with the F10 fix, chains ending on a core flop and lockup latches: 25 checks pass; gatesim passes (pending row to remove) and two recorded figures moved
+top_route_port_clocks,e460eeb,ingress_cluster,route,-131.5,-58396.4,16.7,,0,,,port register clock balance (2718 registers, 59 delay cells); pin-side skid buffers 192 um from their pins after the SDC moved the placement; shift hold -20.9 ps
+top_place_skid_foot,4854dd0,ingress_cluster,place,-145.4,-735.5,19.8,,,,196641,pin-side skid buffers held at the foot of the packet SRAM channels; port 7's credit and channel reset registers one hop from the southwest corner
+top_place_reset_centre,6ad086d,ingress_cluster,place,9.5,0.0,20.6,,,,196591,core reset synchronizer held at the centre of the band and pin-side skid buffers at the channels' foot; half-perimeter wire 1727063 um
