@@ -52,3 +52,4 @@ signoff_ingress_port_lockups,e460eeb,ingress_port,signoff,45.4,0.0,11.4,0,0,4595
 top_route_port_clocks,e460eeb,ingress_cluster,route,-131.5,-58396.4,16.7,,0,,,port register clock balance (2718 registers, 59 delay cells); pin-side skid buffers 192 um from their pins after the SDC moved the placement; shift hold -20.9 ps
 top_place_skid_foot,4854dd0,ingress_cluster,place,-145.4,-735.5,19.8,,,,196641,pin-side skid buffers held at the foot of the packet SRAM channels; port 7's credit and channel reset registers one hop from the southwest corner
 top_place_reset_centre,6ad086d,ingress_cluster,place,9.5,0.0,20.6,,,,196591,core reset synchronizer held at the centre of the band and pin-side skid buffers at the channels' foot; half-perimeter wire 1727063 um
+signoff_ingress_port_bounded,4854dd0,ingress_port,signoff,28.0,0.0,10.0,0,0,45961,9150,whole sign-off with the lockup steps bounded: 26 of 27 checks pass; record fails on moved figures only
