@@ -303,7 +303,7 @@ def check_scan(design, masters, level, settings, report):
         return None
 
     def next_stage(net):
-        # Search through buffers and inverters for a scan_out port or the next stage of the chain
+        # Search through buffers, inverters and lockup latches for a scan_out port or the next stage of the chain
         found = None
         queue = [net]
         seen = set()
@@ -320,6 +320,9 @@ def check_scan(design, masters, level, settings, report):
                     found = found or (instance, pin)
                 elif re.match(r"(BUF|HB|INV|CKINV)", design["components"][instance]["master"]) and pin == "A":
                     queue.append(net_of.get((instance, "Y")))
+                elif design["components"][instance]["master"].startswith("DLL") and pin == "D":
+                    # A lockup latch passes the chain's bit on where the chain changes tree
+                    queue.append(net_of.get((instance, "Q")))
         return found
 
     chains = 0
