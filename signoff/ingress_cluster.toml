@@ -75,3 +75,30 @@ reason = "each passes a chain's shifted bit on the falling edge of the launching
 what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
 reason = "every register is a 32-bit word at a word address, so the byte offset within the word selects nothing; byte lanes come from axi_wstrb"
+
+# Resets, asserted asynchronously and released through their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_cfg_reset.chain", "u_core_reset.chain"]
+reason = "rst_n clears the two-stage core_clk synchronizer and, with cfg_rst_n, the three-stage cfg_clk synchronizer at once, and each releases on its own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset.chain"]
+reason = "cfg_rst_n clears the three-stage cfg_clk synchronizer of the AXI4-Lite slave at once, and it releases on cfg_clk"
+
+# Lane resets pass straight to the partitions
+[[crossing]]
+scheme = "other"
+from = ["rx*_rst_n"]
+to = ["u_port*.rx_rst_n"]
+reason = "each partition synchronizes its lane reset on core_clk and on its rx clock, and the partition's own sign-off judges those synchronizers"
+
+# Scan inputs carry data only in shift
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+reason = "a scan chain carries data only in shift, where scan_clk clocks every flop; in func scan_en keeps every scan input unselected"
