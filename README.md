@@ -11,39 +11,44 @@ holds the route lookup and insertion, the AXI4-Lite slave and all 32 SRAMs.
 
 ![Routed top level: the eight partitions in the north row, the route SRAMs in the middle band and the packet SRAMs along the south edge](runs/ingress_cluster_route.png)
 
-**The design is not signed off.** The partition passes every sign-off check
-but gate-level simulation. The top level is routed at full size but misses
-setup, hold, the clock insertion cap and skew, and still overflows in global
-routing. Every open item stands in `signoff/pending` with its figure.
+**The design is not signed off.** The partition passes 26 of its 27 judged
+sign-off checks; the last one, `record`, failed only because the layout had
+moved from the recorded figures, which are now updated. The top level is
+routed at full size with every placement, power and scan target met, but its
+egress port paths miss setup after routing, and the clock insertion cap and
+skew are missed. Every open item stands in `signoff/pending` with its figure.
+
+RTL freeze is declared at commit `29780d4`, the last RTL change. From there an
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 Figures at SS (0.63 V, 100 C) unless marked. "Sign-off" figures come from the
 `signoff` command on the routed layout with extracted parasitics; "flow"
-figures are the flow's own estimates with global-route parasitics. Commits and
-runs are named in `runs/runs.csv` and `runs/signoff.csv`.
+figures are the flow's own estimates. Commits and runs are named in
+`runs/runs.csv` and `runs/signoff.csv`.
 
 | Target | Limit | Partition (`ingress_port`) | Top (`ingress_cluster`) |
 |---|---|---|---|
-| Period, core_clk | 640 ps | met: setup +20.5 ps, hold +10.8 ps over both modes and corners (sign-off) | missed: setup -148.8 ps, hold -12.3 ps (flow, `top_route_divider_lead`) |
-| Cells | about 37,000 / 32,000 of its own | 34,010 synthesized, 37,289 placed at depth 8, 45,659 routed | 71,872 synthesized, 158,441 routed (31,389 hold buffers) |
+| Period, core_clk | 640 ps | met: setup +28.0 ps, hold +10.0 ps over both modes and corners (sign-off, `signoff_ingress_port_bounded`) | placed +9.5 ps func, +234.1 ps shift (flow, `top_place_reset_centre`); routed -119.4 ps func setup at the egress pins, hold +16.6 ps func and -36.4 ps shift (flow) |
+| Cells | about 37,000 / 32,000 of its own | 33,681 synthesized, 45,961 placed and routed | 70,919 synthesized; 161,999 routed with the partitions and SRAMs, 29,510 of them hold buffers |
 | `DESKEW_DEPTH` | 4 to 20 | 8 (placed count nearest 37,000) | |
 | Line rate, 128-byte packets | 99.5% or more | 99.98% (bench `test=workload`) | same bench |
-| core_clk insertion | 650 ps or less, skew 120 ps across both levels | 189 ps at SS, skew 74 ps (sign-off) | 528 to 824 ps, spread 297 ps at SS; 537 ps latest and 183 ps spread at FF (flow): missed |
-| cfg_clk insertion | 765 ps or less | | 581 to 746 ps (flow) |
-| rx_clk insertion / skew | 380 ps / 60 ps a port | 197 ps at SS (sign-off) | |
-| Per-lane capture budget | 40 ps in a lane, 80 ps across a port | not measured yet | |
-| SLVT share | 32% or less | 7.7% (flow) | 14.7% at placement (flow) |
-| Utilization | 68% / 62% | 67.6% (sign-off) | 62.7% (floorplan check, `--final`) |
+| core_clk insertion | 650 ps or less, skew 120 ps across both levels | 204 ps at SS, skew 80 ps (sign-off) | 756.7 ps, skew 155.1 ps at SS (`make signoff-flat signoff-clocks` on the layouts of 03:00): missed |
+| cfg_clk insertion | 765 ps or less | | 690.7 ps at SS (same run) |
+| rx_clk insertion / skew | 380 ps / 60 ps a port | 198 ps at SS (sign-off) | 216.2 ps / 3.2 ps at SS, every port (same run) |
+| Per-lane capture budget | 40 ps in a lane, 80 ps across a port | | 36.5 ps and 38.2 ps at SS, 18.0 and 20.0 ps at FF (same run): met |
+| SLVT share | 32% or less | 8.9% | 18.8% of the top's own cells, 11.9% over the cluster (same run) |
+| Utilization | 68% / 62% | 67.9% (sign-off) | 62.9% (floorplan check, `--final`, `top_place_reset_centre` routed) |
 | Channels between partitions | 12 um or less | | 4.32 um |
-| Static IR drop | 0.75% / 1.75% per rail | 0.68% (sign-off) | not run |
-| Routing | M1-M6 / M1-M7, no markers | 0 markers, DRC and LVS pass (sign-off) | 0 markers, 527 tracks of global-route overflow |
-| Coverage | 90% lines and branches | 99.2% lines, 97.8% branches (sign-off) | not run at the top |
-| Mutants | 26 of 30, 14 of 20 in control | caught 26 of 30, 18 of 20 (sign-off) | caught 25 of 30, 19 of 20: missed, survivors listed |
+| Static IR drop | 0.75% / 1.75% per rail | 0.66% (sign-off) | see `runs/signoff_ingress_cluster_whole.rst` |
+| Routing | M1-M6 / M1-M7, no markers | 0 markers, DRC and LVS pass (sign-off) | 0 markers, 265 tracks of global-route overflow (flow) |
+| Coverage | 90% lines and branches | 100% lines and branches (sign-off) | 100% lines, 99.65% branches (sign-off coverage check) |
+| Mutants | 26 of 30, 14 of 20 in control | caught 28 of 30, 18 of 20 (sign-off) | caught 27 of 30, 19 of 20 (sign-off mutants check) |
 
-The partition's outline is 92.0 x 153.4 um (14,112 um2). The top's die is
-812.6 x 397.2 um (322,750 um2, 2.05:1), with 4.32 um channels between the
-partitions.
+The partition's die is 92.016 x 153.09 um (14,086.7 um2, run
+`signoff_ingress_port_bounded`). The top's die is 812.592 x 397.17 um
+(322,737 um2, 2.05:1), with 4.32 um channels between the partitions.
 
 ## Using the repository
 
@@ -97,29 +102,26 @@ clock-pin slew script is needed.
 
 ## What is open
 
-- Top timing: the route SRAM read path crosses about 210 um of the SRAM row
-  in the SRAM's own cycle (-148.8 ps), and the egress ready inputs reach the
-  skid buffers through too much logic. Both need RTL changes.
-- Top clock: core_clk insertion (824 ps) and spread (297 ps) miss the 650 ps
-  cap and 120 ps skew. The SRAM clock pins hang on far tree leaves.
-- Top routing: 527 tracks of global-route overflow in the middle band.
-- Delay FIFO overflow (design review F10): with back-to-back 66-byte
-  packets and the lane traffic one word slot later, port 1's 24-word delay
-  FIFO fills and packets leave with later packets' routes. Gate-level runs
-  from random starts show it in `test=small_packets`; the room check at
-  packet start must be redesigned.
-- The top's mutant draw catches 25 of 30 (26 needed); the survivors are
-  listed in `signoff/pending`.
-- The partition's timing views have arcs for functional mode only, so the
-  top's scan paths behind a partition's `scan_out` are untimed in shift and
-  timed through rx_clk in func.
+- Top setup at the egress ports after routing (-119.4 ps, flow estimate): the
+  pin-side skid buffers now stand beside their pins, but hold repair put up
+  to five buffers on each port input, since some port registers are clocked
+  up to 150 ps after the mean arrival that the port budgets count from, and
+  the 5% derates on a 700 ps tree take about 70 ps from both checks. The
+  tree step delays early port registers only (`flow/ingress_cluster/port_clocks.tcl`).
+- Top clock: core_clk insertion and skew across both levels miss the 650 ps
+  cap and 120 ps skew (see the clock row above).
+- Shift at the top: hold -36.4 ps between the core_clk and cfg_clk trees
+  (flow), and 2,101 partition lane pins that the partition's timing view, made
+  in func mode, leaves without a clock in shift.
+- The chain step from a partition's `scan_out` into the top's flops has no
+  lockup latch; both sides are on core_clk, with hold repair on the step.
+- Mutants that survive the bench: `event_counters` carry into byte 2 (65,536
+  drops on one port, about ten times the longest run), `deskew_lane` flag of
+  entry 1 at 100 ppm (depends on where markers fall, so catching it is
+  chance), and `buffer_manager` release-active and `route_insert`
+  path_count at the match mux, which look equivalent under legal use.
 - The floorplan stage's input hash leaves out the top's footprint script and
   its die and core areas, so a change there needs `make clean` of that level.
-- The top has not had a whole sign-off run: at 158,441 placed cells it is
-  beyond what the command fits on this machine, and the hold buffers must
-  come down first. Its timing, electrical and clock groups were run alone.
-- The per-lane capture budget report and the flat timing across both levels
-  are not written yet.
 
 ## Documents
 
