@@ -203,7 +203,8 @@ def main():
         print(f"scan: FAIL chain lengths {min(lengths)} to {max(lengths)} are not balanced")
         failures += 1
 
-    # Expect the lengths of equal bands, which the simulation checks
+    # Hold the chains to equal bands, and let the simulation shift each through its traced length
+    # The balance is judged here, so that a chain of another length still shows whether it shifts.
     expected = [(chain + 1) * total // args.chains - chain * total // args.chains for chain in range(args.chains)]
     for chain in range(args.chains):
         if lengths[chain] != expected[chain]:
@@ -211,7 +212,7 @@ def main():
             failures += 1
     with open(args.header, "w") as header:
         header.write(f"localparam int CHAINS = {args.chains};\n")
-        header.write("localparam int LENGTH [CHAINS] = '{" + ", ".join(map(str, expected)) + "};\n")
+        header.write("localparam int LENGTH [CHAINS] = '{" + ", ".join(map(str, lengths)) + "};\n")
         header.write("localparam bit INVERT [CHAINS] = '{" + ", ".join(map(str, inverts)) + "};\n")
     print(f"scan: wrote {args.header}")
     print("scan: trace " + ("FAIL" if failures else "PASS"))
