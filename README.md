@@ -30,16 +30,17 @@ figures are the flow's own estimates. Commits and runs are named in
 
 | Target | Limit | Partition (`ingress_port`) | Top (`ingress_cluster`) |
 |---|---|---|---|
-| Period, core_clk | 640 ps | met: setup +28.0 ps, hold +10.0 ps over both modes and corners (sign-off, `signoff_ingress_port_bounded`) | placed +9.5 ps func, +234.1 ps shift (flow, `top_place_reset_centre`); routed -119.4 ps func setup at the egress pins, hold +16.6 ps func and -36.4 ps shift (flow) |
+| Period, core_clk | 640 ps | met: setup +28.0 ps, hold +10.0 ps over both modes and corners (sign-off, `signoff_ingress_port_bounded`) | placed +9.5 ps func, +234.1 ps shift (flow, `top_place_reset_centre`); routed: setup -143.0 ps at SS on 1,151 egress port inputs, hold -2.0 ps at FF in func and -15.8 ps at SS in shift (sign-off, `signoff_ingress_cluster_whole`): missed |
+| Flat timing across both levels | setup and hold met | | func setup -122.4 ps at SS, func hold -1.8 ps at FF, shift hold -78.0 ps at SS and -128.9 ps at FF (same run): missed |
 | Cells | about 37,000 / 32,000 of its own | 33,681 synthesized, 45,961 placed and routed | 70,919 synthesized; 161,999 routed with the partitions and SRAMs, 29,510 of them hold buffers |
 | `DESKEW_DEPTH` | 4 to 20 | 8 (placed count nearest 37,000) | |
 | Line rate, 128-byte packets | 99.5% or more | 99.98% (bench `test=workload`) | same bench |
-| core_clk insertion | 650 ps or less, skew 120 ps across both levels | 204 ps at SS, skew 80 ps (sign-off) | 756.7 ps, skew 155.1 ps at SS (`make signoff-flat signoff-clocks` on the layouts of 03:00): missed |
-| cfg_clk insertion | 765 ps or less | | 690.7 ps at SS (same run) |
-| rx_clk insertion / skew | 380 ps / 60 ps a port | 198 ps at SS (sign-off) | 216.2 ps / 3.2 ps at SS, every port (same run) |
-| Per-lane capture budget | 40 ps in a lane, 80 ps across a port | | 36.5 ps and 38.2 ps at SS, 18.0 and 20.0 ps at FF (same run): met |
-| SLVT share | 32% or less | 8.9% | 18.8% of the top's own cells, 11.9% over the cluster (same run) |
-| Utilization | 68% / 62% | 67.9% (sign-off) | 62.9% (floorplan check, `--final`, `top_place_reset_centre` routed) |
+| core_clk insertion | 650 ps or less, skew 120 ps across both levels | 204 ps at SS, skew 80 ps (sign-off) | 726.4 ps, skew 136.7 ps at SS across both levels (`make signoff-scripts` on the layouts routed at 6ad086d and 4854dd0): missed; 485.7 ps and 86.0 ps at FF |
+| cfg_clk insertion | 765 ps or less | | 757.4 ps at SS (same run): met |
+| rx_clk insertion / skew | 380 ps / 60 ps a port | 198 ps at SS (sign-off) | 221.2 ps / 3.2 ps at SS, every port (same run): met |
+| Per-lane capture budget | 40 ps in a lane, 80 ps across a port | | lane 3 of ports 2 to 7 spreads 41.4 to 42.1 ps at SS (same run): missed; the report is `build/signoff_scripts/lane_budget.rpt` |
+| SLVT share | 32% or less | 8.0% | 19.8% of the top's own cells, 11.6% over the cluster (same run) |
+| Utilization | 68% / 62% | 67.9% (sign-off), 67.4% by the floorplan check's reading | 62.9% (floorplan check, `--final`) |
 | Channels between partitions | 12 um or less | | 4.32 um |
 | Static IR drop | 0.75% / 1.75% per rail | 0.66% (sign-off) | see `runs/signoff_ingress_cluster_whole.rst` |
 | Routing | M1-M6 / M1-M7, no markers | 0 markers, DRC and LVS pass (sign-off) | 0 markers, 265 tracks of global-route overflow (flow) |
@@ -115,6 +116,16 @@ clock-pin slew script is needed.
   in func mode, leaves without a clock in shift.
 - The chain step from a partition's `scan_out` into the top's flops has no
   lockup latch; both sides are on core_clk, with hold repair on the step.
+- The top's 32 chains are not balanced: they hold 3,929 to 4,876 flops, since
+  the top's own flops go to the chain of the nearest partition. All 32 shift
+  a pattern through on the final netlist (`make ingress_cluster.scan`), and
+  the trace fails on the balance.
+- Per-lane capture budget: lane 3 of ports 2 to 7 spreads 41.4 to 42.1 ps at
+  SS against 40 ps. Flat timing across both levels misses in both modes (see
+  the table); its shift hold misses lie on the partitions' scan_clk paths,
+  which the partition's func-mode view does not carry.
+- Top gate-level simulation: the partitions' RTL assertions fire from random
+  starts before their reset arrives; the partition's own netlist runs pass.
 - Mutants that survive the bench: `event_counters` carry into byte 2 (65,536
   drops on one port, about ten times the longest run), `deskew_lane` flag of
   entry 1 at 100 ppm (depends on where markers fall, so catching it is
