@@ -122,8 +122,9 @@ clock-pin slew script is needed.
   the trace fails on the balance.
 - Per-lane capture budget: lane 3 of ports 2 to 7 spreads 41.4 to 42.1 ps at
   SS against 40 ps. Flat timing across both levels misses in both modes (see
-  the table); its shift hold misses lie on the partitions' scan_clk paths,
-  which the partition's func-mode view does not carry.
+  the table); its worst shift hold misses lie on the partitions' Gray pointer
+  synchronizers, from the rx tree onto the core tree, which take scan_clk by
+  different ways in shift; the partition alone passes them.
 - Top gate-level simulation: the partitions' RTL assertions fire from random
   starts before their reset arrives; the partition's own netlist runs pass.
 - Mutants that survive the bench: `event_counters` carry into byte 2 (65,536
