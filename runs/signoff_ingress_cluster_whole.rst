@@ -1,0 +1,44 @@
+Top, whole sign-off of the layout routed at 6ad086d
+===================================================
+
+This is the first whole sign-off of the top (``top_t7``), on the layout of
+``top_place_reset_centre`` taken through routing and GDS, with the partition
+of ``signoff_ingress_port_bounded`` as a hardened macro (its own Liberty views,
+LEF and GDS). The flow's routed estimate was -119.4 ps of func setup at SS,
++16.6 ps of func hold and -36.4 ps of shift hold, with no router markers and
+265 tracks of global-route overflow.
+
+Findings
+--------
+
+Extracted timing misses on the egress ports. The pin-side skid buffers now
+stand at the foot of their packet SRAM channels, beside the pins, but hold
+repair put up to five buffers on each port input, since some port registers
+are clocked up to 150 ps after the mean arrival that the port budgets count
+from, and the 5% derates on a tree of about 700 ps take some 70 ps from both
+checks::
+
+   fail setup/func/SS: -0.14304 ns (at least 0), eg0_rd_word[0] to u_channel0.u_read_pin_skid.out_data[1]$_DFF_P_/D; 1151 of 50258 endpoints miss
+   fail setup/func/TT: -0.009864 ns (at least 0), ... 1 of 50258 endpoints miss
+   fail hold/func/FF: -0.001996 ns (at least 0), eg2_desc_ready to u_channel2.u_desc_pin_skid.head[10]$_DFFE_PP_/D; 2 of 50218 endpoints miss
+   fail hold/shift/SS: -0.015809 ns (at least 0), u_config.view_data[2]$_DFFE_PP_/QN to u_config.axi_rdata[2]$_DFFE_PP_/D; 2 of 48172 endpoints miss
+
+The electrical group passes, so its pending row (slew at the route SRAM
+clock pins and the port buffers of core_clk and eg0_rd_valid) is gone. The
+crossings check first found 48 unlisted crossings (the resets into their
+synchronizers, the lane resets and the scan inputs into the partitions); with
+their entries listed, a run of that check alone (``top_cross``) passes.
+
+Gate-level simulation fails every test from random starts on an RTL
+assertion inside a partition, which fires in the first nanoseconds, before
+the partition's reset has reached its registers::
+
+   fail synth/test=workload: fails from seed1, seed2, seed3, ones: %Error: delay_fifo.sv:81: Assertion failed in ingress_cluster_tb.dut.u_u_port2.u_delay.never_full
+
+Static IR drop is 1.27% on VDD and 1.38% on VSS against the top's 1.75%.
+The top's mutants (27 of 30, 19 of 20), coverage, equivalence, the RTL
+comparison, routing and the macros pass.
+
+Checks that passed: lock, size, design, placement, structure, bench,
+coverage, equivalence, RTL comparison, mutants, grid, macros, parasitics,
+corners, power, static IR drop, routing and DRC (3,715 s on its own).
