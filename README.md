@@ -14,9 +14,12 @@ holds the route lookup and insertion, the AXI4-Lite slave and all 32 SRAMs.
 **The design is not signed off.** The partition passes 26 of its 27 judged
 sign-off checks; the last one, `record`, failed only because the layout had
 moved from the recorded figures, which are now updated. The top level is
-routed at full size with every placement, power and scan target met, but its
-egress port paths miss setup after routing, and the clock insertion cap and
-skew are missed. Every open item stands in `signoff/pending` with its figure.
+routed at full size and has had its first whole sign-off: placement, DRC,
+routing, power, IR drop, electrical, equivalence, coverage and mutants pass,
+but setup misses by 143 ps at SS on the egress port inputs, a few hold
+checks miss by up to 16 ps, gate-level simulation fails from random starts,
+and the clock insertion cap and skew are missed. Every open item stands in
+`signoff/pending` with its figure.
 
 RTL freeze is declared at commit `29780d4`, the last RTL change. From there an
 RTL change needs a reason from a report, a review or a failing test.
