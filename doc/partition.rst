@@ -291,7 +291,12 @@ step. Hold repair delays the one step, where the core period leaves room for
 it. The core flop that the snake reaches last then closes the chain, so
 that ``scan_out`` is driven from core_clk near the south edge, and the top
 times it against the clock that its own chains run on. The step back from
-the rx tree is launched late and caught early, so it needs no hold repair.
+the rx tree is launched late and caught early. Each step between the trees
+passes a lockup latch (``DLLx1``) clocked by the launching flop, which opens on
+its falling edge, so the flop on the other tree takes the bit half a shift
+period later whichever tree is late. Outside shift the step onto the rx tree
+is a crossing bounded to one core period, and ``scan_out`` leaves through a
+buffer of its own.
 ``scan_in[c]`` feeds the first flop of chain ``c`` and the last drives
 ``scan_out[c]``. The ASAP7 scan flop has only an inverted output, so the
 shifted data inverts at every stage.
