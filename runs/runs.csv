@@ -53,4 +53,4 @@ top_route_port_clocks,e460eeb,ingress_cluster,route,-131.5,-58396.4,16.7,,0,,,po
 top_place_skid_foot,4854dd0,ingress_cluster,place,-145.4,-735.5,19.8,,,,196641,pin-side skid buffers held at the foot of the packet SRAM channels; port 7's credit and channel reset registers one hop from the southwest corner
 top_place_reset_centre,6ad086d,ingress_cluster,place,9.5,0.0,20.6,,,,196591,core reset synchronizer held at the centre of the band and pin-side skid buffers at the channels' foot; half-perimeter wire 1727063 um
 signoff_ingress_port_bounded,4854dd0,ingress_port,signoff,28.0,0.0,10.0,0,0,45961,9150,whole sign-off with the lockup steps bounded: 26 of 27 checks pass; record fails on moved figures only
-signoff_ingress_cluster_whole,6ad086d,ingress_cluster,signoff,-143.0,,-15.8,265 tracks,0,161999,201307,first whole sign-off of the top: setup misses on 1151 egress port inputs; hold short on 2 endpoints in func at FF and 2 in shift at SS; IR 1.27% and 1.38%; DRC routing power pass; gate-level runs fail on partition RTL assertions from random starts
+signoff_ingress_cluster_whole,6ad086d,ingress_cluster,signoff,-143.0,,-15.8,265 tracks,0,161999,201307,first whole sign-off of the top: setup misses on 1151 egress port inputs; hold short on 2 endpoints in func at FF and 2 in shift at SS; IR 1.27% and 1.38%; DRC routing power pass; gate-level runs fail on partition RTL assertions from random starts; LVS passes; 83 clock pins over 60 ps of slew at TT; SIGNOFF FAIL with 23 checks passed

@@ -39,6 +39,33 @@ Static IR drop is 1.27% on VDD and 1.38% on VSS against the top's 1.75%.
 The top's mutants (27 of 30, 19 of 20), coverage, equivalence, the RTL
 comparison, routing and the macros pass.
 
+Verdict
+-------
+
+The run ended in 8,000 s with SIGNOFF FAIL: 23 checks pass, slack, clocks and
+gate-level simulation fail on their pending rows, and four fail for reasons
+that are mended since or lie outside the layout::
+
+   fail pending/*: nothing fails under the pending row ingress_cluster:electrical: remove the row
+   fail unlisted/func: 48 crossings with no [[crossing]] entry ...
+   fail ingress_port: build/signoff/port_t7/report.json says FAIL
+   error run: runs/signoff.csv has no row for ingress_cluster: run once with --record, and commit it
+
+The electrical row is gone, the crossings are listed (``top_cross`` passes),
+the partition's run failed only on its recorded figures, and
+``runs/signoff.csv`` now holds this run's figures for the top. The clock
+group passes insertion at the port registers (port skew 54 ps at the worst
+corner) but finds clock-pin slew of 86.2 ps at TT against 60 ps on 83 of
+19,531 clock pins, behind the delay cells of the port clock balance::
+
+   fail slew/func/TT: 86.187 ps (at most 60), u_channel1.u_desc_pin_skid.out_data[3]$_DFF_P_/CLK; 83 of 19531 pins over
+
+LVS passes (5,930 s; ASAP7 has no device deck, so metal and vias are traced
+to the cells' pins, and the partitions are taken as their LEF pins), as do
+the exceptions, constrained and sdc audits. Power is 427.2 mW. The run was
+not repeated after these fixes.
+
 Checks that passed: lock, size, design, placement, structure, bench,
 coverage, equivalence, RTL comparison, mutants, grid, macros, parasitics,
-corners, power, static IR drop, routing and DRC (3,715 s on its own).
+corners, power, static IR drop, routing, DRC, LVS, exceptions, constrained,
+sdc and goals.

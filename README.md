@@ -46,7 +46,7 @@ figures are the flow's own estimates. Commits and runs are named in
 | Utilization | 68% / 62% | 67.9% (sign-off), 67.4% by the floorplan check's reading | 62.9% (floorplan check, `--final`) |
 | Channels between partitions | 12 um or less | | 4.32 um |
 | Static IR drop | 0.75% / 1.75% per rail | 0.66% (sign-off) | 1.27% on VDD, 1.38% on VSS (sign-off, `signoff_ingress_cluster_whole`) |
-| Routing | M1-M6 / M1-M7, no markers | 0 markers, DRC and LVS pass (sign-off) | 0 markers, DRC and routing pass (sign-off); 265 tracks of global-route overflow (flow) |
+| Routing | M1-M6 / M1-M7, no markers | 0 markers, DRC and LVS pass (sign-off) | 0 markers, DRC, LVS and routing pass (sign-off); 265 tracks of global-route overflow (flow) |
 | Coverage | 90% lines and branches | 100% lines and branches (sign-off) | 100% lines, 99.65% branches (sign-off coverage check) |
 | Mutants | 26 of 30, 14 of 20 in control | caught 28 of 30, 18 of 20 (sign-off) | caught 27 of 30, 19 of 20 (sign-off mutants check) |
 
