@@ -113,7 +113,9 @@ clock-pin slew script is needed.
   the 5% derates on a 700 ps tree take about 70 ps from both checks. The
   tree step delays early port registers only (`flow/ingress_cluster/port_clocks.tcl`).
 - Top clock: core_clk insertion and skew across both levels miss the 650 ps
-  cap and 120 ps skew (see the clock row above).
+  cap and 120 ps skew (see the clock row above), and sign-off finds 86.2 ps of
+  clock-pin slew at TT against 60 ps on 83 pins behind the port clock
+  balance's delay cells.
 - Shift at the top: hold -36.4 ps between the core_clk and cfg_clk trees
   (flow), and 2,101 partition lane pins that the partition's timing view, made
   in func mode, leaves without a clock in shift.
