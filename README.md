@@ -21,8 +21,11 @@ checks miss by up to 16 ps, gate-level simulation fails from random starts,
 and the clock insertion cap and skew are missed. Every open item stands in
 `signoff/pending` with its figure.
 
-RTL freeze is declared at commit `29780d4`, the last RTL change. From there an
-RTL change needs a reason from a report, a review or a failing test.
+RTL freeze is declared at commit `29780d4`. From there an RTL change needs a
+reason from a report, a review or a failing test. Since the freeze, only the
+partition's assertions have changed: they wait for the first reset, since
+the top's gate-level runs from random starts failed on them before the reset
+reached the partition (sign-off run `top_t7`).
 
 ## Targets and results
 
