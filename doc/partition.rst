@@ -208,7 +208,8 @@ Every pin is on M5 at the die edge and is placed by
      - Centre
      - East half
    * - north
-     - lanes 0 and 1 (data bits ascending, then start and marker)
+     - lanes 0 and 1 (data bits ascending, start and marker between bits 31 and 32
+       of each lane)
      - ``rx_rst_n``, ``rx_clk``
      - lanes 2 and 3, then ``credit_*``
    * - south

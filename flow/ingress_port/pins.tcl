@@ -10,14 +10,18 @@ set edge_margin 2.0
 set layer M5
 
 # Place the lanes on the north edge, lane 0 at the west, rx clock and reset at the centre
+# A lane's start and marker pins stand amid its data bits, since at the end of the lane they lay farthest
+# from their capture flops, and the marker of lane 3 spread that lane's capture offsets by 42 ps.
 set west_lanes {}
 set east_lanes {}
 for {set lane 0} {$lane < 4} {incr lane} {
     set names {}
     for {set bit [expr {64 * $lane}]} {$bit < 64 * $lane + 64} {incr bit} {
+        if {$bit == 64 * $lane + 32} {
+            lappend names "rx_lane_start\[$lane\]" "rx_lane_marker\[$lane\]"
+        }
         lappend names "rx_lane_data\[$bit\]"
     }
-    lappend names "rx_lane_start\[$lane\]" "rx_lane_marker\[$lane\]"
     if {$lane < 2} { lappend west_lanes {*}$names } else { lappend east_lanes {*}$names }
 }
 place_pin_row $west_lanes north $edge_margin [expr {$middle - 0.5}] $layer
