@@ -48,9 +48,11 @@ signoff_ingress_cluster_timing,d81c137,ingress_cluster,signoff,-160.3,-47300.0,-
 top_route_skid_settings,b13d1d4,ingress_cluster,route,-49.1,-15014.4,3.3,285 tracks,0,,200324,one-hot skid buffers and three-stage settings pipes; SRAMs on sibling buffers of the nearest leaf; shift hold -139.0 ps from the cfg_clk registers; egress handshakes and a route SRAM read worst
 top_place_skid_held,29780d4,ingress_cluster,place,-79.9,-16909.9,21.6,,,,,pin-side skid buffers held in the packet SRAM channels by a region; half-perimeter wire 2290159 um
 top_place_two_skids,29780d4,ingress_cluster,place,-29.8,-157.4,21.8,,,,197116,two skid buffers on each egress pair left free; half-perimeter wire 1683869 um; worst the pin-side read skid buffer of port 3 and the eastern reset registers
-signoff_ingress_port_lockups,e460eeb,ingress_port,signoff,45.4,0.0,11.4,0,0,45959,9143,whole sign-off with the F10 fix, chains ending on a core flop and lockup latches: 25 checks pass; gatesim passes (pending row to remove) and two recorded figures moved
-top_route_port_clocks,e460eeb,ingress_cluster,route,-131.5,-58396.4,16.7,,0,,,port register clock balance (2718 registers, 59 delay cells); pin-side skid buffers 192 um from their pins after the SDC moved the placement; shift hold -20.9 ps
+signoff_ingress_port_lockups,e460eeb,ingress_port,signoff,45.4,0.0,11.4,0,0,45959,9143,whole sign-off with the F10 fix and chains ending on a core flop and lockup latches: 25 checks pass; gatesim passes (pending row to remove) and two recorded figures moved
+top_route_port_clocks,e460eeb,ingress_cluster,route,-131.5,-58396.4,16.7,,0,,,port register clock balance (2718 registers and 59 delay cells); pin-side skid buffers 192 um from their pins after the SDC moved the placement; shift hold -20.9 ps
 top_place_skid_foot,4854dd0,ingress_cluster,place,-145.4,-735.5,19.8,,,,196641,pin-side skid buffers held at the foot of the packet SRAM channels; port 7's credit and channel reset registers one hop from the southwest corner
 top_place_reset_centre,6ad086d,ingress_cluster,place,9.5,0.0,20.6,,,,196591,core reset synchronizer held at the centre of the band and pin-side skid buffers at the channels' foot; half-perimeter wire 1727063 um
 signoff_ingress_port_bounded,4854dd0,ingress_port,signoff,28.0,0.0,10.0,0,0,45961,9150,whole sign-off with the lockup steps bounded: 26 of 27 checks pass; record fails on moved figures only
 signoff_ingress_cluster_whole,6ad086d,ingress_cluster,signoff,-143.0,,-15.8,265 tracks,0,161999,201307,first whole sign-off of the top: setup misses on 1151 egress port inputs; hold short on 2 endpoints in func at FF and 2 in shift at SS; IR 1.27% and 1.38%; DRC routing power pass; gate-level runs fail on partition RTL assertions from random starts; LVS passes; 83 clock pins over 60 ps of slew at TT; SIGNOFF FAIL with 23 checks passed
+top_route_hold_on_global_route,2bef0f0,ingress_cluster,route,-128.3,-112158.6,-81.6,,0,,,trial hook on 2bef0f0 not committed: hold repair after the tree on global-route parasitics; 25518 hold buffers; sign-off slack group setup -135.1 ps on 2866 endpoints and hold -119.7 ps at FF on 751; reverted
+signoff_ingress_port_pass,2bef0f0,ingress_port,signoff,26.4,0.0,11.4,0,0,,9158,whole sign-off: SIGNOFF PASS with 26 checks; lane start and marker pins amid the data bits; assertions armed at the first reset; IR 0.46%
