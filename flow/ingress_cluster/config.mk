@@ -125,13 +125,12 @@ export CTS_SCAN_DELAY_CELL = HB4xp67_ASAP7_75t_SL
 export CTS_SCAN_DELAY_STAGES = 3
 # Rounds in which an SRAM clocked after the registers' median moves one tree level up
 export CTS_SRAM_ROUNDS     = 2
-# Port registers clocked more than CTS_PORT_WINDOW ps before their mean get a delay cell, the slow one for a lead
-# over CTS_PORT_SLOW_LEAD ps
+# Port registers clocked more than CTS_PORT_WINDOW ps before their mean get a delay cell in each round, one for
+# every CTS_PORT_LOADS of them on a leaf
 export CTS_PORT_WINDOW     = 20
 export CTS_PORT_ROUNDS     = 3
-export CTS_PORT_SLOW_LEAD  = 45
-export CTS_PORT_SLOW_CELL  = HB1xp67_ASAP7_75t_SL
-export CTS_PORT_FAST_CELL  = BUFx2_ASAP7_75t_SL
+export CTS_PORT_CELL       = BUFx2_ASAP7_75t_SL
+export CTS_PORT_LOADS      = 8
 export CTS_ARGS            = -keep_tree -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(COMMON_DIR)/cts_repair.tcl

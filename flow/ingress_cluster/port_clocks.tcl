@@ -84,20 +84,25 @@ for {set round 1} {$round <= $::env(CTS_PORT_ROUNDS)} {incr round} {
     dict for {name arrival} $arrivals {
         if {$arrival < $mean - $window} {
             set inst [dict get $registers $name]
-            dict lappend early [[[$inst findITerm CLK] getNet] getName] [list $inst [expr {$mean - $arrival}]]
+            dict lappend early [[[$inst findITerm CLK] getNet] getName] \
+                [list $inst [expr {$mean - $arrival}] [lindex [$inst getLocation] 0]]
         }
     }
     puts [format "cts: round %d, port registers %.1f to %.1f ps, mean %.1f ps, %d leaves with early ones" $round \
         [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean [dict size $early]]
     if {[dict size $early] == 0} break
 
-    # Take the delay cell by the smallest lead on the leaf, so that no register ends up late
+    # Give each group of up to CTS_PORT_LOADS early registers on a leaf a delay cell of its own
+    # Behind one delay cell, 18 registers took their clock at 86 ps of slew at TT, against the limit of 60 ps.
     dict for {net group} $early {
-        set lead [tcl::mathfunc::min {*}[lmap item $group {lindex $item 1}]]
-        set cell [expr {$lead > $::env(CTS_PORT_SLOW_LEAD) ? $::env(CTS_PORT_SLOW_CELL) : $::env(CTS_PORT_FAST_CELL)}]
-        set pins [lmap item $group {clock_pin [lindex $item 0]}]
-        insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name port_clock -net_name port_clock_net
-        incr inserted
+        set group [lsort -real -index 2 $group]
+        for {set first 0} {$first < [llength $group]} {incr first $::env(CTS_PORT_LOADS)} {
+            set chunk [lrange $group $first [expr {$first + $::env(CTS_PORT_LOADS) - 1}]]
+            set pins [lmap item $chunk {clock_pin [lindex $item 0]}]
+            insert_buffer -buffer_cell $::env(CTS_PORT_CELL) -load_pins $pins -buffer_name port_clock \
+                -net_name port_clock_net
+            incr inserted
+        }
     }
 }
 puts "cts: $inserted delay cells in front of early port registers"
