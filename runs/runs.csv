@@ -56,3 +56,5 @@ signoff_ingress_port_bounded,4854dd0,ingress_port,signoff,28.0,0.0,10.0,0,0,4596
 signoff_ingress_cluster_whole,6ad086d,ingress_cluster,signoff,-143.0,,-15.8,265 tracks,0,161999,201307,first whole sign-off of the top: setup misses on 1151 egress port inputs; hold short on 2 endpoints in func at FF and 2 in shift at SS; IR 1.27% and 1.38%; DRC routing power pass; gate-level runs fail on partition RTL assertions from random starts; LVS passes; 83 clock pins over 60 ps of slew at TT; SIGNOFF FAIL with 23 checks passed
 top_route_hold_on_global_route,2bef0f0,ingress_cluster,route,-128.3,-112158.6,-81.6,,0,,,trial hook on 2bef0f0 not committed: hold repair after the tree on global-route parasitics; 25518 hold buffers; sign-off slack group setup -135.1 ps on 2866 endpoints and hold -119.7 ps at FF on 751; reverted
 signoff_ingress_port_pass,2bef0f0,ingress_port,signoff,26.4,0.0,11.4,0,0,,9158,whole sign-off: SIGNOFF PASS with 26 checks; lane start and marker pins amid the data bits; assertions armed at the first reset; IR 0.46%
+top_gatesim_armed,de2d3cd,ingress_cluster,signoff,,,,,,,,gatesim check alone on the top layout routed at 6ad086d with the partition's assertions armed at the first reset: 25 of 25 items pass
+top_route_egress_budget,536ac90,ingress_cluster,route,-43.3,-4581.9,-65.7,,0,,199656,egress inputs timed at 420 ps in the flow mode and balance cells of eight registers; 14681 hold buffers; sign-off slack group: setup -41.4 ps on 112 endpoints and hold -58.6 ps at FF on 741 egress endpoints
