@@ -24,7 +24,8 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # matches any name that contains its middle.
 settings_synth     = DESIGN_NAME VERILOG_% SDC_FILE ASAP7_USE_VT DONT_USE_CELLS SYNTH_% OUTLINE_%
 settings_floorplan = CORNER% SLOW_% FAST_% PLACE_SITE REMOVE_ABC_BUFFERS %_ROUTING_LAYER PDN_TCL \
-                     IO_% %FLOORPLAN% SCAN_% STRIP_% TAPCELL_% MACRO_% OR_SEED
+                     IO_% %FLOORPLAN% SCAN_% STRIP_% TAPCELL_% MACRO_% OR_SEED DIE_AREA CORE_AREA FOOTPRINT% \
+                     PARTITION_% NORTH_STRIP SOUTHWEST_KEEPOUT
 settings_place     = PLACE_% GPL_% %GLOBAL_PLACE% %DETAIL_PLACE% %RESIZE% CELL_PAD_% TNS_END_PERCENT
 settings_cts       = CTS_% %_CTS_% HOLD_% SETUP_% SKIP_CTS_% CAPTURE_%
 settings_route     = %ROUTE% ROUTING_% FASTROUTE_% DETAILED_% %ANTENNA% MIN_CLK_%
