@@ -27,7 +27,7 @@ settings_floorplan = CORNER% SLOW_% FAST_% PLACE_SITE REMOVE_ABC_BUFFERS %_ROUTI
                      IO_% %FLOORPLAN% SCAN_% STRIP_% TAPCELL_% MACRO_% OR_SEED DIE_AREA CORE_AREA FOOTPRINT% \
                      PARTITION_% NORTH_STRIP SOUTHWEST_KEEPOUT
 settings_place     = PLACE_% GPL_% %GLOBAL_PLACE% %DETAIL_PLACE% %RESIZE% CELL_PAD_% TNS_END_PERCENT
-settings_cts       = CTS_% %_CTS_% HOLD_% SETUP_% SKIP_CTS_% CAPTURE_%
+settings_cts       = CTS_% %_CTS_% HOLD_% SETUP_% SKIP_CTS_% CAPTURE_% RESET_LINE_%
 settings_route     = %ROUTE% ROUTING_% FASTROUTE_% DETAILED_% %ANTENNA% MIN_CLK_%
 settings_final     = FILL_% %FINAL% GDS_% %DENSITY_FILL%
 settings_abstract  = ABSTRACT_% VIEW_%
@@ -37,7 +37,7 @@ settings_abstract  = ABSTRACT_% VIEW_%
 files_synth     = $(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk flow/common/outline.tcl
 files_floorplan = tools/tools.mk flow/common/scan_swap.tcl flow/common/pins.tcl $(WORK_HOME)/outline.mk
 files_place     = flow/common/report_stage.tcl flow/common/picture.tcl flow/common/write_def.tcl
-files_cts       = $(wildcard flow/$(LEVEL)/port_clocks.tcl)
+files_cts       = $(wildcard flow/$(LEVEL)/port_clocks.tcl flow/$(LEVEL)/reset_lines.tcl)
 files_route     =
 files_final     =
 files_abstract  = flow/common/abstract.tcl

@@ -131,6 +131,10 @@ export CTS_PORT_WINDOW     = 20
 export CTS_PORT_ROUNDS     = 3
 export CTS_PORT_CELL       = BUFx2_ASAP7_75t_SL
 export CTS_PORT_LOADS      = 8
+# Reset pins reach their synchronizers through lines of strong buffers, one every RESET_LINE_SPACING um
+export RESET_LINE_PORTS    = rst_n cfg_rst_n
+export RESET_LINE_BUFFER   = BUFx12f_ASAP7_75t_R
+export RESET_LINE_SPACING  = 90
 export CTS_ARGS            = -keep_tree -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(COMMON_DIR)/cts_repair.tcl

@@ -427,3 +427,6 @@ for {set round 1} {$round <= $::env(CTS_SRAM_ROUNDS)} {incr round} {
 
 # Balance the port registers' clocks
 source [file join [file dirname [info script]] port_clocks.tcl]
+
+# Lead the reset pins to their synchronizers
+source [file join [file dirname [info script]] reset_lines.tcl]

@@ -116,7 +116,7 @@ for {set pair 0} {$pair < 8} {incr pair} {
 puts [format "floorplan: route SRAM row at y %.2f um, x %.2f to %.2f um, pairs %.2f um apart, band of %.2f um above it" \
     $route_y $route_west [expr {$route_west + $route_row}] $route_gap [expr {$partition_y - $route_y - $sram_height}]]
 
-# Hold the core reset synchronizer at the centre of the middle band
+# Hold the reset synchronizers at the centre of the middle band
 # Beside its pin in the southwest corner, the synchronizer left the credit and channel reset registers of the
 # eastern ports one hop of up to 1,150 um away (-145 ps). From the centre no hop is longer than about 550 um, and
 # the asynchronous rst_n crosses to it within its bound.
@@ -129,9 +129,20 @@ odb::dbBox_create $region [expr {$reset_x - round($reset_width * $dbu / 2)}] [ex
 set group [odb::dbGroup_create $region core_reset]
 set synchronizer 0
 foreach inst [$block getInsts] {
-    if {[string match u_core_reset.* [$inst getName]]} {
+    if {[string match u_core_reset.* [$inst getName]] || [string match u_cfg_reset.* [$inst getName]]} {
         $group addInst $inst
         incr synchronizer
+    }
+}
+
+# Hold the gate that joins the two resets of the cfg_clk synchronizer there too
+foreach inst [$group getInsts] {
+    set reset_pin [$inst findITerm RESETN]
+    if {![string match u_cfg_reset.* [$inst getName]] || $reset_pin eq "NULL"} continue
+    foreach iterm [[$reset_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] getGroup] eq "NULL"} {
+            $group addInst [$iterm getInst]
+        }
     }
 }
 puts [format "floorplan: %d reset synchronizer flops held at x %.1f um, y %.1f um" $synchronizer \
