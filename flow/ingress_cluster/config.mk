@@ -92,6 +92,8 @@ export SOUTHWEST_KEEPOUT   = 20 40
 # of each packet SRAM channel that hold the pin-side skid buffers, in um
 export FLOORPLAN_RESET_REGION = 20 20
 export FLOORPLAN_SKID_HEIGHT  = 16.2
+# Height of the strips under the partitions that hold the partition-side skid buffers, in um
+export FLOORPLAN_PARTITION_SKID_HEIGHT = 8.64
 
 # Scan
 # The top's flops become scan flops after the floorplan. The reset synchronizers keep their asynchronous reset

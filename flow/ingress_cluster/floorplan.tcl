@@ -169,6 +169,30 @@ for {set port 0} {$port < 8} {incr port} {
 }
 puts "floorplan: $skids pin-side skid buffer flops held at the foot of the packet SRAM channels"
 
+# Keep each port's partition-side skid buffers in a strip under its partition
+# Left free, the descriptor skid buffer of port 5 went down the band, and the partition's outputs reached it
+# through ten buffers and missed setup by 41 ps at SS (layout of 536ac90). Its outputs have a whole cycle to the
+# pin-side buffers.
+set strip [expr {round($::env(FLOORPLAN_PARTITION_SKID_HEIGHT) * $dbu)}]
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set skids 0
+for {set port 0} {$port < 8} {incr port} {
+    set from [expr {round([lindex $partition_x $port] * $dbu)}]
+    set to [expr {$from + round($partition_width * $dbu)}]
+    set top [expr {round($partition_y * $dbu) - $halo_y}]
+    set region [odb::dbRegion_create $block partition_skid$port]
+    odb::dbBox_create $region $from [expr {$top - $strip}] $to $top
+    set group [odb::dbGroup_create $region partition_skid$port]
+    foreach inst [$block getInsts] {
+        if {[string match "u_channel$port.u_desc_skid.*" [$inst getName]] ||
+            [string match "u_channel$port.u_read_skid.*" [$inst getName]]} {
+            $group addInst $inst
+            incr skids
+        }
+    }
+}
+puts "floorplan: $skids partition-side skid buffer flops held under the partitions"
+
 
 # Fix every macro
 foreach inst [$block getInsts] {
