@@ -13,9 +13,10 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 set shift [expr {$mode eq "shift"}]
 
-# Once the tree is built, the flow times both modes' clocks together. The
-# scan clock reaches the rx root from the south edge, some 200 ps after the
-# core tree, so only this shows the flow the shift hold between the trees.
+# Once the tree is built, the flow times both modes' clocks together. In
+# shift the scan clock reaches the rx root through the rx clock mux and the
+# core registers through the core tree, so only this shows the flow the shift
+# hold between the trees.
 set both_modes [expr {$mode eq "flow" && [info exists ::clock_tree_built]}]
 
 # Views for the top are written without driving cells, or every arc carries
@@ -36,27 +37,33 @@ if {!$shift} {
     create_clock -name rx_clk -period 1280 [get_ports rx_clk]
     set_clock_uncertainty -setup 35 [get_clocks rx_clk]
     set_clock_uncertainty -hold 10 [get_clocks rx_clk]
+
+    # Stop core_clk at both pins of the rx clock mux that take the test clock.
+    # test_mode holds the mux on rx_clk in func mode, but the consensus term
+    # leaves one arc open to the timer, and the flow frees test_mode once the
+    # tree is built. Either would clock the rx registers from core_clk as well.
+    set_clock_sense -stop_propagation -clocks [get_clocks core_clk] [get_pins {u_rx_clock_mux.u_mux/A2 u_rx_clock_mux.u_mux/C1}]
 }
 
 # scan_clk
-# In shift mode the top puts scan_clk on the core_clk port, and the partition's
-# own clock mux puts it on the rx root, so one clock starts at both ports.
+# In shift mode the top puts scan_clk on the core_clk port. The rx clock mux
+# takes its test clock from that port too, so the rx registers get scan_clk
+# from core_clk and both trees start at one pin.
 if {$shift} {
-    create_clock -name scan_clk -period 5000 [get_ports {core_clk scan_clk}]
+    create_clock -name scan_clk -period 5000 [get_ports core_clk]
     set_clock_uncertainty -setup 20 [get_clocks scan_clk]
     set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 }
 if {$both_modes} {
-    create_clock -name scan_clk -period 5000 -add [get_ports {core_clk scan_clk}]
+    create_clock -name scan_clk -period 5000 -add [get_ports core_clk]
     set_clock_uncertainty -setup 20 [get_clocks scan_clk]
     set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
     # Time no path between the modes' clocks, which never run together
     set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk rx_clk}]
 
-    # Free the mux select and the scan clock port, which the constraints of
-    # the earlier stages held at 0
-    unset_case_analysis [get_ports {test_mode scan_clk}]
+    # Free the mux select, which the constraints of the earlier stages held at 0
+    unset_case_analysis [get_ports test_mode]
 }
 
 # Derates
@@ -164,10 +171,10 @@ if {$shift} {
     set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 }
 
-# Unused clock ports
-# Each mode holds one clock port still behind the rx clock mux. The mux is
-# built with a consensus term, so a free port there would start a clock
-# gating check against the selected clock.
+# Unused clock port
+# Shift mode holds rx_clk still behind the rx clock mux. The mux is built
+# with a consensus term, so a free port there would start a clock gating
+# check against the selected clock.
 if {$shift} {
     set_case_analysis 0 [get_ports rx_clk]
 
@@ -175,8 +182,6 @@ if {$shift} {
     # with a new pattern, as it does the lanes.
     set_input_delay {*}$core -max $static_input [get_ports rx_rst_n]
     set_input_delay {*}$core -min $static_input [get_ports rx_rst_n]
-} elseif {!$both_modes} {
-    set_case_analysis 0 [get_ports scan_clk]
 }
 
 if {$mode eq "flow"} {

@@ -29,11 +29,6 @@
       "port": "rx_clk",
       "period_ns": 1.28,
       "target_ns": 1.28
-    },
-    {
-      "port": "scan_clk",
-      "period_ns": null,
-      "target_ns": 5.0
     }
   ],
   "reset": {

@@ -94,7 +94,7 @@ def write_lef(path, ports, width, height):
         order = NORTH_ORDER if edge == "north" else SOUTH_ORDER
         for (name, direction, bit), x in spread(bits, width, order):
             y0, y1 = (height - PIN_DEPTH, height) if edge == "north" else (0.0, PIN_DEPTH)
-            use = "CLOCK" if name in ("core_clk", "rx_clk", "scan_clk") else "SIGNAL"
+            use = "CLOCK" if name in ("core_clk", "rx_clk") else "SIGNAL"
             lines += [f"  PIN {bit}", f"    DIRECTION {direction.upper()} ;", f"    USE {use} ;",
                       "    PORT", f"      LAYER {PIN_LAYER} ;",
                       f"        RECT {x - PIN_WIDTH / 2:.3f} {y0:.3f} {x + PIN_WIDTH / 2:.3f} {y1:.3f} ;",
@@ -140,7 +140,7 @@ def write_lib(path, ports, output_delay, input_setup, input_hold):
     for name, direction, width in ports:
         clock = "rx_clk" if name.startswith("rx_lane") else "core_clk"
         body = [f"      direction : {direction} ;"]
-        if name in ("core_clk", "rx_clk", "scan_clk"):
+        if name in ("core_clk", "rx_clk"):
             body += ["      clock : true ;", "      capacitance : 0.004 ;"]
         elif direction == "input":
             body += ["      capacitance : 0.001 ;"]

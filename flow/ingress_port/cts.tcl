@@ -13,16 +13,16 @@ set x [expr {([$core xMin] + [$core xMax]) / 2}]
 set y [expr {[$core yMax] - round(4.32 * $dbu)}]
 set master [[ord::get_db] findMaster $::env(CAPTURE_CLOCK_BUFFER)]
 
-# Buffer the rx and scan clock ports ahead of the clock mux, so that no port
-# meets logic directly
-foreach port_name {rx_clk scan_clk} {
-    set pin_box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
-    set pin_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - round(2.16 * $dbu))}]
-    set pin_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - round(1.08 * $dbu))}]
-    insert_buffer -net $port_name -buffer_cell $::env(CAPTURE_CLOCK_BUFFER) \
-        -buffer_name ${port_name}_port_buffer -net_name ${port_name}_buffered \
-        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
-}
+# Buffer the rx clock port ahead of the clock mux, so that the port meets no
+# logic directly
+# The mux's test inputs stay on the core_clk net, where the tree builder
+# drives them as leaves of the core tree.
+set pin_box [[lindex [[$block findBTerm rx_clk] getBPins] 0] getBBox]
+set pin_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - round(2.16 * $dbu))}]
+set pin_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - round(1.08 * $dbu))}]
+insert_buffer -net rx_clk -buffer_cell $::env(CAPTURE_CLOCK_BUFFER) \
+    -buffer_name rx_clk_port_buffer -net_name rx_clk_buffered \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
 
 # Find the rx root from a capture register's clock pin, and the mux driving it
 set captures {}

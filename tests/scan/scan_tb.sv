@@ -25,7 +25,6 @@ module scan_tb;
   `DUT dut (
     .core_clk  (clk),
     .rx_clk    (1'b0),
-    .scan_clk  (clk),
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_in),

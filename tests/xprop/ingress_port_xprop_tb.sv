@@ -39,7 +39,6 @@ module ingress_port_xprop_tb;
   ingress_port dut (
     .core_clk          (core_clk),
     .rst_n             (rst_n),
-    .scan_clk          (1'b0),
     .scan_en           (1'b0),
     .test_mode         (1'b0),
     .scan_in           (4'b0),
