@@ -50,11 +50,9 @@ The constraints are ``constraints/ingress_port.sdc``, in ps and fF. Sign-off
 reads them once for each mode, with ``SIGNOFF_MODE`` set to ``func`` or
 ``shift``. The flow reads them with no mode, which gives the functional
 clocks with ``scan_en`` left free. Once the tree is built, the flow also puts
-``scan_clk`` on both clock ports, physically exclusive with the functional
+``scan_clk`` on the ``core_clk`` port, physically exclusive with the functional
 clocks, and frees the rx clock mux, so that hold repair sees the shift paths
-between the core tree and the rx tree. In shift mode the rx tree gets its
-clock from the ``scan_clk`` pin on the south edge, about 200 ps after the core
-tree.
+between the core tree and the rx tree.
 
 .. list-table::
    :header-rows: 1
@@ -75,17 +73,31 @@ tree.
      - 35 / 10 ps
      - func
    * - ``scan_clk``
-     - ports ``core_clk`` and ``scan_clk``
+     - port ``core_clk``
      - 5,000 ps
      - 20 / 10 ps
      - shift
 
-In shift mode the top drives ``scan_clk`` onto the ``core_clk`` port, and the
-partition's own clock mux selects it for the rx tree, so one clock starts at
-both ports. ``test_mode`` and ``scan_en`` are held at 0 in func mode and at 1
-in shift mode. The clock port that a mode does not use is held at 0, because
-the mux is built with a consensus term through which a free port would start
-a clock gating check. Cell and net delays carry a 5% derate, early and late.
+In shift mode the top drives ``scan_clk`` onto the ``core_clk`` port. The rx
+clock mux takes its test clock from that port as well, so the core tree and
+the rx tree start at one pin, and the partition's own timing covers the shift
+hold between them. A test clock pin of its own would start the rx tree at a
+different top net, whose delay the partition cannot see. The tree builder
+drives the mux's test inputs as two more leaves of the core tree, so in shift
+mode the rx registers take the clock about 200 ps after the core registers.
+On the routed layout at SS, with global-route parasitics, the core registers
+take it 209 to 232 ps after the ``core_clk`` pin and the rx registers 417 to
+435 ps after it, and the Gray pointer's synchronizers meet shift hold by
+224 ps (128 ps at FF).
+
+``test_mode`` and ``scan_en`` are held at 0 in func mode and at 1 in shift
+mode. In shift mode ``rx_clk`` is held at 0, because the mux is built with a
+consensus term through which a free port would start a clock gating check.
+In func mode ``core_clk`` is stopped at the two mux pins that take the test
+clock (``set_clock_sense -stop_propagation``). The consensus term leaves one
+of them open to the timer even with ``test_mode`` at 0, and the flow frees
+``test_mode`` once the tree is built. Cell and net delays carry a 5% derate,
+early and late.
 
 Port budgets
 ------------

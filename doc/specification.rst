@@ -63,8 +63,9 @@ Levels, clocks and modes
 
 The block has two modes. In functional mode ``test_mode`` and ``scan_en`` are
 0. In shift mode both are 1, and a clock mux behind a wrapper puts
-``scan_clk`` on every clock root (the core and cfg roots at the top and the rx
-root in each partition). The mux is built from two kit cells that synthesis
+``scan_clk`` on every clock root (the core and cfg roots at the top, and the rx
+root in each partition, whose mux takes it from the partition's ``core_clk``
+pin). The mux is built from two kit cells that synthesis
 keeps as written, an inverter and an OA222 with the consensus term, because a
 mux mapped from an ``assign`` puts logic in the clock path and synthesis then
 gates no register behind it. Every flop in the chains has a synchronous reset,
