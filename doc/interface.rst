@@ -348,9 +348,11 @@ each read that it takes.
    * - Port
      - Direction
      - Description
-   * - ``core_clk``, ``scan_clk``, ``scan_en``, ``test_mode``
+   * - ``core_clk``, ``scan_en``, ``test_mode``
      - in
-     - as at the top; ``core_clk`` is already muxed at the top
+     - as at the top; ``core_clk`` is already muxed at the top, so it carries
+       ``scan_clk`` in shift, and it is also the test clock of the
+       partition's rx clock mux
    * - ``rst_n``
      - in
      - core reset, synchronous to ``core_clk``, from the second of the top's
