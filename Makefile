@@ -32,5 +32,6 @@ clean:
 
 include checks.mk
 include signoff_scripts.mk
+include handoff.mk
 include tools/sim.mk
 include tools/equiv.mk

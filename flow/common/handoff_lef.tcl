@@ -1,0 +1,5 @@
+# Abstract for the hand-off
+
+read_db $::env(HANDOFF_ODB)
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
+puts "handoff: written $::env(HANDOFF_LEF)"
