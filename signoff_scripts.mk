@@ -60,9 +60,15 @@ signoff-clocks: | build
 	$(PYTHON) scripts/signoff/clock_tree.py --flat $(SIGNOFF_SCRIPTS_OUT)/flat --out $(SIGNOFF_SCRIPTS_OUT) \
 		--corners "$(FLAT_CORNERS)" $(CLOCK_ARGS)
 
+# The lane report is also copied to runs/, with the run and the layouts' commit on its first line
+LANE_RUN    ?= $(notdir $(abspath $(SIGNOFF_SCRIPTS_OUT)))
+LANE_COMMIT ?= $(shell git rev-parse --short HEAD)
+LANE_COPY   ?= runs/lane_budget.rpt
+
 signoff-lanes: | build
 	$(PYTHON) scripts/signoff/lane_budget.py --flat $(SIGNOFF_SCRIPTS_OUT)/flat --out $(SIGNOFF_SCRIPTS_OUT) \
-		--partition-netlist $(SIGNOFF_PARTITION_NETLIST) --corners "$(FLAT_CORNERS)" $(LANE_ARGS)
+		--partition-netlist $(SIGNOFF_PARTITION_NETLIST) --corners "$(FLAT_CORNERS)" \
+		--run "$(LANE_RUN)" --commit "$(LANE_COMMIT)" --copy $(LANE_COPY) $(LANE_ARGS)
 
 signoff-slvt: | build
 	$(PYTHON) scripts/signoff/slvt_share.py --top-def $(SIGNOFF_TOP_DEF) --partition-def $(SIGNOFF_PARTITION_DEF) \
