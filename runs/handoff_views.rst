@@ -1,0 +1,101 @@
+Hand-off views, test build
+==========================
+
+The hand-off views of both levels were built with ``make handoff`` from the
+current routed layouts of the partition and the top. These layouts are not
+final, so the views are a test of the scripts and are not handed over.
+
+Each level's views are written from its final database. The Liberty models
+are written in one session a corner and mode, with only that corner's
+libraries loaded and the constraints read without driving cells. The SPEF of
+each corner is extracted from the routed DEF with the kit's RC rules and the
+cut resistances that sign-off's extraction uses. At the partition, the SS
+SPEF equals the one that sign-off extracted from the same layout, apart from
+its date line.
+
+Read-back
+---------
+
+Every view was read back once. The timer read each Liberty alone, each SPEF
+against the netlist, and each SDC, and KLayout read the GDS and the LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ingress_port
+     - ingress_cluster
+   * - Liberty, six views
+     - 866 pins each
+     - 4,858 pins each
+   * - Netlist
+     - 45,910 instances, 14,927 scan flops
+     - 142,652 instances, 19,515 scan flops, 8 partitions
+   * - SPEF, three corners
+     - no loaded driver unannotated
+     - no loaded driver unannotated
+   * - SDC, func and shift
+     - 2 and 1 clocks
+     - 11 and 2 clocks
+   * - GDS top cell
+     - ingress_port, 92.016 x 153.090 um
+     - ingress_cluster, 812.592 x 397.170 um
+   * - Result
+     - PASS
+     - PASS
+
+The top's GDS places the eight partitions with their full layout and the 32
+SRAMs. The SRAM cells are empty, because the kit has LEF views of its SRAMs
+and no layout, so the flow's merge leaves them empty. The read-back accepts
+that for the two SRAM cells alone.
+
+The read-back was run once on a copy of the partition's views with its SS
+SPEF cut to 20 MB. It failed as it should::
+
+    FAIL readback_spef_SS.log: Error: spef .../ingress_port_SS.spef: Error: 1670 .../ingress_port_SS.spef line 766221, syntax error
+    readback ingress_port: FAIL
+
+Times and sizes
+---------------
+
+The build ran with ``make -j4`` and two threads a session. The largest
+session used 1.8 GB (a top Liberty session).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ingress_port
+     - ingress_cluster
+   * - Views
+     - 36 s
+     - 2 min 54 s
+   * - Read-back (``-j3``)
+     - about 50 s
+     - 1 min 38 s for both levels
+   * - Extraction, one corner
+     - 18 to 20 s
+     - 1 min 51 s to 2 min 7 s
+   * - Liberty, one view
+     - 7 to 9 s, 2.2 MB
+     - 22 to 41 s, 11.9 to 12.7 MB
+   * - SPEF, one corner
+     - 73 MB
+     - 247 MB
+   * - GDS
+     - 59 MB
+     - 281 MB
+   * - LEF, netlist
+     - 0.14 MB, 6.0 MB
+     - 0.77 MB, 16.5 MB
+   * - SDC, func and shift
+     - 0.34 MB, 0.32 MB
+     - 1.86 MB, 1.81 MB
+
+Not checked
+-----------
+
+The SDC of each mode is written at the SS corner with its parasitics. The
+top's port budgets follow the clock arrivals of that corner, so the written
+figures are those of SS. The Liberty models were read back, but were not
+compared with flat timing of the layout.

@@ -77,6 +77,8 @@ equivalence check of each level's last netlist against the RTL.
 | `make ingress_port.route`, `make ingress_cluster.final` | a flow stage of one level; a stage is redone only when the content of its inputs changes |
 | `make ingress_port.scan`, `make ingress_port.xprop` | the scan shift and four-state simulations on a level's last netlist |
 | `make signoff` | every level to GDS, the project's own checks, then the `signoff` command on the partition and the top |
+| `make handoff` | the hand-off views of both levels under `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF in both modes, netlist, SPEF at each corner, SDC of both modes), each read back once, about five minutes |
+| `make signoff-lanes` | the per-lane capture budget at SS and FF from the flat timing of `make signoff-flat`, also copied to `runs/lane_budget.rpt` |
 
 You need the installed tools: OpenROAD-flow-scripts with its ASAP7 platform,
 OpenROAD, Yosys with SymbiYosys, Verilator, KLayout, Python 3, `rumur` for
