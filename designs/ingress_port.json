@@ -89,7 +89,9 @@
       "+test=reset_rx",
       "+test=reset_cfg",
       "+test=reset_all +seed=7",
-      "+test=small_packets"
+      "+test=small_packets",
+      "+test=lane_wander",
+      "+test=flush_phase"
     ]
   },
   "spec": "doc/specification.rst",
