@@ -3,6 +3,8 @@
   "files": [
     "rtl/ingress_pkg.sv",
     "rtl/vcrc_pkg.sv",
+    "rtl/pin_input_buffer.sv",
+    "rtl/pin_output_buffer.sv",
     "rtl/buffer_channel.sv",
     "rtl/buffer_manager.sv",
     "rtl/buffer_sram.sv",
