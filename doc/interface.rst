@@ -199,7 +199,13 @@ Egress
    * - ``eg{p}_desc_valid``, ``eg{p}_desc_ready``
      - out, in
      - one descriptor per accepted packet, in arrival order, after its last
-       word is stored and its VCRC has passed
+       word is stored and its VCRC has passed. The ready latency is two
+       cycles. ``eg{p}_desc_valid`` is 1 in cycle k only if
+       ``eg{p}_desc_ready`` was 1 in cycle k-2, and every cycle in which
+       ``eg{p}_desc_valid`` is 1 transfers one descriptor, whatever
+       ``eg{p}_desc_ready`` is in that cycle. Your crossbar must therefore
+       take up to two descriptors after it lowers ready. With
+       ``eg{p}_desc_ready`` held at 1, one descriptor can leave every cycle.
    * - ``eg{p}_desc_cell[5:0]``
      - out
      - first cell of the packet
@@ -214,8 +220,10 @@ Egress
      - egress router port from the route
    * - ``eg{p}_rd_valid``, ``eg{p}_rd_ready``
      - in, out
-     - read request; the port takes at most one every two cycles, and
-       ``eg{p}_rd_ready`` falls when its two skid buffers are full
+     - read request, taken in a cycle in which both are 1. The port reads
+       at most one word every two cycles, and ``eg{p}_rd_ready`` falls only
+       while taken requests wait, by the rule in the specification's Egress
+       section
    * - ``eg{p}_rd_cell[5:0]``, ``eg{p}_rd_word[2:0]``
      - in
      - cell and word to read
@@ -224,10 +232,10 @@ Egress
      - 1 frees the cell after this read and returns its credit
    * - ``eg{p}_rdata_valid``
      - out
-     - read data valid, in request order, ``EGRESS_READ_LATENCY`` (8)
+     - read data valid, in request order, ``EGRESS_READ_LATENCY`` (9)
        cycles after the request is taken when requests are taken at least two
-       cycles apart, and later by the cycles that a request waits in the skid
-       buffers
+       cycles apart, and later by the cycles that a request waits for the
+       requests before it
    * - ``eg{p}_rdata[255:0]``
      - out
      - the stored word

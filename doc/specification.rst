@@ -483,8 +483,9 @@ depend on the order of earlier frees, and your testbench should follow the
 links rather than predict them.
 
 A descriptor is sent after the packet's last word is stored and its VCRC has
-passed, in arrival order. Descriptors wait while ``eg{p}_desc_ready`` is 0, and
-an accepted packet is never dropped for want of descriptor space.
+passed, in arrival order. Descriptors wait while the descriptor port's ready
+latency of two cycles holds them back (see :doc:`interface`), and an accepted
+packet is never dropped for want of descriptor space.
 
 One credit is one cell. Credit is returned once for every packet, on its
 arrival VL:
@@ -553,20 +554,36 @@ The egress crossbar reads a stored word by cell and word number. Read data
 comes in request order, with the cell's link beside it, and a read with
 ``eg{p}_rd_free`` returns the stored word and frees the cell after it. A read
 of a free cell returns undefined data and changes nothing. All ``eg{p}_*``
-signals are registered in the channel of the port's SRAM pair. Each
-valid/ready pair passes two two-entry skid buffers in series, one in the
-channel beside the pins and one beside the partition, because both ends of
-the pair arrive late in the cycle and each buffer can then take its late end
+signals are registered in the channel of the port's SRAM pair. Every input
+goes straight to a plain flop beside the pins, with no logic, reset or enable
+ahead of its D pin, and every output comes straight from a flop. With the
+core clock's insertion, logic ahead of the first register left no window for
+both setup at SS and hold at FF. Behind the pins each valid/ready pair passes
+a pin-side buffer and a two-entry skid buffer beside the partition, because
+the partition's end of the pair arrives late and the skid buffer can take it
 from close by.
 
+The descriptor pin buffer captures ``eg{p}_desc_ready`` and sends a
+descriptor only on the captured value, which gives the descriptor port its
+ready latency of two cycles. It holds two descriptors besides the output
+register, so that a descriptor can leave in every cycle while ready stays 1.
+
+The read pin buffer captures ``eg{p}_rd_valid`` and the request fields in
+every cycle, together with the ready that was driven in that cycle, and
+counts a captured request only if that ready was 1. It holds three requests,
+because its registered ready must leave room for the request already in the
+capture flops as well as for one taken under the new ready. The capture adds
+one cycle to the read latency.
+
 The partition takes at most one read every two cycles. Its ready falls for
-one cycle after each read that it takes, and the skid buffers hold requests
-that come sooner. Count for each request the cycle in which it was taken at
-the pins, or two cycles after the count of the request before it if that is
-later. ``eg{p}_rdata_valid`` rises ``EGRESS_READ_LATENCY`` (8) cycles after
-that count, in request order. Requests taken at least two cycles apart
-therefore return 8 cycles after they are taken. ``eg{p}_rd_ready`` falls only
-when both skid buffers are full.
+one cycle after each read that it takes, and the channel's buffers hold
+requests that come sooner. Count for each request the cycle in which it was
+taken at the pins, or two cycles after the count of the request before it if
+that is later. ``eg{p}_rdata_valid`` rises ``EGRESS_READ_LATENCY`` (9) cycles
+after that count, in request order. Requests taken at least two cycles apart
+therefore return 9 cycles after they are taken. Outside reset,
+``eg{p}_rd_ready`` is 0 in a cycle k only if the count of the last request
+taken before cycle k is k+2 or later.
 
 Configuration and counters
 --------------------------
@@ -603,7 +620,7 @@ Meeting requests
    * - the insertion and a lookup on one bank, or with no free slot
      - the lookup goes first, except in the reserved cycle
    * - egress read requests in consecutive cycles
-     - taken one every two cycles after the skid buffers fill, data in
+     - taken one every two cycles after the channel's buffers fill, data in
        request order
    * - a lookup and an insertion access on one entry
      - see :doc:`route_insertion`; a lookup never misses a key that is
@@ -725,7 +742,7 @@ which the reset pin is high (E1).
        top's first cycle, from E3 to E4, is a read cycle of every buffer
        channel, and so is the partitions' first cycle, from E5. From E4
        ``eg{p}_rd_ready`` is 1 and the clear sweep runs, and a read taken
-       then waits in the skid buffers until its partition has left reset.
+       then reaches its partition only after the partition has left reset.
        After E5 every deskew reader hunts for markers. cfg_clk first rises at
        E4. The interface synchronizer is released over the cfg_clk edges at
        E4, E6 and E8, and the configuration registers are reset over the
