@@ -124,13 +124,6 @@ if {!$shift} {
     set core_outside [at_mean_arrival core_clk]
     set cfg_outside [at_mean_arrival cfg_clk]
 
-    # The implementation flow times the egress inputs 100 ps later than the budget.
-    # On the layout, hold at FF and setup at SS on these inputs leave a window of under 100 ps of data delay,
-    # and the flow's estimates clocked the pin-side skid buffers up to 110 ps late. Hold repair then put 170 ps
-    # of buffers on paths that also carried three levels of muxing, and setup missed by 143 ps at sign-off.
-    # The tighter budget keeps the input logic short and leaves the room to hold repair.
-    set egress_in_max [expr {$mode eq "flow" ? 420 : 320}]
-
     for {set port 0} {$port < 8} {incr port} {
 
         # Lanes, launched on the falling edge and valid 300 ps either side of the rising edge
@@ -146,7 +139,7 @@ if {!$shift} {
         # Egress crossbar
         set egress_in [get_ports -filter "direction == input" eg${port}_*]
         set egress_out [get_ports -filter "direction == output" eg${port}_*]
-        set_input_delay {*}$core_outside -max $egress_in_max $egress_in
+        set_input_delay {*}$core_outside -max 320 $egress_in
         set_input_delay {*}$core_outside -min 0 $egress_in
         set_output_delay {*}$core_outside -max 320 $egress_out
         set_output_delay {*}$core_outside -min 0 $egress_out
