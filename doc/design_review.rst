@@ -5,10 +5,10 @@ The plan was reviewed before design work from the requirements and the plan
 alone, and a second review later worked further cases through it. Rows R1 to
 R13 are the first review's findings and S1 to S4 the second's. Rows F1 to F3
 are faults found while the RTL and the testbench were built, and F4 to F13
-faults found since in synthesis, the netlist checks and layout. Every finding
-held. The specification carries each fix, and F9 has none yet. Bench runs
-are named by their ``+test`` argument, and all 12 pass on the current RTL at
-``DESKEW_DEPTH`` 8 from a zero start. Layout and timing runs are named by their run record.
+faults found since in synthesis, the netlist checks and layout. Rows M1 to M3
+are mutants of the sign-off mutant check that no bench run catches, with the
+reason. Every finding held. The specification carries each fix, and F9 has
+none yet. Bench runs are named by their ``+test`` argument. Layout and timing runs are named by their run record.
 R9 to R13 have layout runs now, and none of them has been through sign-off.
 
 .. list-table::
@@ -319,3 +319,59 @@ R9 to R13 have layout runs now, and none of them has been through sign-off.
        latch at each change of tree, and ``scan_out`` is buffered.
      - "Partition, whole sign-off with the F10 fix and lockup latches":
        crossings, scan shift simulation and slack pass
+   * - F14
+     - Each egress input passed the pin-side skid buffer's head mux and
+       spare enable before its first register. With a clock tree of about
+       680 ps and 5% derates, setup at SS and hold at FF on these inputs
+       could not both be met: -143.0 ps setup on 1,151 endpoints
+       ("Top, hold repair on global-route parasitics"), then -58.6 ps hold
+       at FF on 741 endpoints ("Top, egress inputs timed late in the flow").
+     - serious
+     - Every ``eg{p}_*`` input goes straight to a plain flop at the pins.
+       The read requests pass a three-entry pin buffer, and the read latency
+       becomes 9. The descriptor port gets a ready latency of two cycles, as
+       the interface states.
+     - the bench's egress model and its ready-latency check, all bench runs;
+       the top's sign-off slack group
+   * - F15
+     - In shift, each partition's rx tree took scan_clk from the partition's
+       own scan_clk pin and its core tree from core_clk, through the top's
+       mux and trunk. The trees started hundreds of ps apart, and flat shift
+       hold missed by -128.9 ps at FF on the Gray pointer synchronizers,
+       which the partition alone cannot see.
+     - serious
+     - The rx clock mux takes its test clock from the partition's core_clk
+       pin, and the partition's scan_clk pin is removed.
+     - partition flow: the rx tree arrives about 200 ps after the core tree
+       in shift, and the Gray pointer hold holds +224.0 ps at SS and
+       +128.0 ps at FF (partition alone); flat timing across both levels
+   * - M1
+     - Mutant: ``event_counters`` carry into byte 2 stuck at 0 (the VCRC drop
+       counter of port 5). No bench run reaches it.
+     - low
+     - No test. The counters are read-only and cleared only by ``rst_n``, so
+       they cannot be preloaded. The carry needs 65,536 VCRC drops, at least
+       three lane words each (196,608 words, 251.7 us at line rate), and the
+       bench simulates 6 to 7 us a second, so one run would take 35 to 41 s
+       against the 40 s budget of a run. The carry from byte 0 into byte 1
+       is exercised, and every byte uses the same logic.
+     - not covered; listed as a surviving mutant
+   * - M2
+     - Mutant: ``buffer_manager`` drops ``!release_active`` from the drained
+       condition.
+     - none
+     - No test: equivalent under legal use. ``release_active`` is 1 from the
+       drop of a packet that holds cells until the cycle that frees its last
+       cell, and while it is 1 at least one cell is taken, so "all 64 cells
+       free" already fails. Only an egress that frees a dropped packet's
+       cells could tell the two apart, and it never receives those cells.
+     - argument only
+   * - M3
+     - Mutant: ``route_insert`` bit 1 of ``path_count`` stuck at 0 at the
+       match mux.
+     - none
+     - No test: equivalent. ``path_count`` is set to 1 only where a
+       displacement search starts, where bit 1 is already 0, and it is read
+       only during that search. The update, stash-match, absent and
+       free-slot branches end the command without reading it.
+     - argument only
