@@ -780,7 +780,7 @@ and never predicts cell numbers. Its runs are selected with ``+test=NAME``:
        always ready. It prints ``FIGURE line_rate_pct``, the lowest port's
        packet words returned on ``eg{p}_rdata`` in the measurement window
        over that port's lane word slots without a marker in the same window.
-       Sign-off holds it to 99.5 or more, and the current RTL gives 99.98.
+       Sign-off holds it to 99.5 or more, and the current RTL gives 99.96.
    * - ``one_prefix``
      - every port sends to one prefix while route commands run
    * - ``collide``
@@ -796,9 +796,10 @@ and never predicts cell numbers. Its runs are selected with ``+test=NAME``:
        over a slot already on its path, with lookups running
    * - ``credit``
      - dropped packets only, non-identity SL-to-VL maps, full buffers, rst_n
-       with full buffers, packets on VL 15, bad VCRC with hop limit 0,
-       packets with PktLen out of range, and test_mode held with scan_clk
-       high while the lanes are idle
+       with full buffers, egress stalls that meet descriptors already in
+       flight, packets on VL 15, bad VCRC with hop limit 0, packets with
+       PktLen out of range, and test_mode held with scan_clk high while the
+       lanes are idle
    * - ``reset_core``, ``reset_rx``, ``reset_cfg``
      - each reset alone, at its minimum length and in mid-traffic, then
        traffic or register accesses as soon as the interfaces are ready;
@@ -809,6 +810,22 @@ and never predicts cell numbers. Its runs are selected with ``+test=NAME``:
    * - ``small_packets``
      - 66-byte packets back to back to one way-0 bank, a fifth of them cut
        short, with room drops
+   * - ``lane_wander``
+     - every lane clock swings between +100 and -100 ppm across a core_clk
+       edge, with markers every 12 words so that they reach every deskew
+       entry, and no port may realign
+   * - ``flush_phase``
+     - ``rst_n`` alone at three write pointer positions with up to
+       ``DESKEW_DEPTH`` words of lane skew. ``credit{p}_init`` must stay 1
+       until a marker has passed, and every port must then align without a
+       realignment and carry traffic again
+
+Every run checks the egress pins on each falling edge of core_clk. It takes a
+descriptor in every cycle in which ``eg{p}_desc_valid`` is 1 and fails if
+``eg{p}_desc_ready`` was not 1 two cycles before. Read data must come
+``EGRESS_READ_LATENCY`` cycles after the request's count, and
+``eg{p}_rd_ready`` may be 0 from E4 after ``rst_n`` only as the Egress
+section allows.
 
 The one-bit pointer step is proved for every depth from 4 to 20 by
 ``tests/formal/run_gray_step.sh`` (``make formal``), and the two Murphi models
