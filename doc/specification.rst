@@ -582,9 +582,9 @@ requests that come sooner. Count for each request the cycle in which it was
 taken at the pins, or two cycles after the count of the request before it if
 that is later. ``eg{p}_rdata_valid`` rises ``EGRESS_READ_LATENCY`` (9) cycles
 after that count, in request order. Requests taken at least two cycles apart
-therefore return 9 cycles after they are taken. Outside reset,
-``eg{p}_rd_ready`` is 0 in a cycle k only if the count of the last request
-taken before cycle k is k+2 or later.
+therefore return 9 cycles after they are taken. From E4 after ``rst_n`` is
+released (see the reset table), ``eg{p}_rd_ready`` is 0 in a cycle k only if
+the count of the last request taken before cycle k is k+2 or later.
 
 Configuration and counters
 --------------------------

@@ -182,11 +182,17 @@ foreach iterm $scan_pins {
 set trunk_nets [concat $trunk_nets [lrange $scan_line 0 end-1]]
 
 # Find the divider behind the other mux input, through its inverter
+# Placement repair can string buffers and delay cells between the divider and the inverter for the divider's
+# data loads, so the walk steps over any number of them, and the inverter is then joined to the divider's own
+# output to keep them off the clock path.
 set divider {}
+set clock_inverter {}
 foreach iterm [[$pin getInst] getITerms] {
     if {![$iterm isInputSignal]} continue
     set net [$iterm getNet]
-    for {set step 0} {$step < 4 && $net ne "NULL"} {incr step} {
+    set inverter {}
+    set inversions 0
+    for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
         set driver {}
         foreach other [$net getITerms] {
             if {[$other isOutputSignal]} { set driver [$other getInst] }
@@ -197,11 +203,40 @@ foreach iterm [[$pin getInst] getITerms] {
             set divider $driver
             break
         }
-        if {![regexp {^(INV|BUF)} $master]} break
+        if {[regexp {^INV} $master]} {
+            set inverter $driver
+            incr inversions
+        } elseif {![regexp {^(BUF|HB)} $master]} {
+            break
+        }
         set net [[$driver findITerm A] getNet]
     }
+    if {$divider ne {} && $inversions == 1} { set clock_inverter $inverter }
+    if {$divider ne {}} break
 }
 if {$divider eq {}} { error "cts: no divider drives $cfg_mux" }
+if {$clock_inverter ne {}} {
+    set divider_out [[$divider findITerm QN] getNet]
+    set inverter_in [$clock_inverter findITerm A]
+    set old [$inverter_in getNet]
+    if {$old ne $divider_out} {
+        $inverter_in disconnect
+        $inverter_in connect $divider_out
+
+        # Drop the buffers that now drive nothing
+        set dropped 0
+        while {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+            set buffer [[lindex [$old getITerms] 0] getInst]
+            if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} break
+            set next [[$buffer findITerm A] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $old
+            set old $next
+            incr dropped
+        }
+        puts "cts: [$clock_inverter getName] joined to the divider output past the repair buffers, $dropped dropped"
+    }
+}
 puts "cts: cfg_clk from divider [$divider getName] through mux $cfg_mux"
 
 # Place a clock buffer on a net, and return the net that it drives
