@@ -236,6 +236,28 @@ if {$clock_inverter ne {}} {
         }
         puts "cts: [$clock_inverter getName] joined to the divider output past the repair buffers, $dropped dropped"
     }
+
+    # Join the mux to the inverter past any buffers, and keep repair off both nets
+    # After global routing, slew repair put three small buffers between the divider and the inverter (140 ps at
+    # SS), since the divider's output is a data net to the timer until the mux.
+    set inverter_out [[$clock_inverter findITerm Y] getNet]
+    foreach iterm [[$pin getInst] getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm getNet] eq $inverter_out} continue
+        set driver {}
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq {} || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} continue
+        if {[[$driver findITerm A] getNet] ne $inverter_out} continue
+        set old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $inverter_out
+        if {[llength [$old getITerms]] == 1} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $old
+        }
+    }
+    set_dont_touch [get_nets [list [$divider_out getName] [$inverter_out getName]]]
 }
 puts "cts: cfg_clk from divider [$divider getName] through mux $cfg_mux"
 
