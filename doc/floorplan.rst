@@ -95,14 +95,21 @@ SRAM row stands 4.32 um above the packet SRAMs, and the band of 64.7 um
 between it and the partitions holds the lookup engine, stash and insertion
 unit.
 
-Two placement regions hold registers where their paths need them. The core
-reset synchronizer sits in a 20 um square at the centre of the band, since
-from the southwest corner the reset registers of the eastern credit and
-buffer channel logic were one hop of up to 1,150 um away, more than a core
-period allows. Each port's pin-side skid buffers sit in a region 16.2 um high
-at the foot of its packet SRAM channel, beside the egress pins, because both
-ends of an egress handshake arrive late and the pin side has no time for the
-wire across the SRAM row.
+Placement regions hold registers where their paths need them. Both reset
+synchronizers, and the gate that joins ``rst_n`` and ``cfg_rst_n`` for the
+cfg_clk one, sit in a 20 um square at the centre of the band, since from the
+southwest corner the reset registers of the eastern credit and buffer channel
+logic were one hop of up to 1,150 um away, more than a core period allows.
+Each reset pin reaches that square through a line of ``BUFx12f`` buffers, one
+every 90 um (``RESET_LINE_*``), placed with the clock trunk and kept out of
+repair. Without it, slew repair after global routing strung 28 small buffers
+along the 480 um from ``cfg_rst_n`` on the east edge, and recovery missed its
+one-period bound by 24.6 ps at SS. Each port's egress pin buffers sit in a
+region 16.2 um high at the foot of its packet SRAM channel, beside the egress
+pins, and its partition-side skid buffers in a strip 8.64 um high under the
+partition (``FLOORPLAN_PARTITION_SKID_HEIGHT``), so that each takes its late
+end of a handshake from close by and the other from a register across the
+band.
 
 The top's placements on the partition's own views and its first route were
 made on an earlier core of 888.192 x 403.92 um, derived from a partition
