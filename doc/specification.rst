@@ -29,11 +29,130 @@ Levels, clocks and modes
    * - Top
      - ``ingress_cluster``
      - 1
-     - 32,000 of its own
+     - about 71,000 of its own at synthesis
    * - Partition
      - ``ingress_port``
      - ``u_port0`` (west) to ``u_port7`` (east)
      - 37,000, see :doc:`floorplan` for the delay FIFO's share
+
+The top was planned at 32,000 cells of its own. Synthesis of the complete
+RTL gave 70,879 (sign-off run ``top_t7``, commit ``6ad086d``) and 70,426
+(commit ``a897548``), more than twice the plan, with the function unchanged,
+so the table gives the measured size. The plan had been an estimate made
+before the RTL was written.
+
+The table below gives the top's own cells by unit, counted by
+``scripts/unit_cells.py`` from the synthesized netlist, the placed layout
+and the routed layout of one build of commit ``a897548``. Registers keep
+their hierarchical names through synthesis, so their counts are exact. Every
+other cell lost its name in the flat synthesis, and so did the tree, hold and
+repair buffers that the layout adds. The script walks the fanout of each such
+cell to the first registers (or named cells) that it reaches and gives the
+cell to the unit that holds most of them. A cell that reaches no register is
+given to the pins or macros that it feeds. The logic counts are therefore an
+estimate. Logic between two units is counted in the unit that it feeds, which
+is why the stash, whose compare results go to lookup registers, shows little
+logic of its own. At synthesis the row of output pins holds the inverters behind the
+``QN`` outputs of the egress, credit and AXI4-Lite output registers (2,384
+of its 2,389 cells), and the layout adds the port and repair buffers. The routed column includes
+3,496 clock tree cells and clock gates, each given to the unit whose
+registers it clocks.
+
+.. list-table:: Top cells by unit, commit ``a897548``
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Synthesized
+     - Placed
+     - Routed
+   * - ``u_lookup`` (lookup engine, queue and LID table)
+     - 5,712
+     - 26,453
+     - 38,096
+     - 48,748
+   * - ``u_channel0`` to ``u_channel7`` (buffer channels, egress pins)
+     - 6,376
+     - 16,558
+     - 24,635
+     - 38,982
+   * - ``u_counters`` (event counters)
+     - 2,406
+     - 12,088
+     - 13,425
+     - 14,479
+   * - ``u_config`` (AXI4-Lite slave and registers)
+     - 1,402
+     - 3,727
+     - 6,588
+     - 8,998
+   * - ``g_sl2vl`` (SL2VL settings pipes)
+     - 1,536
+     - 3,072
+     - 3,463
+     - 4,508
+   * - ``u_insert`` (route insertion)
+     - 534
+     - 2,454
+     - 3,193
+     - 3,851
+   * - ``u_stash``
+     - 1,376
+     - 1,695
+     - 2,080
+     - 3,695
+   * - ``u_reserve_pipe`` (VL_RESERVE settings pipe)
+     - 189
+     - 378
+     - 396
+     - 554
+   * - reset distribution, credit and settings registers, lockup latches
+     - 91 (80 at synthesis)
+     - 113
+     - 509
+     - 720
+   * - clock muxes, divider and reset synchronizers
+     - 6
+     - 17
+     - 64
+     - 67
+   * - feeding only the packet SRAMs
+     -
+     - 80
+     - 10,408
+     - 13,242
+   * - feeding only the partitions
+     -
+     - 991
+     - 6,393
+     - 7,108
+   * - feeding only the route SRAMs
+     -
+     - 411
+     - 3,486
+     - 5,043
+   * - feeding only output pins
+     -
+     - 2,389
+     - 5,604
+     - 7,205
+   * - total
+     - 19,628 (19,617 at synthesis)
+     - 70,426
+     - 118,340
+     - 157,200
+
+The counts leave out fill, decap and tap cells and the 40 macros (eight
+partitions and 32 SRAMs). The placed layout has no hold buffers yet, because
+hold is repaired after the clock tree.
+
+The cluster as placed holds the top's 118,340 cells, eight partitions of
+37,391 placed cells each (the partition layout of the same build) and 32
+SRAMs, that is 417,468 cells and 32 SRAMs. The requirements estimated about
+328,000 (8 x 37,000 + 32,000), so the placed cluster is 27% larger, and
+nearly all of the difference is the top. The partition's last sign-off
+(``signoff_ingress_port_pass``, commit ``2bef0f0``) counts 45,910 cells
+after routing.
 
 .. list-table::
    :header-rows: 1
