@@ -1,83 +1,244 @@
 Integration
 ===========
 
-The ingress cluster is one hard block with eight hardened port partitions
-inside it. The chip carries four of them, one for each group of eight router
-ports. This page lists what you must provide around the block and what you
-must keep.
+The ingress cluster (``ingress_cluster``) is one hard block with eight
+hardened port partitions (``ingress_port``) in a row along its north edge. The
+chip carries four of them, one for each group of eight router ports. Every
+figure below names the run or record that gave it, and the runs are listed in
+``runs/runs.csv`` and ``runs/signoff.csv``.
 
-Placement and pins
-------------------
+Pins and layers
+---------------
+
+The die is 812.592 x 397.17 um (run ``signoff_ingress_cluster_whole``). The
+block routes signals on M1 to M7, and the partitions inside it on M1 to M6.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Pins
    * - north
+     - M5
      - ``rx_clk{p}``, ``rx{p}_rst_n``, ``rx{p}_lane_*`` and ``credit{p}_*``,
-       centred on partition ``p``, port 0 at the west
+       straight above the partition pins that they feed, port 0 at the west
    * - south
-     - ``eg{p}_*`` under the SRAM pair of port ``p``
+     - M5
+     - ``eg{p}_*``, centred under the channel of port ``p``'s packet SRAM
+       pair
    * - east
-     - ``axi_*``, ``cfg_rst_n``, ``cfg_clk_out``
-   * - southwest corner
-     - ``core_clk``, ``rst_n``, ``scan_clk``, ``scan_en``, ``test_mode``,
-       ``scan_in[31:0]``, ``scan_out[31:0]``
+     - M4
+     - ``axi_*``, ``cfg_rst_n`` and ``cfg_clk_out``, in the band between the
+       SRAMs and the partitions
+   * - southwest corner, on the west edge
+     - M4
+     - from the bottom up ``core_clk``, ``rst_n``, ``scan_clk``,
+       ``test_mode``, ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``
+   * - top face
+     - M7
+     - ``VDD`` and ``VSS`` straps
 
-Place the block with its north edge toward the PCS. Keep the PCS within the
-receive budget below, and the egress crossbar within the 320 ps port budget
-(the far neighbour). The block uses M1 to M7. Its M7 supply straps must be
-joined to the chip grid, whose own drop comes on top of the block's 2.5%.
+Place the block with its north edge toward the PCS and its south edge toward
+the egress crossbar.
 
-Clocks and modes
-----------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - You provide
+     - Period
    * - ``core_clk``
-     - 1.5625 GHz from the chip PLL at the southwest corner
-   * - ``cfg_clk_out``
-     - generated inside the block (core_clk divided by two); clock your
-       AXI4-Lite master from it, or from its source phase
+     - the chip PLL's clock at the southwest corner
+     - 640 ps
    * - ``rx_clk{p}``
-     - the PCS's forwarded clock, 781.25 MHz +/-100 ppm, asynchronous
+     - the PCS's forwarded lane clock, 781.25 MHz +/-100 ppm, asynchronous
+       to core_clk and to the other ports
+     - 1,280 ps
    * - ``scan_clk``
-     - 200 MHz in shift mode
+     - the tester's shift clock at the southwest corner, held low outside
+       shift
+     - 5 ns
+   * - ``cfg_clk_out``
+     - nothing; the block drives it (see below)
+     - 1,280 ps
 
-The SDC has two modes. In ``func``, core_clk, the generated cfg_clk and the
-eight rx clocks are defined, the rx clocks are asynchronous to everything
-else, and ``test_mode`` and ``scan_en`` are 0. In ``shift``, ``scan_clk``
-drives every root and ``test_mode`` and ``scan_en`` are 1. cfg_clk_out stops
-low while rst_n is low.
+The insertion below was measured by ``make signoff-clocks`` on flat timing
+of both levels with extracted parasitics. The top was the layout routed at
+``6ad086d`` and the partition the one routed at ``4854dd0``. Neither is the
+present layout, so take the figures as those of an older layout.
 
-The clock insertion targets are not met yet. The first routed layout of the
-block measured, at SS, about 1.1 ns from the core_clk pin to its latest
-sinks against the 650 ps cap, a skew across both levels of 790 ps as
-reported (most of it one flop) against 120 ps, and 917.7 to 1,130.6 ps at the cfg_clk flops against 765 ps. Inside
-the partition the core_clk tree takes 174.0 to 229.6 ps at SS and 107.3 to
-146.9 ps at FF. :doc:`floorplan` gives the split and the runs. Until the
-block is signed off, balance your clocks against the figures of its
-delivered timing models, not against the targets.
+.. list-table::
+   :header-rows: 1
 
-Receive timing
---------------
+   * - Clock
+     - Target
+     - SS
+     - FF
+   * - ``core_clk``, insertion
+     - 650 ps
+     - 726.4 ps (top flops 640.9 to 726.4, SRAMs 589.6 to 693.4, partition
+       registers 658.2 to 679.8)
+     - 485.7 ps
+   * - ``core_clk``, skew across both levels
+     - 120 ps
+     - 136.7 ps
+     - 86.0 ps
+   * - ``cfg_clk``, insertion (773 sinks)
+     - 765 ps
+     - 757.4 ps
+     - 449.5 ps
+   * - ``rx_clk{p}``, insertion to the capture flops
+     - 380 ps
+     - 220.9 to 221.2 ps
+     - 139.8 to 140.0 ps
+   * - ``rx_clk{p}``, skew in a port
+     - 60 ps
+     - 3.2 ps
+     - 4.1 ps
 
-The PCS launches each lane word on the falling edge of ``rx_clk{p}``. At the
-block pins the data is valid from 300 ps before to 300 ps after each rising
-edge, PCS skew and jitter included. The block captures on the rising edge and
-is constrained as an input delay of -340 to 340 ps on the falling edge,
-against the clock pin. Inside the block every capture flop sees clock minus
-data between -250 and 250 ps at SS and FF, and the per-lane capture-budget
-report shows the spread of data minus clock arrival within each lane (40 ps
-or less) and across a port's lanes (80 ps or less). You must route the lane
-data and its clock to the pins as matched as the PCS figures assume.
+Inside the partition alone, sign-off (``signoff_ingress_port_pass``, layout
+of ``2bef0f0``) read 204 ps of core_clk insertion with 77 ps of skew, and
+202 ps of rx_clk insertion with 2.1 ps of skew, at SS. No flat clock report
+has been run on a layout newer than those above. Until the block is signed
+off, balance your clocks against its delivered timing models rather than
+against the targets.
 
-Resets and their order
-----------------------
+Forwarded cfg_clk
+~~~~~~~~~~~~~~~~~
+
+cfg_clk is core_clk divided by two inside the block. The divider is a flop
+(``u_cfg_divider``) on the core tree that toggles on every rising edge of
+core_clk. Its output passes the cfg_clk test mux, which is the root of the
+cfg_clk tree, and port buffers to ``cfg_clk_out``. cfg_clk therefore rises on
+every second rising edge of core_clk, later than that edge at the core_clk
+pin by the core tree up to the divider (267.2 ps at SS and 180.4 ps at FF in
+the clock run above), the divider's clock-to-output delay, the mux and the
+port buffers. The divider is held low by the top's reset register, so
+cfg_clk_out stops low by the second core_clk edge after ``rst_n`` is
+asserted, and it first rises at edge E4 after release (the specification's
+reset table counts the edges). The phase of cfg_clk against core_clk is thus
+fixed at every release of rst_n, and the block times every path between the
+two clocks as a single-cycle path. The delay from the core_clk pin to the
+cfg_clk_out pin has not been measured by any run.
+
+The SDC creates ``cfg_clk`` on the test mux's output as core_clk divided by
+two, and ``cfg_clk_out`` on the port as a copy of it. The port has no output
+delay. In shift, ``cfg_clk_out`` carries scan_clk through the same mux. Clock
+your AXI4-Lite master from cfg_clk_out, and time it with the block's SDC and
+models, because the AXI budgets below count from cfg_clk at the block's own
+registers and not from the pin.
+
+Port budgets
+------------
+
+The SDC (``constraints/ingress_cluster.sdc``) states each budget as the
+outside share of the period. Budgets on core_clk, cfg_clk and scan_clk count
+from that clock's arrival at the block's own registers, taken at the register
+nearest the mean arrival (the SDC's reference pin). The block's insertion is
+thus already taken out, and your registers on these paths should see the
+clock at about the same time as the block's. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output sees 4 fF. Cells and wires are derated
+by 5% either way, and the SRAM arcs by 10%.
+
+.. list-table:: Functional mode (``func``)
+   :header-rows: 1
+
+   * - Ports
+     - Delay outside the block
+     - Counted from
+   * - ``rx{p}_lane_*``, in
+     - -340 to 340 ps
+     - the falling edge of ``rx_clk{p}`` at its pin
+   * - ``credit{p}_*``, out
+     - 0 to 256 ps
+     - core_clk at the block's registers
+   * - ``eg{p}_*``, in and out
+     - 0 to 320 ps
+     - core_clk at the block's registers
+   * - ``axi_*``, in and out
+     - 0 to 576 ps
+     - cfg_clk at the block's registers
+   * - ``rst_n``, in
+     - 0 ps, and at most 640 ps from the pin, no hold check
+     - core_clk
+   * - ``cfg_rst_n``, in
+     - 0 ps, and at most 1,280 ps from the pin, no hold check
+     - cfg_clk
+   * - ``rx{p}_rst_n``, in
+     - 0 ps, and at most 1,280 ps from the pin, no hold check
+     - ``rx_clk{p}``
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - 0 to 64 ps, and at most 2,560 ps from or to the pin, no hold check
+     - core_clk at the block's registers
+
+``test_mode`` and ``scan_en`` are 0 and ``scan_clk`` is held low in func.
+
+The lane window is stated against the rx clock pin. The PCS launches each
+lane word on the falling edge of ``rx_clk{p}``, and the data must be valid at
+the block pins from 300 ps before to 300 ps after each rising edge, PCS skew
+and jitter included. This is the input delay of -340 to 340 ps from the
+falling edge. Route each port's lane data and clock to the pins as matched as
+that window assumes. Inside the block the spread of data arrival minus clock
+arrival at the capture flops must stay within 40 ps in a lane and 80 ps across
+a port (see the open items).
+
+.. list-table:: Shift mode (``shift``)
+   :header-rows: 1
+
+   * - Ports
+     - Delay outside the block
+     - Counted from
+   * - ``eg*`` and ``axi_*`` inputs, ``credit*``, ``eg*`` and ``axi_*``
+       outputs
+     - 0 to 1,000 ps
+     - scan_clk at the block's registers
+   * - ``rx*_lane_*``, in
+     - 2,500 ps, held still through the shift
+     - scan_clk at the block's registers
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - 0 to 2,000 ps
+     - scan_clk at the block's registers
+   * - ``rst_n``, in
+     - 0 ps, at most 640 ps, no hold check
+     - scan_clk
+   * - ``cfg_rst_n``, ``rx*_rst_n``, in
+     - 0 ps, at most 1,280 ps, no hold check
+     - scan_clk
+
+``test_mode`` and ``scan_en`` are 1 in shift, and ``core_clk`` and every
+``rx_clk{p}`` are held low. The SDC has no capture mode.
+
+Egress handshakes
+-----------------
+
+Every ``eg{p}_*`` input goes straight to a plain flop beside the pins, and
+every output comes straight from a flop. Registering the pins changed two
+things that your crossbar sees (:doc:`interface`, Egress):
+
+* The descriptor port has a ready latency of two cycles.
+  ``eg{p}_desc_valid`` is 1 in cycle k only if ``eg{p}_desc_ready`` was 1 in
+  cycle k-2, and every cycle with ``eg{p}_desc_valid`` at 1 transfers a
+  descriptor, whatever ``eg{p}_desc_ready`` is then. Your crossbar must
+  therefore take up to two descriptors after it lowers ready. With ready held
+  at 1, one descriptor can leave every cycle.
+* Read data returns ``EGRESS_READ_LATENCY`` (9) cycles after the request is
+  taken, one cycle later than before, when requests are taken at least two
+  cycles apart. A port reads at most one word every two cycles, so a request
+  taken sooner waits, and its data comes later, in request order.
+  ``eg{p}_rd_ready`` falls only while taken requests wait.
+
+No sign-off run has yet read a layout with the registered egress pins (see
+the open items).
+
+Resets
+------
+
+Every reset is asserted asynchronously and released synchronously inside the
+block.
 
 .. list-table::
    :header-rows: 1
@@ -97,46 +258,176 @@ Resets and their order
      - 2 rx_clk{p} cycles with rx_clk{p} running
      - whenever port ``p``'s link restarts; alone or with the others
 
-At power-up you can apply all resets together. Each reset can also be applied
-alone in traffic, with the effects given in the specification. Lane words
-are ignored until the port has aligned on markers, so the PCS may send
-markers and idle words at any time after its rx reset. Packets must wait for
-``credit{p}_init`` to fall.
+At power-up you can apply all resets together. Each reset can also be
+applied alone in traffic, with the effects that the specification gives.
+Lane words are ignored until the port has aligned on markers, so the PCS may
+send markers and idle words at any time after its rx reset. Packets must wait
+for ``credit{p}_init`` to fall. Your AXI4-Lite master sees every ready and
+valid at 0 from the assertion of ``rst_n`` or ``cfg_rst_n`` until the
+interface leaves reset. Wait for the readies rather than counting edges.
 
-Your AXI4-Lite master sees every ready and valid at 0 from the assertion of
-``rst_n`` or ``cfg_rst_n`` until the interface leaves reset, a few cfg_clk
-cycles after the later release (the specification gives the edges). Wait
-for the readies rather than counting edges.
+Test mode and scan chains
+-------------------------
+
+``test_mode`` at 1 puts ``scan_clk`` on the core_clk and cfg_clk roots at the
+top. Each partition's ``core_clk`` pin then carries scan_clk, and the
+partition's rx clock mux takes its shift clock from that pin, so the rx tree
+shifts with the partition's core tree. ``scan_en`` at 1 shifts the chains,
+and the tester must hold it for the whole shift.
+
+The block has 32 chains, entered at ``scan_in[c]`` and left at
+``scan_out[c]`` in the southwest corner. Chain ``c`` runs through chain
+``c % 4`` of partition ``u_port{c / 4}`` and then through a band of the top's
+flops nearest that partition. The reset synchronizers and the cfg_clk divider
+stay out of the chains. Where a chain passes from core_clk flops to cfg_clk
+flops it crosses once, through a lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - flops a chain
+     - 3,929 to 4,876, not balanced
+     - ``make ingress_cluster.scan`` trace, layout of ``6ad086d``
+   * - scan flops in a partition
+     - 14,927 on four chains
+     - hand-off views, test build
+   * - scan flops of the top
+     - 19,515
+     - hand-off views, test build
+
+The chains are uneven because the top's own flops join the chain of the
+nearest partition, and the lookup engine sits at the centre. All 32 chains
+shift a pattern through on the final netlist of ``6ad086d``.
+
+Power
+-----
+
+The supply pins are the top's ``VDD`` and ``VSS`` straps on M7 (0.544 um wide,
+10.8 um pitch), and your grid must join them. Below them the top has straps
+on M5 and M6 at a 5.4 um pitch and rails on M1 and M2. The M7 straps cross
+the partitions and drop onto each partition's M6 supply pins. A partition's
+own grid uses M1, M2, M5 and M6. The SRAMs' M4 supply pins join the M5 straps.
+
+The specification allows a static drop of 2.5% per rail (15.75 mV at
+0.63 V), split as 0.75% inside a partition and 1.75% at the top. That share
+is the block's own, from its M7 pins inward. The drop of your grid up to
+those pins comes on top of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - static drop, partition
+     - 0.46% on VDD and VSS
+     - ``signoff_ingress_port_pass``, layout of ``2bef0f0``
+   * - static drop, top
+     - 1.27% on VDD, 1.38% on VSS
+     - ``signoff_ingress_cluster_whole`` (run ``top_t7``), layout of
+       ``6ad086d``
+   * - SRAM power taken for the drop analysis
+     - 1.8 mW for each 256x256, 1.1 mW for each 256x128, 46.4 mW for the 32
+     - the specification's, in ``signoff/ingress_cluster.limits.toml``
+   * - power on the bench's workload, top
+     - 427.2 mW
+     - ``signoff_ingress_cluster_whole`` (run ``top_t7``), layout of
+       ``6ad086d``
+   * - power on the bench's workload, partition
+     - 20.3 mW
+     - ``signoff_ingress_port_pass``, layout of ``2bef0f0``
+
+Sign-off computes power on the final netlist with its parasitics, from a
+simulated workload at the 640 ps period. The record of ``top_t7`` does not
+split the 427.2 mW between the levels.
 
 Hand-off views
 --------------
 
-The Makefile builds, for the block and for the partition: GDS, LEF, Liberty
-timing models at SS and FF, the netlist, SPEF, the SDC of both modes and the
-per-lane capture-budget report at both corners. Read the README for which of
-these are signed off.
+``make handoff`` builds the views of both levels from their final databases
+under ``build/handoff/ingress_port/`` and ``build/handoff/ingress_cluster/``,
+then reads each view back once and writes ``readback.rpt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - ``LEVEL.gds``, ``LEVEL.v``
+     - the final GDS and netlist; the top's GDS places the eight partitions
+       and the 32 SRAMs, whose cells are empty because the kit has no SRAM
+       layout
+   * - ``LEVEL.lef``
+     - the abstract
+   * - ``LEVEL_SS.spef``, ``_TT``, ``_FF``
+     - extracted from the routed DEF with the kit's RC rules and sign-off's
+       cut resistances
+   * - ``LEVEL_CORNER_MODE.lib``
+     - timing models at SS, TT and FF in func and shift, written without
+       driving cells; the top's models read the partition's
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode, written at SS with its parasitics, so
+       the reference arrivals of the port budgets are those of SS
+
+The per-lane capture-budget report at SS and FF comes from
+``make signoff-lanes``, after ``make signoff-flat``. The only build recorded
+(record "Hand-off views, test build") read every view back with a pass at
+both levels, but it was made from layouts that are not final, so its views
+are not handed over.
+
+The top's sign-off and its flow do not use these views. They take the
+partition's LEF, its GDS and its slow, typical and fast Liberty from the
+partition's own flow results, which are written in func mode. In shift, those
+models leave the partitions' lane pins without a clock.
+
+Not signed off
+--------------
+
+The partition signs off (``signoff_ingress_port_pass``, SIGNOFF PASS on the
+layout of ``2bef0f0``), but its rx tree has taken its shift clock from the
+core_clk pin since ``31acff0``, and no sign-off has run on that change. The
+top does not sign off. As of the commit that last changed this page, these
+items stand open:
+
+* Egress inputs: on the layout of ``536ac90`` (run ``top_s3c``, slack group)
+  hold misses by 58.6 ps at FF in func on 741 endpoints and by 67.1 ps at SS
+  in shift on 670, setup by 41.4 ps at SS on 112 endpoints, and recovery by
+  24.6 ps on ``cfg_rst_n``. On the layout of ``6ad086d`` (run ``top_t7``)
+  setup missed by 143.0 ps on 1,151 egress inputs instead. The egress pins
+  are registered since ``a897548``, and no sign-off has read that layout.
+* Clock-pin slew: 86.2 ps at TT against 60 ps on 83 of 19,531 clock pins
+  (run ``top_t7``, layout of ``6ad086d``).
+* core_clk insertion and skew across both levels: 726.4 ps against 650 ps
+  and 136.7 ps against 120 ps at SS (``make signoff-clocks``, layouts of
+  ``6ad086d`` and ``4854dd0``).
+* Flat timing across both levels: func setup -122.4 ps at SS, func hold
+  -1.8 ps at FF, shift hold -78.0 ps at SS and -128.9 ps at FF
+  (``make signoff-flat``, same layouts).
+* Per-lane capture budget: lane 3 of ports 2 to 7 spreads 41.4 to 42.1 ps at
+  SS against 40 ps (``make signoff-lanes``, same layouts). The lane pins were
+  moved at ``2bef0f0`` and the report has not been run again.
+* Flow estimates after routing at ``536ac90``: func setup -43.3 ps, hold
+  -65.7 ps in func and -66.7 ps in shift, at SS.
+* Unconstrained endpoints in the flow: 15 in func and 2,101 in shift (the
+  partitions' lane pins).
+* Scan: the 32 chains hold 3,929 to 4,876 flops and are not balanced
+  (layout of ``6ad086d``), and the step from a partition's ``scan_out`` into
+  the top's flops has no lockup latch.
 
 What you must keep
 ------------------
 
 * The PCS must send alignment markers on all four lanes at the same position,
-  at least once in every 4,096 lane words (``MARKER_INTERVAL``). The deskew
-  relies on this spacing to absorb a lane clock 100 ppm fast.
-* The lane skew of a port must stay within ``DESKEW_DEPTH`` lane words.
-  The block is built at depth 8, which tolerates 8 words (10.24 ns), not the
-  23 ns of the plan. A larger skew makes the port realign again and again.
-* The link partner must keep the credit account of the specification: cells
-  of 256 bytes, charged to the packet's VL as sent, with a per-VL reserve and
-  a shared pool. It must send only when the packet's cells fit, stop while
-  ``credit{p}_init`` is 1, and restart its counts from ``VL_RESERVE`` and the
-  shared pool when it falls. ``credit{p}_init`` falls only once the lanes
-  are aligned again, and a packet sent before that is discarded with no
-  credit returned, so the partner must wait for it after every reset and
-  realignment.
-* Your egress must read every stored packet and free its cells. A port whose
-  link restarts drains its buffer and aligns its lanes before it returns
-  credit again.
-* Each port takes at most one egress read every two cycles. A faster
-  crossbar is held off by ``eg{p}_rd_ready`` and gets its data later, in
-  order.
+  at least once in every 4,096 lane words (``MARKER_INTERVAL``).
+* The lane skew of a port must stay within ``DESKEW_DEPTH`` lane words. The
+  block is built at depth 8, which tolerates 10.24 ns, not the 23 ns of the
+  plan. A larger skew makes the port realign again and again.
+* The link partner must keep the credit account of the specification, send
+  only when a packet's cells fit, stop while ``credit{p}_init`` is 1, and
+  restart its counts from ``VL_RESERVE`` and the shared pool when it falls. A
+  packet sent before that is discarded with no credit returned.
+* Your egress must read every stored packet and free its cells.
 * The sum of the ``VL_RESERVE`` fields must be 64 cells or less.

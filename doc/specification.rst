@@ -38,8 +38,8 @@ Levels, clocks and modes
 The top was planned at 32,000 cells of its own. Synthesis of the complete
 RTL gave 70,879 (sign-off run ``top_t7``, commit ``6ad086d``) and 70,426
 (commit ``a897548``), more than twice the plan, with the function unchanged,
-so the table gives the measured size. The plan had been an estimate made
-before the RTL was written.
+so the table gives the measured size in place of the requirements'
+estimate.
 
 The table below gives the top's own cells by unit, counted by
 ``scripts/unit_cells.py`` from the synthesized netlist, the placed layout
