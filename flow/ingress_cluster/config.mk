@@ -122,7 +122,10 @@ export CTS_MAX_SKEW        = 40
 # At the libraries' own slew aim of 33 ps the tree below the tap took 540 ps; at 70 ps it takes 300 to 340 ps.
 export CTS_MAX_SLEW        = 70
 # cfg_clk starts at the divider, clocked that many trunk stages ahead of the tap.
-export CTS_DIVIDER_LEAD    = 2
+export CTS_DIVIDER_LEAD    = 1
+# The divider drives the cfg_clk mux through an inverter of its own and its other loads through a buffer
+export CTS_DIVIDER_INVERTER = INVx4_ASAP7_75t_SL
+export CTS_DIVIDER_BUFFER  = BUFx4f_ASAP7_75t_SL
 export CTS_SCAN_DELAY_CELL = HB4xp67_ASAP7_75t_SL
 export CTS_SCAN_DELAY_STAGES = 3
 # Rounds in which an SRAM clocked after the registers' median moves one tree level up

@@ -181,16 +181,12 @@ foreach iterm $scan_pins {
 }
 set trunk_nets [concat $trunk_nets [lrange $scan_line 0 end-1]]
 
-# Find the divider behind the other mux input, through its inverter
-# Placement repair can string buffers and delay cells between the divider and the inverter for the divider's
-# data loads, so the walk steps over any number of them, and the inverter is then joined to the divider's own
-# output to keep them off the clock path.
+# Find the divider behind the other mux input, through its inverter and any buffers
 set divider {}
-set clock_inverter {}
+set divided_pins {}
 foreach iterm [[$pin getInst] getITerms] {
     if {![$iterm isInputSignal]} continue
     set net [$iterm getNet]
-    set inverter {}
     set inversions 0
     for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
         set driver {}
@@ -200,65 +196,66 @@ foreach iterm [[$pin getInst] getITerms] {
         if {$driver eq {}} break
         set master [[$driver getMaster] getName]
         if {[regexp {^(SDF|DFF)} $master]} {
-            set divider $driver
+            if {$divider eq {} || $divider eq $driver} {
+                set divider $driver
+                if {$inversions == 1} { lappend divided_pins $iterm }
+            }
             break
         }
         if {[regexp {^INV} $master]} {
-            set inverter $driver
             incr inversions
         } elseif {![regexp {^(BUF|HB)} $master]} {
             break
         }
         set net [[$driver findITerm A] getNet]
     }
-    if {$divider ne {} && $inversions == 1} { set clock_inverter $inverter }
-    if {$divider ne {}} break
 }
-if {$divider eq {}} { error "cts: no divider drives $cfg_mux" }
-if {$clock_inverter ne {}} {
-    set divider_out [[$divider findITerm QN] getNet]
-    set inverter_in [$clock_inverter findITerm A]
-    set old [$inverter_in getNet]
-    if {$old ne $divider_out} {
-        $inverter_in disconnect
-        $inverter_in connect $divider_out
+if {$divider eq {} || $divided_pins eq {}} { error "cts: no divider drives $cfg_mux through one inverter" }
 
-        # Drop the buffers that now drive nothing
-        set dropped 0
-        while {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
-            set buffer [[lindex [$old getITerms] 0] getInst]
-            if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} break
-            set next [[$buffer findITerm A] getNet]
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $old
-            set old $next
-            incr dropped
-        }
-        puts "cts: [$clock_inverter getName] joined to the divider output past the repair buffers, $dropped dropped"
-    }
-
-    # Join the mux to the inverter past any buffers, and keep repair off both nets
-    # After global routing, slew repair put three small buffers between the divider and the inverter (140 ps at
-    # SS), since the divider's output is a data net to the timer until the mux.
-    set inverter_out [[$clock_inverter findITerm Y] getNet]
-    foreach iterm [[$pin getInst] getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm getNet] eq $inverter_out} continue
-        set driver {}
-        foreach other [[$iterm getNet] getITerms] {
-            if {[$other isOutputSignal]} { set driver [$other getInst] }
-        }
-        if {$driver eq {} || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} continue
-        if {[[$driver findITerm A] getNet] ne $inverter_out} continue
-        set old [$iterm getNet]
-        $iterm disconnect
-        $iterm connect $inverter_out
-        if {[llength [$old getITerms]] == 1} {
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $old
-        }
-    }
-    set_dont_touch [get_nets [list [$divider_out getName] [$inverter_out getName]]]
+# Give the mux a clock inverter of its own, and the divider's other loads a buffer, all beside the mux
+# Placement repair strung six buffers and a delay cell between the divider and the mux's inverter, and slew
+# repair after global routing three more, since the divider's output is a data net to the timer until the mux.
+# With its loads on one long net, the divider and the inverter then took 295 ps at SS.
+set divider_out [[$divider findITerm QN] getNet]
+lassign [[$pin getInst] getLocation] divider_x divider_y
+$divider setLocation $divider_x $divider_y
+$divider setPlacementStatus PLACED
+set data_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_DIVIDER_BUFFER)] cfg_divider_data]
+set data_net [odb::dbNet_create $block cfg_divider_data_net]
+foreach iterm [$divider_out getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $data_net
 }
+[$data_buffer findITerm A] connect $divider_out
+[$data_buffer findITerm Y] connect $data_net
+$data_buffer setLocation $divider_x $divider_y
+$data_buffer setPlacementStatus PLACED
+set clock_inverter [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_DIVIDER_INVERTER)] cfg_divider_clock]
+set divided_net [odb::dbNet_create $block cfg_divider_clock_net]
+$divided_net setSigType CLOCK
+[$clock_inverter findITerm A] connect $divider_out
+[$clock_inverter findITerm Y] connect $divided_net
+$clock_inverter setLocation $divider_x $divider_y
+$clock_inverter setPlacementStatus PLACED
+
+# Move the mux pins onto the new inverter, and drop the cells that then drive nothing
+foreach iterm $divided_pins {
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $divided_net
+    while {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+        set cell [[lindex [$old getITerms] 0] getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} break
+        set next [[$cell findITerm A] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $old
+        set old $next
+    }
+}
+
+set_dont_touch [get_nets {cfg_divider_clock_net}]
+set_dont_touch [get_nets [$divider_out getName]]
 puts "cts: cfg_clk from divider [$divider getName] through mux $cfg_mux"
 
 # Place a clock buffer on a net, and return the net that it drives
