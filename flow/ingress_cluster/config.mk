@@ -114,22 +114,27 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 # The hook builds the core_clk trunk and both trees, so the stock step keeps them.
 export PRE_CTS_TCL         = $(LEVEL_DIR)/cts.tcl
 export CTS_TRUNK_BUFFER    = BUFx16f_ASAP7_75t_SL
-export CTS_TRUNK_SPACING   = 90
+# Trunk buffers stand at equal steps of at most CTS_TRUNK_SPACING um. By the flow's estimate at SS a step of
+# 105 um takes 40 ps and one of 90 um 36 ps, so the longer step is slightly faster per um and saves a buffer.
+export CTS_TRUNK_SPACING   = 120
+# The partition drop's root hangs that many trunk stages ahead of the tap.
+export CTS_DROP_LEAD       = 1
 export CTS_TREE_SCRIPT     = $(PROJECT_DIR)/tools/cts_tree.tcl
 export CTS_MAX_SKEW        = 40
 # At the libraries' own slew aim of 33 ps the tree below the tap took 540 ps; at 70 ps it takes 300 to 340 ps.
 export CTS_MAX_SLEW        = 70
+export CTS_SRAM_BUFFER     = BUFx12f_ASAP7_75t_SL
 # cfg_clk starts at the divider, clocked that many trunk stages ahead of the tap.
 export CTS_DIVIDER_LEAD    = 2
 export CTS_SCAN_DELAY_CELL = HB4xp67_ASAP7_75t_SL
 export CTS_SCAN_DELAY_STAGES = 3
 # Rounds in which an SRAM clocked after the registers' median moves one tree level up
-export CTS_SRAM_ROUNDS     = 2
+export CTS_SRAM_ROUNDS     = 1
 # Port registers clocked more than CTS_PORT_WINDOW ps before their mean get a delay cell in each round, one for
 # every CTS_PORT_LOADS of them on a leaf
 export CTS_PORT_WINDOW     = 20
 export CTS_PORT_ROUNDS     = 3
-export CTS_PORT_CELL       = BUFx2_ASAP7_75t_SL
+export CTS_PORT_CELL       = BUFx4f_ASAP7_75t_SL
 export CTS_PORT_LOADS      = 8
 # Reset pins reach their synchronizers through lines of strong buffers, one every RESET_LINE_SPACING um
 export RESET_LINE_PORTS    = rst_n cfg_rst_n

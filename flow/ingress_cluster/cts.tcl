@@ -79,20 +79,21 @@ $port_buffer setPlacementStatus PLACED
 # Place a line of buffers from the corner up the west edge and along the middle band
 # Every new net takes its buffer's name with _clock after it, since a net and a cell of one name stop the
 # netlist readers of sign-off.
-# The first buffer stands at the start, so that the test mux drives no long wire, then one every
-# CTS_TRUNK_SPACING um of the way, and the last one at x_to. Returns the nets driven.
+# The first buffer stands at the start, so that the test mux drives no long wire, and the rest at equal
+# steps of at most CTS_TRUNK_SPACING um, the last one at x_to. Returns the nets driven.
 proc place_line {name source x_from y_from x_to y_to} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set spacing [expr {round($::env(CTS_TRUNK_SPACING) * $dbu)}]
     set master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
     set rise [expr {$y_to - $y_from}]
     set length [expr {$rise + $x_to - $x_from}]
-    set stages [expr {int(ceil(double($length) / $spacing)) + 1}]
+    set steps [expr {max(1, int(ceil(double($length) / ($::env(CTS_TRUNK_SPACING) * $dbu))))}]
+    set spacing [expr {double($length) / $steps}]
+    set stages [expr {$steps + 1}]
     set previous $source
     set nets {}
     for {set stage 1} {$stage <= $stages} {incr stage} {
-        set along [expr {min(($stage - 1) * $spacing, $length)}]
+        set along [expr {min(round(($stage - 1) * $spacing), $length)}]
         if {$along <= $rise} {
             set x $x_from
             set y [expr {$y_from + $along}]
@@ -217,22 +218,21 @@ proc place_buffer {name source x y} {
     return $net
 }
 
-# Lead core_clk to the partitions by an H-tree under their row
-# Left to the tree builder, the partition pins took their clock 330 to 450 ps after the tap, and every register
-# waited for them and the partition's own insertion. Here each pin lies 3.5 partition pitches of wire and four
-# buffers from the root, so all eight get it alike. The root hangs on the trunk beside the tap's buffer, since
-# the tree builder takes over any buffer on the tap.
+# Lead core_clk to the partitions by a drop of three levels under their row
+# The root stands at the centre of the row, a node at the centre of each half and a leaf between each pair
+# of pins, so every pin has 3.5 partition pitches of wire and three buffers behind it. The root hangs
+# CTS_DROP_LEAD trunk stages ahead of the tap, since the tree builder takes over any buffer on the tap,
+# and the lead sets the partition pins' arrival against that of the top's own registers.
 set pins_x [lsort -real [lmap iterm $partition_pins {lindex [$iterm getAvgXY] 1}]]
 set h_pitch [expr {([lindex $pins_x end] - [lindex $pins_x 0]) / 7.0}]
 set h_x [expr {round(([lindex $pins_x 0] + [lindex $pins_x end]) / 2)}]
 set h_y [expr {$band_top - round(5.4 * $dbu)}]
-set h_root [place_buffer partition_tree_root [lindex $trunk end-1] $h_x $h_y]
+set h_root [place_buffer partition_tree_root [lindex $trunk end-$::env(CTS_DROP_LEAD)] $h_x $h_y]
 set h_nets [list $h_root]
 set h_leaves {}
 foreach side {west east} sign {-1 1} {
-    set mid [place_buffer partition_tree_${side}_mid $h_root [expr {round($h_x + $sign * $h_pitch)}] $h_y]
-    set node [place_buffer partition_tree_${side} $mid [expr {round($h_x + 2 * $sign * $h_pitch)}] $h_y]
-    lappend h_nets $mid $node
+    set node [place_buffer partition_tree_${side} $h_root [expr {round($h_x + 2 * $sign * $h_pitch)}] $h_y]
+    lappend h_nets $node
     foreach branch {0 1} {
         set x [expr {round($h_x + $sign * (2 + 2 * $branch - 1) * $h_pitch)}]
         set leaf [place_buffer partition_tree_${side}_$branch $node $x $h_y]
@@ -241,7 +241,7 @@ foreach side {west east} sign {-1 1} {
     }
 }
 
-# Hang each partition pin on the nearest leaf of the H-tree
+# Hang each partition pin on the nearest leaf of the drop
 foreach iterm $partition_pins {
     set x [lindex [$iterm getAvgXY] 1]
     set best [lindex [lsort -real -index 0 [lmap leaf $h_leaves {list [expr {abs([lindex $leaf 0] - $x)}] \
@@ -250,7 +250,7 @@ foreach iterm $partition_pins {
     $iterm connect $best
 }
 set trunk_nets [concat $trunk_nets $h_nets]
-puts [format "cts: H-tree of %d buffers to %d partition pins, root at x %.1f um, y %.1f um, pitch %.1f um" \
+puts [format "cts: drop of %d buffers to %d partition pins, root at x %.1f um, y %.1f um, pitch %.1f um" \
     [llength $h_nets] [llength $partition_pins] [expr {$h_x / $um}] [expr {$h_y / $um}] [expr {$h_pitch / $um}]]
 
 # Join the new buffers to the supplies
@@ -338,7 +338,8 @@ while {[llength $queue]} {
 # Give each SRAM a buffer of its own, a sibling of the leaf buffers under the nearest parent
 # Hung on a leaf, an SRAM took its clock through the leaf's wire at up to 270 ps of slew and 214 ps after
 # the read stage's flops. A sibling of the leaf buffers, placed at the SRAM's pin, reaches it at the depth of
-# the flops, and the parent whose driver stands nearest keeps the wire to it short.
+# the flops, and the parent whose driver stands nearest keeps the wire to it short. The SRAM's clock pin
+# takes 25 fF, ten times a flop's, so the buffer is CTS_SRAM_BUFFER and not the leaves' own size.
 set parents {}
 foreach net $leaves {
     foreach term [$net getITerms] {
@@ -349,33 +350,37 @@ foreach net $leaves {
         foreach above [$parent getITerms] {
             if {[$above isOutputSignal]} {
                 lassign [$above getAvgXY] found parent_x parent_y
-                dict set parents $parent [list $parent_x $parent_y [$leaf_buffer getMaster]]
+                dict set parents $parent [list $parent_x $parent_y]
             }
         }
     }
 }
 set sram_buffers 0
+set sram_master [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
 foreach iterm $srams {
     lassign [$iterm getAvgXY] found x y
     set best {}
     set best_distance inf
     dict for {parent place} $parents {
-        lassign $place parent_x parent_y master
+        lassign $place parent_x parent_y
         set distance [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
         if {$distance < $best_distance} {
             set best $parent
             set best_distance $distance
         }
     }
-    lassign [dict get $parents $best] parent_x parent_y master
     set name sram_clock_[incr sram_buffers]
-    set buffer [odb::dbInst_create $block $master $name]
+    set buffer [odb::dbInst_create $block $sram_master $name]
     set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $net
+
+    # Place the buffer beyond the macro edge nearest the clock pin
+    # Put on the parent's side, the buffers of the route SRAMs stood 86 um from their pins, across the macro,
+    # and those SRAMs took their clock at 170 ps of slew at TT.
     set macro [[$iterm getInst] getBBox]
-    if {$parent_y > [$macro yMax]} {
+    if {[$macro yMax] - $y < $y - [$macro yMin]} {
         set buffer_y [expr {[$macro yMax] + round(1.08 * $dbu)}]
     } else {
         set buffer_y [expr {max([$core yMin], [$macro yMin] - round(2.16 * $dbu))}]
