@@ -151,54 +151,167 @@ centre. Core logic flows south to the pins on the south edge, and
 Clock trees
 -----------
 
-``core_clk`` enters at the southwest corner through the test clock mux. A
-trunk of ``BUFx16f`` buffers at a fixed spacing (``CTS_TRUNK_BUFFER`` and
-``CTS_TRUNK_SPACING``), on M6 and M7 with a double-width rule, runs up the
-west edge and along the middle band to the centre of the sinks. The runs
-below used LVT buffers every 100 um, with the sink centre at x 467.5 um. Balanced trees below its tap reach the
-eight partition clock pins, the top's flops and, from the nearest leaves, the
-32 SRAM clock pins. The cfg_clk divider is clocked from the tap, and the
-cfg_clk tree is built from its output.
+``core_clk`` enters at the southwest corner through a port buffer and the
+test clock mux (``OA222x2_ASAP7_75t_R``, kept as the RTL instantiates it).
+A trunk of ``BUFx16f_ASAP7_75t_SL`` buffers then runs up the west edge and
+along the middle band to the centre of the top's sinks (x 431 um), on M6 and
+M7 with a rule of double width and spacing. Its buffers stand at equal steps
+of at most ``CTS_TRUNK_SPACING`` (120 um), which gives seven buffers about
+105 um apart. The first one stands beside the mux, so that the mux drives no
+long wire. The last one is the tap, below which the tree builder makes the
+tree of the top's registers and clock gates.
 
-The plan splits the 650 ps insertion cap as 450 ps from the corner to a
-partition's clock pin and 180 ps inside the partition, which leaves 20 ps.
-The partition's own insertion is subtracted from the arrival wanted at its
-pin, so that skew stays within 120 ps across both levels. The runs so far
-measured the following at SS, on global-route parasitics:
+The stage ahead of the tap also drives the drop to the partitions, which you
+find under the middle of the partition row (x 406 um, 5.4 um below the row).
+A root buffer there drives a node at the centre of each half of the row, and
+each node drives a leaf between two partition clock pins. Every pin therefore
+has three buffers and 3.5 partition pitches (96.3 um) of wire behind the
+root, and the eight pins arrive within 3 ps of each other. Each SRAM gets a
+``BUFx12f_ASAP7_75t_SL`` of its own, placed beyond the macro edge that holds
+its clock pin and driven from the parent of the nearest leaf buffers, so
+that it takes its clock at the depth of the registers that it talks to. The
+cfg_clk divider is clocked from the trunk two stages ahead of the tap
+(``CTS_DIVIDER_LEAD``), and the cfg_clk tree is built from the mux behind it.
+
+Budget
+~~~~~~
+
+The 650 ps cap at SS must cover the farthest partition register, in the
+northeast corner of ``u_port7``. Its pin lies about 975 um of wire from the
+corner by any route, and repeated M6 wire costs about 0.4 ps/um at SS, so
+the pin cannot be reached much before 475 ps. The partition adds 166 to
+201 ps of its own (its slow view, at 20 to 40 ps of input slew; 104 to
+130 ps at FF), which leaves the pin at most 449 ps. The top's registers and
+SRAMs must then arrive no earlier than the latest partition register less
+the 120 ps of skew. The table gives the plan and the flow's estimate after
+the tree stage (placement parasitics, slow and fast views), for the hook
+before this plan (trial t0) and as built (trial t3), both on one placement.
+Record "Top, core_clk distribution from its segment budget" has the trials.
 
 .. list-table::
    :header-rows: 1
 
-   * - Segment
-     - Share
-     - Measured
-     - Run record
-   * - corner to partition clock pin
-     - 450 ps
-     - 605.6 to 744.4 ps
-     - "Top, first route to GDS"
-   * - partition pin to its registers
-     - 180 ps
-     - 174.0 to 229.6 ps (107.3 to 146.9 ps at FF)
-     - "Port partition, core_clk insertion"
-   * - corner to every flop and SRAM
-     - 650 ps
-     - 431.0 to 1,221.0 ps (top flops), 896.7 to 1,098.7 ps (SRAMs),
-       864.4 to 1,055.0 ps (partition flops)
-     - "Top, first route to GDS"
-   * - skew across both levels
-     - 120 ps
-     - 790 ps as reported, most of it the divider flop on the tap, and not
-       read without that flop
-     - "Top, first route to GDS"
+   * - Segment (ps)
+     - Plan, SS
+     - t0, SS
+     - t0, FF
+     - t3, SS
+     - t3, FF
+   * - port and port buffer
+     - 25
+     - 25.1
+     - 15.0
+     - 25.1
+     - 15.0
+   * - test clock mux
+     - 60
+     - 60.5
+     - 31.6
+     - 60.5
+     - 31.6
+   * - trunk to the stage ahead of the tap
+     - 200
+     - 263.9
+     - 196.6
+     - 255.6
+     - 194.7
+   * - drop to the partition pins
+     - 150
+     - 187.9 to 190.4
+     - 141.6 to 144.0
+     - 196.3 to 198.4
+     - 153.1 to 155.1
+   * - partition pins
+     - 435
+     - 537.4 to 539.9
+     - 384.8 to 387.2
+     - 537.5 to 539.6
+     - 394.4 to 396.4
+   * - partition registers (pin and its view)
+     - 601 to 636
+     - 703.4 to 740.9
+     - 488.8 to 517.2
+     - 703.5 to 740.6
+     - 498.4 to 526.4
+   * - tap stage
+     - 40
+     - 43.2
+     - 33.3
+     - 49.1
+     - 38.7
+   * - top's tree below the tap
+     - 
+     - 313.3 to 390.6
+     - 208.2 to 288.2
+     - 315.3 to 368.6
+     - 208.3 to 273.8
+   * - top's registers
+     - 516 to 650
+     - 706.0 to 783.3
+     - 484.7 to 564.7
+     - 705.6 to 758.9
+     - 488.3 to 553.8
+   * - SRAM clock pins
+     - 516 to 650
+     - 681.8 to 756.2
+     - 465.3 to 550.3
+     - 673.8 to 725.0
+     - 469.5 to 519.1
+   * - spread across both levels
+     - 120
+     - 101.5
+     - 99.4
+     - 85.0
+     - 84.3
+   * - cfg_clk registers
+     - 765
+     - 770.6 to 796.8
+     - 475.0 to 494.3
+     - 771.3 to 797.4
+     - 479.5 to 499.0
 
-The 650 ps cap and the 120 ps skew are not met yet. The top's routed run
-took the partition's insertion from its older views (258.8 to 310.6 ps), not
-from the SLVT tree. The mux and trunk alone take about 470 ps to the tap
-(record "Top, core clock trunk and trees"), so the plan's split cannot be met
-with this trunk, and the partition's latest registers are still 50 ps past
-their 180 ps share. cfg_clk insertion (917.7 to 1,130.6 ps at its flops) is
-over its 765 ps cap as well.
+The reasons for each choice are these:
+
+- The trunk takes the shortest route, since every route from the corner to
+  the centre of the row is 630 um long. In the estimate a 105 um step costs
+  40 ps and a 90 um step 36 ps, so the longer step saves a buffer and about
+  8 ps. Longer steps were not tried.
+- The drop has three levels instead of four. The repeater that stood between
+  root and node cost as much as the root now spends on the 193 um wire to
+  each node, so the pins arrive as before with two buffers fewer.
+- The top's registers hang from one tap at the centre of its sinks. Four taps
+  under the leaves of the drop (trial t2) made no tree shallower, because the
+  tree builder's depth follows the sink count more than the span, and the
+  registers came later.
+- The SRAM buffers stand beside the clock pin. On the parent's side they
+  stood 86 um from the pins of the route SRAMs, across the macro, and those
+  pins took 184 ps of slew at TT. One round of lifting is kept, because in
+  trial t1 a second round hung SRAMs from parents farther away and made them
+  later.
+- The port balance cells are ``BUFx4f``, so that eight registers behind one
+  keep their clock slew. With the tree of t3 no port register needed one.
+- The mux cell stays as the RTL has it. It takes 60.5 ps at SS, 9% of the
+  cap. Its SLVT variant of the same size would take about a third less by
+  its Liberty table (31 against 49 ps at 5.76 fF), but the mux is kept by
+  dont_touch in the RTL.
+
+The plan is not met. By the flow's estimate the partition pins arrive about
+100 ps after the plan, the trunk and drop being slower per um than the plan
+assumes, and the latest register at 758.9 ps, 109 ps over the cap. The
+sign-off timing of the layout routed at ``536ac90`` put its partition pins at
+500 ps, where this estimate reads 538 ps on the tree of t0, built by the hook
+as it stood before this plan. The estimate is therefore likely pessimistic by
+some 7%, but the two have not been compared on one layout. cfg_clk reaches its registers at up to 797.4 ps in
+the estimate, 32 ps over its cap. Sign-off read 757.4 ps on the layout of
+``6ad086d``.
+
+Not measured here: the partitions' own trees, which are measured only by
+their own sign-off, and every flat figure across both levels, which needs a
+routed and extracted top. The slew at the clock pins was read on placement
+parasitics only. With the tree of t3 the estimate gives 113.1 ps at TT at
+the divider's clock pin, the worst of all clock pins, and 572 clock pins over
+60 ps at TT, against 590 with the tree of t0, where the SRAM pins reached
+184.1 ps.
 
 Each ``rx_clk{p}`` enters at the centre of its partition's north edge. The
 lane capture registers hang on their own first branch, and the FIFO tree for

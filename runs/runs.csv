@@ -58,3 +58,7 @@ top_route_hold_on_global_route,2bef0f0,ingress_cluster,route,-128.3,-112158.6,-8
 signoff_ingress_port_pass,2bef0f0,ingress_port,signoff,26.4,0.0,11.4,0,0,,9158,whole sign-off: SIGNOFF PASS with 26 checks; lane start and marker pins amid the data bits; assertions armed at the first reset; IR 0.46%
 top_gatesim_armed,de2d3cd,ingress_cluster,signoff,,,,,,,,gatesim check alone on the top layout routed at 6ad086d with the partition's assertions armed at the first reset: 25 of 25 items pass
 top_route_egress_budget,536ac90,ingress_cluster,route,-43.3,-4581.9,-65.7,,0,,199656,egress inputs timed at 420 ps in the flow mode and balance cells of eight registers; 14681 hold buffers; sign-off slack group: setup -41.4 ps on 112 endpoints and hold -58.6 ps at FF on 741 egress endpoints
+top_cts_distribution_t0,2057444,ingress_cluster,cts,-32.7,-128.4,-114.8,,,,,tree stage of the hook as it stood on a fresh placement; 16016 hold buffers; flow estimate at SS: partition pins 537.4 to 539.9 ps and latest sink 783.3 ps with 101.5 ps of spread
+top_cts_distribution_t1,2057444,ingress_cluster,cts,-31.9,-438.6,-127.4,,,,,trial hook not committed: even trunk steps of 105 um; three-level drop; BUFx12f SRAM buffers; tree held to BUFx12f and BUFx8; latest sink 784.8 ps at SS by the flow estimate
+top_cts_distribution_t2,2057444,ingress_cluster,cts,-40.3,-1740.7,-88.0,,,,,trial hook not committed: four taps under the drop's leaves for the top in quarters; latest sink 820.4 ps and spread 125.6 ps at SS by the flow estimate; first run stopped on a variable name clash
+top_cts_distribution_t3,1320c9a,ingress_cluster,cts,-17.6,-17.6,-104.4,,,,,three-level drop and SRAM buffers beside their pins; 15378 hold buffers; flow estimate at SS: partition pins 537.5 to 539.6 ps and latest sink 758.9 ps with 85.0 ps of spread; cfg_clk up to 797.4 ps

@@ -339,7 +339,7 @@ while {[llength $queue]} {
 # Hung on a leaf, an SRAM took its clock through the leaf's wire at up to 270 ps of slew and 214 ps after
 # the read stage's flops. A sibling of the leaf buffers, placed at the SRAM's pin, reaches it at the depth of
 # the flops, and the parent whose driver stands nearest keeps the wire to it short. The SRAM's clock pin
-# takes 25 fF, ten times a flop's, so the buffer is CTS_SRAM_BUFFER and not the leaves' own size.
+# takes 25 fF, so its buffer is CTS_SRAM_BUFFER and not the leaves' own size.
 set parents {}
 foreach net $leaves {
     foreach term [$net getITerms] {
@@ -378,7 +378,7 @@ foreach iterm $srams {
 
     # Place the buffer beyond the macro edge nearest the clock pin
     # Put on the parent's side, the buffers of the route SRAMs stood 86 um from their pins, across the macro,
-    # and those SRAMs took their clock at 170 ps of slew at TT.
+    # and those SRAMs took their clock at up to 184 ps of slew at TT.
     set macro [[$iterm getInst] getBBox]
     if {[$macro yMax] - $y < $y - [$macro yMin]} {
         set buffer_y [expr {[$macro yMax] + round(1.08 * $dbu)}]
