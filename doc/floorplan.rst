@@ -177,16 +177,19 @@ Budget
 ~~~~~~
 
 The 650 ps cap at SS must cover the farthest partition register, in the
-northeast corner of ``u_port7``. Its pin lies about 975 um of wire from the
-corner by any route, and repeated M6 wire costs about 0.4 ps/um at SS, so
-the pin cannot be reached much before 475 ps. The partition adds 166 to
-201 ps of its own (its slow view, at 20 to 40 ps of input slew; 104 to
-130 ps at FF), which leaves the pin at most 449 ps. The top's registers and
-SRAMs must then arrive no earlier than the latest partition register less
-the 120 ps of skew. The table gives the plan and the flow's estimate after
-the tree stage (placement parasitics, slow and fast views), for the hook
-before this plan (trial t0) and as built (trial t3), both on one placement.
-Record "Top, core_clk distribution from its segment budget" has the trials.
+northeast corner of ``u_port7``. The partition adds 166 to 201 ps of its own
+(its slow view, at 20 to 40 ps of input slew; 104 to 130 ps at FF), which
+leaves its clock pin at most 449 ps after the corner. That pin lies about
+975 um of wire from the corner by any route. The plan gives the port, its
+buffer and the mux 85 ps and the 975 um 350 ps, or 0.36 ps/um, which is what
+the trunk's seven stages took by sign-off on the layout routed at
+``536ac90`` (218 ps for 628 um). The flow's estimate prices the same stages
+at about 0.40 ps/um, which puts the pin near 475 ps. The top's registers and
+SRAMs must arrive no earlier than the latest partition register less the
+120 ps of skew. The table gives the plan and the flow's estimate after the
+tree stage (placement parasitics, slow and fast views), for the hook before
+this plan (trial t0) and as built (trial t3), both on one placement. Record
+"Top, core_clk distribution from its segment budget" has the trials.
 
 .. list-table::
    :header-rows: 1
@@ -210,13 +213,13 @@ Record "Top, core_clk distribution from its segment budget" has the trials.
      - 60.5
      - 31.6
    * - trunk to the stage ahead of the tap
-     - 200
+     - 195
      - 263.9
      - 196.6
      - 255.6
      - 194.7
    * - drop to the partition pins
-     - 150
+     - 155
      - 187.9 to 190.4
      - 141.6 to 144.0
      - 196.3 to 198.4
@@ -240,7 +243,7 @@ Record "Top, core_clk distribution from its segment budget" has the trials.
      - 49.1
      - 38.7
    * - top's tree below the tap
-     - 
+     - 196 to 330
      - 313.3 to 390.6
      - 208.2 to 288.2
      - 315.3 to 368.6
@@ -275,7 +278,8 @@ The reasons for each choice are these:
 - The trunk takes the shortest route, since every route from the corner to
   the centre of the row is 630 um long. In the estimate a 105 um step costs
   40 ps and a 90 um step 36 ps, so the longer step saves a buffer and about
-  8 ps. Longer steps were not tried.
+  8 ps. Steps of 126 um (trial t4) put the pins 8 ps later, because the
+  stage ahead of the tap, which also drives the drop, then took 90 ps.
 - The drop has three levels instead of four. The repeater that stood between
   root and node cost as much as the root now spends on the 193 um wire to
   each node, so the pins arrive as before with two buffers fewer.
@@ -298,12 +302,18 @@ The reasons for each choice are these:
 The plan is not met. By the flow's estimate the partition pins arrive about
 100 ps after the plan, the trunk and drop being slower per um than the plan
 assumes, and the latest register at 758.9 ps, 109 ps over the cap. The
-sign-off timing of the layout routed at ``536ac90`` put its partition pins at
-500 ps, where this estimate reads 538 ps on the tree of t0, built by the hook
-as it stood before this plan. The estimate is therefore likely pessimistic by
-some 7%, but the two have not been compared on one layout. cfg_clk reaches its registers at up to 797.4 ps in
-the estimate, 32 ps over its cap. Sign-off read 757.4 ps on the layout of
-``6ad086d``.
+sign-off timing of the layout routed at ``536ac90`` put its partition pins
+at 500 ps, where this estimate reads 538 ps on the tree of t0, built by the
+hook as it stood before this plan. The estimate is therefore likely
+pessimistic by some 7%, but the two have not been compared on one layout.
+
+cfg_clk starts at the divider, whose clock pin hangs on the trunk net two
+stages ahead of the tap and takes core_clk at 307.9 ps at SS in the
+estimate of t3. The divider's output passes an inverter and the cfg_clk
+test mux, and the tree builder's cfg_clk tree reaches its registers
+463 to 490 ps later, at 771.3 to 797.4 ps, 32 ps over the cap. Sign-off read
+757.4 ps on the layout of ``6ad086d``. One trunk stage more of lead would
+take about 40 ps off, and was not tried.
 
 Not measured here: the partitions' own trees, which are measured only by
 their own sign-off, and every flat figure across both levels, which needs a

@@ -5,7 +5,7 @@ The sign-off clock script read core_clk at up to 726.4 ps at SS with 136.7 ps
 of skew across both levels (layouts of ``6ad086d`` and ``4854dd0``), against
 650 and 120 ps. These trials took the top from a fresh placement at
 ``2057444`` through the tree stage only, once with the hook as it stood (t0)
-and three times with a changed hook, one at a time on four threads. Each was
+and four times with a changed hook, one at a time on four threads. Each was
 read with a script of the session, not committed, on the stage's database
 with placement parasitics: the rising arrival at every partition clock pin,
 register clock pin and SRAM clock pin at SS, FF and TT, and the stage-by-stage
@@ -50,7 +50,14 @@ Trials
 - t3 (committed): t1 without the buffer list, with one round of SRAM lifting
   and each SRAM buffer placed beyond the macro edge that holds the clock pin.
   A first start of it was stopped by hand to add that placement. The
-  committed hook differs from the one run by the removal of one unused line.
+  committed hook differs from the one run by the removal of one unused line
+  and by two comments.
+- t4: t3 with trunk steps of at most 150 um (six buffers, 126 um apart). The
+  steps took 45 to 48 ps, but the stage ahead of the tap took 90 ps, so the
+  partition pins came at 545.1 to 547.2 ps and the latest register at
+  766.5 ps, 8 ps later than in t3. cfg_clk reached 810.2 ps, and the
+  divider's clock pin 167.6 ps of slew at SS. The spacing went back to
+  120 um.
 
 Results
 -------
@@ -157,6 +164,12 @@ that its repair inserted:
      - 121.5 ps
      - -118.1 ps
      - 15,378
+   * - t4
+     - -37.1 / -282.1 ps
+     - -99.3 ps
+     - 119.1 ps
+     - -113.4 ps
+     - 15,375
 
 For comparison, the tree stage's report in the main build, on a placement of
 its own, read func WNS -27.6 ps, TNS -428.5 ps and hold -96.9 ps, and shift
@@ -176,7 +189,7 @@ the top's settings give no per-corner library lists, and nothing was read::
 
    [ERROR STA-3485] -period '640' is out of range. No library is read: read_liberty comes first.
 
-Trunk steps longer than 120 um, wider trunk wires, the mux in SLVT and the
-balance between gated and free branches of the top's tree were not tried.
+Wider trunk wires, a longer divider lead, the mux in SLVT and the balance
+between gated and free branches of the top's tree were not tried.
 The divider's clock pin, on a trunk net, reached 113.1 ps of slew at TT in
 the estimate of t3. Its figure in t0 was not read.
