@@ -86,9 +86,7 @@
       "+test=reset_rx",
       "+test=reset_cfg",
       "+test=reset_all +seed=7",
-      "+test=small_packets",
-      "+test=lane_wander",
-      "+test=flush_phase"
+      "+test=small_packets"
     ]
   },
   "spec": "doc/specification.rst",
