@@ -908,7 +908,11 @@ and never predicts cell numbers. Its runs are selected with ``+test=NAME``:
      - ``DESKEW_DEPTH`` (8) words of lane skew, then 16 on one lane, with
        the realignment counted
    * - ``ppm``
-     - every rx clock 100 ppm fast over several marker periods
+     - every rx clock 100 ppm fast over several marker periods. All resets
+       are then applied again with markers every 12 words, so that they
+       reach every deskew entry, and every lane clock swings between +100
+       and -100 ppm across a core_clk edge. No port may realign in either
+       part
    * - ``keys``
      - route commands, the Murphi counterexamples, a full stash, an update
        of a stashed key and a displacement walk of five moves that steps
@@ -924,20 +928,16 @@ and never predicts cell numbers. Its runs are selected with ``+test=NAME``:
        traffic or register accesses as soon as the interfaces are ready;
        after the lane reset, packets while credit_init is still 1; every
        read-write register read back and written byte by byte
+   * - ``reset_core``, second part
+     - all resets applied again with ``DESKEW_DEPTH`` words of lane skew,
+       then ``rst_n`` alone at three write pointer positions. ``credit{p}_init`` must stay
+       1 until a marker has passed, and every port must then align without
+       a realignment and carry traffic again
    * - ``reset_all +seed=7``
      - all resets together from a random start state
    * - ``small_packets``
      - 66-byte packets back to back to one way-0 bank, a fifth of them cut
        short, with room drops
-   * - ``lane_wander``
-     - every lane clock swings between +100 and -100 ppm across a core_clk
-       edge, with markers every 12 words so that they reach every deskew
-       entry, and no port may realign
-   * - ``flush_phase``
-     - ``rst_n`` alone at three write pointer positions with up to
-       ``DESKEW_DEPTH`` words of lane skew. ``credit{p}_init`` must stay 1
-       until a marker has passed, and every port must then align without a
-       realignment and carry traffic again
 
 Every run checks the egress pins on each falling edge of core_clk. It takes a
 descriptor in every cycle in which ``eg{p}_desc_valid`` is 1 and fails if
