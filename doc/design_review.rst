@@ -7,7 +7,8 @@ R13 are the first review's findings and S1 to S4 the second's. Rows F1 to F3
 are faults found while the RTL and the testbench were built, and F4 to F13
 faults found since in synthesis, the netlist checks and layout. Rows M1 to M3
 are mutants of the sign-off mutant check that no bench run catches, with the
-reason. Every finding held. The specification carries each fix, and F9 has
+reason. Rows C1 to C8 come from a review of the clock distribution plan in
+:doc:`floorplan`, made from the requirements and that plan alone. Every finding held. The specification carries each fix, and F9 has
 none yet. Bench runs are named by their ``+test`` argument. Layout and timing runs are named by their run record.
 R9 to R13 have layout runs now, and none of them has been through sign-off.
 
@@ -375,3 +376,72 @@ R9 to R13 have layout runs now, and none of them has been through sign-off.
        only during that search. The update, stash-match, absent and
        free-slot branches end the command without reading it.
      - argument only
+   * - C1
+     - The cap cannot be met with the plan's rate. The trunk's 0.35 ps/um at
+       sign-off holds for the trunk alone. Pin to corner over the whole
+       975 um route was 0.425 ps/um at sign-off (pins at 500 ps on the
+       layout of ``536ac90``), which puts the farthest partition register at
+       about 701 ps, while the cap needs 0.373 ps/um end to end.
+     - serious
+     - Build the drop like the trunk (double-width M6 and M7, ``BUFx16f``
+       every 105 um or less), and use the mux's SLVT variant (about 22 ps).
+       Budget again on a routed and extracted top.
+     - open: the drop and the mux are unchanged; core_clk insertion stands in
+       the pending list
+   * - C2
+     - One tap at the centre of the band serves 13,000 registers over the
+       whole die. The egress registers of port 0 are about 1,190 um of wire
+       from the corner, against 975 um for the farthest partition pin, and
+       the top's tree costs 315 to 369 ps where the partition's, at a
+       similar sink count, costs 166 to 201 ps.
+     - serious
+     - Several taps of equal depth from the drop's root or nodes, each for a
+       region no larger than a partition.
+     - open: not tried
+   * - C3
+     - Clock-pin slew misses 60 ps on 572 pins at TT in the plan's own
+       estimate (worst 113.1 ps, the divider's clock pin on the trunk net).
+     - serious
+     - Give the divider its own buffered branch, and size the trunk, drop and
+       leaves for the limit at SS.
+     - partly: the divider takes its inverter and the mux beside it; the
+       sign-off clocks check reads the slew at TT
+   * - C4
+     - cfg_clk misses its 765 ps cap (771.3 to 797.4 ps) and trails every
+       core_clk sink at SS by up to 123.6 ps, while at FF it falls inside the
+       core range. cfg_clk to core_clk setup at SS loses about 200 ps of the
+       640 ps window.
+     - serious
+     - Take the repair buffers off the divider's path and give the mux an
+       inverter of its own, so that the divider's stage is mostly cell delay
+       at both corners, and set the divider's lead from the measured arrival.
+     - done in the hook; measured by the top's sign-off slack group
+   * - C5
+     - The plan's own skew rows add up to 134 ps (top registers and SRAMs
+       at 516 to 650 ps), not 120 ps.
+     - moderate
+     - The plan's table is corrected in the measured columns; the build
+       measured 85.0 ps.
+     - the own clock script on the final layouts
+   * - C6
+     - Between the levels and into the SRAMs, skew and 5% derates take 18% to
+       22% of the cycle at SS, and hold at FF needs 94 to 118 ps of data
+       delay on the partition to top and SRAM to top paths.
+     - moderate
+     - No change to the plan. The flow repairs these paths in both corners,
+       and the partition-side skid buffers take the partition's outputs.
+     - the top's sign-off slack group
+   * - C7
+     - Shift mode is not planned: no figure for scan_clk through the muxes.
+     - moderate
+     - The scan line to the cfg_clk mux and its nets are kept out of repair,
+       and its delay cells set the cfg_clk registers' shift arrival against
+       the core ones. Chains change tree only through lockup latches.
+     - the top's sign-off slack group in shift
+   * - C8
+     - The budget leans on figures not read: the slew at the partition pins,
+       the rx capture latency and skew at FF, and the capture window.
+     - moderate
+     - Read them on the final layouts.
+     - the partition's sign-off (rx insertion, port skew) and the per-lane
+       capture-budget report
