@@ -314,13 +314,24 @@ at 500 ps, where this estimate reads 538 ps on the tree of t0, built by the
 hook as it stood before this plan. The estimate is therefore likely
 pessimistic by some 7%, but the two have not been compared on one layout.
 
-cfg_clk starts at the divider, whose clock pin hangs on the trunk net two
-stages ahead of the tap and takes core_clk at 307.9 ps at SS in the
-estimate of t3. The divider's output passes an inverter and the cfg_clk
-test mux, and the tree builder's cfg_clk tree reaches its registers
-463 to 490 ps later, at 771.3 to 797.4 ps, 32 ps over the cap. Sign-off read
-757.4 ps on the layout of ``6ad086d``. One trunk stage more of lead would
-take about 40 ps off, and was not tried.
+cfg_clk starts at the divider, whose clock pin hangs on the trunk net one
+stage ahead of the tap (``CTS_DIVIDER_LEAD``). The divider, an inverter of
+its own (``CTS_DIVIDER_INVERTER``) and a buffer for its other loads
+(``CTS_DIVIDER_BUFFER``) stand beside the cfg_clk test mux, and repair is
+kept off the nets between them. Before that, placement repair had strung six
+buffers and a delay cell between the divider and the mux's inverter, and slew
+repair after global routing three more, and the divider and inverter took
+295 ps at SS (flow estimate after routing, layout built at ``0deb4a9``'s
+parent). The tree builder's cfg_clk tree then reaches the registers. In the
+estimate of t3, with the old divider path and two stages of lead, they took
+cfg_clk at 771.3 to 797.4 ps, 32 ps over the cap, and sign-off read 757.4 ps
+on the layout of ``6ad086d``.
+
+In shift, scan_clk reaches the cfg_clk mux along its own line of trunk
+buffers and ``CTS_SCAN_DELAY_STAGES`` delay cells, which set the cfg_clk
+registers' shift arrival against that of the core_clk registers. Repair is
+kept off that line too, since in func it carries a constant and slew repair
+had put five buffers on it (230 ps in shift).
 
 Not measured here: the partitions' own trees, which are measured only by
 their own sign-off, and every flat figure across both levels, which needs a
