@@ -2,7 +2,7 @@
 
 # Levels are the folders of flow/ that hold a config.mk
 LEVELS := $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
-STAGES := synth floorplan place cts route final abstract
+STAGES := synth floorplan place cts route eco final abstract
 STEPS  := $(STAGES) check clocks
 
 # Levels built on the views of others

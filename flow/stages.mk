@@ -12,7 +12,7 @@ results  := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 logs     := $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 reports  := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 stamps   := $(WORK_HOME)/stamps
-stages   := synth floorplan place cts route final abstract
+stages   := synth floorplan place cts route eco final abstract
 $(shell mkdir -p $(stamps))
 
 # Stock flow, on the router's executable
@@ -29,6 +29,7 @@ settings_floorplan = CORNER% SLOW_% FAST_% PLACE_SITE REMOVE_ABC_BUFFERS %_ROUTI
 settings_place     = PLACE_% GPL_% %GLOBAL_PLACE% %DETAIL_PLACE% %RESIZE% CELL_PAD_% TNS_END_PERCENT
 settings_cts       = CTS_% %_CTS_% HOLD_% SETUP_% SKIP_CTS_% CAPTURE_% RESET_LINE_%
 settings_route     = %ROUTE% ROUTING_% FASTROUTE_% DETAILED_% %ANTENNA% MIN_CLK_%
+settings_eco       = ECO_%
 settings_final     = FILL_% %FINAL% GDS_% %DENSITY_FILL%
 settings_abstract  = ABSTRACT_% VIEW_%
 
@@ -39,6 +40,7 @@ files_floorplan = tools/tools.mk flow/common/scan_swap.tcl flow/common/pins.tcl 
 files_place     = flow/common/report_stage.tcl flow/common/picture.tcl flow/common/write_def.tcl
 files_cts       = $(wildcard flow/$(LEVEL)/port_clocks.tcl flow/$(LEVEL)/reset_lines.tcl)
 files_route     =
+files_eco       = flow/common/eco_timing.tcl flow/common/report_stage.tcl $(SDC_FILE)
 files_final     =
 files_abstract  = flow/common/abstract.tcl
 
@@ -46,7 +48,8 @@ previous_floorplan = synth
 previous_place     = floorplan
 previous_cts       = place
 previous_route     = cts
-previous_final     = route
+previous_eco       = route
+previous_final     = $(if $(ECO_INPUT),eco,route)
 previous_abstract  = final
 
 # Variables from the caller's environment are left out, and paths are hashed
@@ -108,8 +111,25 @@ $(stamps)/cts.done: $(stamps)/cts.hash
 $(stamps)/route.done: $(stamps)/route.hash
 	@echo "$(LEVEL) route: running"
 	$(flow_make) do-route
+	$(if $(ECO_INPUT),cp $(results)/5_route.odb $(results)/$(ECO_INPUT))
 	$(call stage_reports,5_route)
 	touch $@
+
+# Timing ECO on the routed layout, where the level sets ECO_INPUT, the name that the route stage saves its
+# database under; the ECO writes 5_route.odb again from it
+ifneq ($(ECO_INPUT),)
+$(stamps)/eco.done: $(stamps)/eco.hash
+	@echo "$(LEVEL) eco: running"
+	RESULTS_DIR=$(results) REPORTS_DIR=$(reports) CONSTRAINTS_SDC=$(abspath $(SDC_FILE)) \
+		$(PNR_RUN) flow/common/eco_timing.tcl > $(logs)/5_4_eco.log 2>&1 || { tail -20 $(logs)/5_4_eco.log; exit 1; }
+	@grep -E "^eco:" $(logs)/5_4_eco.log
+	$(call stage_reports,5_route)
+	touch $@
+else
+$(stamps)/eco.done: $(stamps)/eco.hash
+	@echo "$(LEVEL) eco: none for this level"
+	touch $@
+endif
 
 $(stamps)/final.done: $(stamps)/final.hash
 	@echo "$(LEVEL) final: running"

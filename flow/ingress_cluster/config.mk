@@ -158,3 +158,23 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 export NUM_CORES           = 8
 export OR_SEED             = 1
 export SKIP_REPORT_METRICS = 1
+
+# Timing ECO
+# After routing, one round extracts the layout as sign-off does and trims or adds hold padding at the egress
+# capture registers, against both corners.
+# The flow's estimates after the tree and after global routing put the egress capture registers up to 100 ps
+# away from sign-off's arrival against the tree's mean, so their hold padding left setup 33 ps short.
+ECO_KIT_LIBS = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+                 $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))))
+export ECO_INPUT           = 5_route_flow.odb
+export ECO_LIBS_SLOW       = $(call ECO_KIT_LIBS,SS) $(SRAM_LIBS) $(PARTITION_LIB_SLOW)
+export ECO_LIBS_FAST       = $(call ECO_KIT_LIBS,FF) $(SRAM_LIBS) $(PARTITION_LIB_FAST)
+export ECO_RC_RULES        = $(PLATFORM_VIEWS)/rcx_patterns.rules
+export ECO_CUT_OHMS        = V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+export ECO_SETUP_MARGIN    = 2
+export ECO_HOLD_MARGIN     = 2
+export ECO_FILL_CELLS      = $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
+                               $(cell)_ASAP7_75t_$(vt)))
+export ECO_CAPTURE_PINS    = u_channel*.u_read_pin_skid.capture_*/D u_channel*.u_desc_pin_skid.ready_capture*/D
+export ECO_HOLD_CELL       = BUFx2_ASAP7_75t_R
+export ECO_HOLD_CELL_DELAY = 30
