@@ -318,11 +318,6 @@ foreach net $trunk_nets {
 set_net_routing -layers M6-M7 [get_nets [lmap net $trunk_nets {$net getName}]]
 set_dont_touch [get_cells {core_clk_port_buffer core_trunk_* scan_line_* scan_delay_* partition_tree_*}]
 
-# Keep repair off the trunk's and the scan line's nets too
-# In func the scan line carries a constant, and slew repair after global routing put five buffers on it, which
-# took scan_clk to the cfg_clk registers 230 ps later in shift.
-set_dont_touch [get_nets [concat [lmap net $trunk_nets {$net getName}] [$scan_net getName] \
-    [lmap net $scan_line {$net getName}] [lmap net [get_nets scan_delay_*_clock] {get_full_name $net}]]]
 
 # Move the sinks to the tap, and the SRAMs off the tree
 # The tree builder would give the SRAMs a macro tree of their own, apart from the registers that they talk to,
@@ -495,3 +490,9 @@ source [file join [file dirname [info script]] port_clocks.tcl]
 
 # Lead the reset pins to their synchronizers
 source [file join [file dirname [info script]] reset_lines.tcl]
+
+# Keep repair off the trunk's and the scan line's nets too
+# In func the scan line carries a constant, and slew repair after global routing put five buffers on it, which
+# took scan_clk to the cfg_clk registers 230 ps later in shift.
+set_dont_touch [get_nets [concat [lmap net $trunk_nets {$net getName}] [$scan_net getName] \
+    [lmap net $scan_line {$net getName}] [lmap net [get_nets scan_delay_*_clock] {get_full_name $net}]]]
