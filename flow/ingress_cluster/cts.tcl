@@ -491,8 +491,8 @@ source [file join [file dirname [info script]] port_clocks.tcl]
 # Lead the reset pins to their synchronizers
 source [file join [file dirname [info script]] reset_lines.tcl]
 
-# Keep repair off the trunk's and the scan line's nets too
+# Keep repair off the scan line's nets
 # In func the scan line carries a constant, and slew repair after global routing put five buffers on it, which
 # took scan_clk to the cfg_clk registers 230 ps later in shift.
-set_dont_touch [get_nets [concat [lmap net $trunk_nets {$net getName}] [$scan_net getName] \
-    [lmap net $scan_line {$net getName}] [lmap net [get_nets scan_delay_*_clock] {get_full_name $net}]]]
+set_dont_touch [get_nets [concat [$scan_net getName] [lmap net $scan_line {$net getName}] \
+    [lmap net [get_nets scan_delay_*_clock] {get_full_name $net}]]]
