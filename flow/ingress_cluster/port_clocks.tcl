@@ -70,13 +70,6 @@ proc clock_pin {inst} {
 proc clock_arrival {inst} {
     return [get_property [clock_pin $inst] arrival_max_rise]
 }
-# Take the mean over every register of the tree, since the port budgets count from a register at that mean
-# Balanced to their own mean, the egress capture registers took their clock up to 100 ps before the tree's
-# mean after routing, and their inputs missed setup by up to 33 ps at SS (layout of 1288fce).
-set tree_registers {}
-foreach iterm $sinks {
-    if {[is_register [$iterm getInst]]} { lappend tree_registers [$iterm getInst] }
-}
 set window $::env(CTS_PORT_WINDOW)
 set inserted 0
 for {set round 1} {$round <= $::env(CTS_PORT_ROUNDS)} {incr round} {
@@ -86,8 +79,7 @@ for {set round 1} {$round <= $::env(CTS_PORT_ROUNDS)} {incr round} {
         dict set arrivals $name [clock_arrival $inst]
     }
     set values [dict values $arrivals]
-    set all [lmap inst $tree_registers {clock_arrival $inst}]
-    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set early {}
     dict for {name arrival} $arrivals {
         if {$arrival < $mean - $window} {
@@ -96,7 +88,7 @@ for {set round 1} {$round <= $::env(CTS_PORT_ROUNDS)} {incr round} {
                 [list $inst [expr {$mean - $arrival}] [lindex [$inst getLocation] 0]]
         }
     }
-    puts [format "cts: round %d, port registers %.1f to %.1f ps, tree mean %.1f ps, %d leaves with early ones" $round \
+    puts [format "cts: round %d, port registers %.1f to %.1f ps, mean %.1f ps, %d leaves with early ones" $round \
         [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean [dict size $early]]
     if {[dict size $early] == 0} break
 
