@@ -63,3 +63,4 @@ top_cts_distribution_t1,2057444,ingress_cluster,cts,-31.9,-438.6,-127.4,,,,,tria
 top_cts_distribution_t2,2057444,ingress_cluster,cts,-40.3,-1740.7,-88.0,,,,,trial hook not committed: four taps under the drop's leaves for the top in quarters; latest sink 820.4 ps and spread 125.6 ps at SS by the flow estimate; first run stopped on a variable name clash
 top_cts_distribution_t3,1320c9a,ingress_cluster,cts,-17.6,-17.6,-104.4,,,,,three-level drop and SRAM buffers beside their pins; 15378 hold buffers; flow estimate at SS: partition pins 537.5 to 539.6 ps and latest sink 758.9 ps with 85.0 ps of spread; cfg_clk up to 797.4 ps
 top_cts_distribution_t4,1320c9a,ingress_cluster,cts,-37.1,-282.1,-99.3,,,,,trial with trunk steps of at most 150 um not kept: partition pins 545.1 to 547.2 ps and latest sink 766.5 ps at SS by the flow estimate; cfg_clk up to 810.2 ps
+signoff_ingress_port_shift_clock,c07b33a,ingress_port,signoff,35.0,0.0,11.3,0,0,45997,9148,whole sign-off: SIGNOFF PASS with 27 checks; rx clock mux on core_clk in shift; mutants 100% and 100%; IR 0.47%

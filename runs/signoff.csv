@@ -14,18 +14,18 @@ ingress_cluster,setup_slack_ns,-0.143039
 ingress_cluster,synth_cells,70879
 ingress_cluster,timed_endpoints,103298
 ingress_cluster,wire_length_um,1.8517e+06
-ingress_port,bench_line_rate_pct,99.98
+ingress_port,bench_line_rate_pct,99.96
 ingress_port,bench_one_prefix_line_rate_pct,99.98
-ingress_port,cell_area_um2,9158.31
+ingress_port,cell_area_um2,9148.41
 ingress_port,core_area_um2,13562
 ingress_port,die_area_um2,14086.7
 ingress_port,excepted_endpoints,572
 ingress_port,exceptions,14
-ingress_port,hold_slack_ns,0.011407
+ingress_port,hold_slack_ns,0.011276
 ingress_port,max_delays_ns,1.92
 ingress_port,period_ns,0.64
-ingress_port,power_mw,20.3207
-ingress_port,setup_slack_ns,0.026433
-ingress_port,synth_cells,33681
+ingress_port,power_mw,20.1893
+ingress_port,setup_slack_ns,0.035006
+ingress_port,synth_cells,33717
 ingress_port,timed_endpoints,64868
-ingress_port,wire_length_um,265020
+ingress_port,wire_length_um,266040
