@@ -355,6 +355,22 @@ and chain order"), but the capture latency, its spread within each lane and
 the rx skew have not been measured, and the per-lane capture-budget report
 has not been run.
 
+Timing ECO
+----------
+
+After routing, the ``eco`` stage of the top extracts the routed layout with the
+kit's rules and cut resistances, as sign-off does, loads both corners, and
+reads the functional constraints. At each egress capture register
+(``ECO_CAPTURE_PINS``) it takes a hold pad off while setup misses and hold
+keeps ``ECO_HOLD_MARGIN`` with the pad's fast delay gone, and puts one on
+where hold misses and setup can give ``ECO_HOLD_CELL_DELAY``. The changed
+cells are legalized with the others held, their nets routed again, and the
+rows filled. The stage writes ``5_route.odb`` again from the route stage's
+database (``ECO_INPUT``), so it can be run again alone. It logs each capture
+register whose padding it cannot change, with both slacks and the pad's delay
+at both corners. Record "Top, registered egress pins, reset lines and the
+timing ECO" has its figures.
+
 Power grid
 ----------
 
