@@ -2,8 +2,9 @@ Hand-off views, test build
 ==========================
 
 The hand-off views of both levels were built with ``make handoff`` from the
-current routed layouts of the partition and the top. These layouts are not
-final, so the views are a test of the scripts and are not handed over.
+current routed layouts of the partition and the top. These layouts were not
+final, so those views were a test of the scripts. The last section gives the
+build on the final layouts.
 
 Each level's views are written from its final database. The Liberty models
 are written in one session a corner and mode, with only that corner's
@@ -99,3 +100,39 @@ The SDC of each mode is written at the SS corner with its parasitics. The
 top's port budgets follow the clock arrivals of that corner, so the written
 figures are those of SS. The Liberty models were read back, but were not
 compared with flat timing of the layout.
+
+Build on the final layouts
+--------------------------
+
+``make -j3 handoff`` was run again on the partition routed at ``c07b33a``
+(signed off in record "Partition, whole sign-off with one shift clock
+entry") and on the top routed at ``569b8a8`` (run ``top_s4g``). Both levels
+read back with PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ingress_port
+     - ingress_cluster
+   * - Liberty, six views
+     - 865 pins each
+     - 4,858 pins each
+   * - Netlist
+     - 45,997 instances
+     - 165,864 instances, 19,611 scan flops, 8 partitions
+   * - SPEF, three corners
+     - no loaded driver unannotated
+     - no loaded driver unannotated
+   * - GDS top cell
+     - ingress_port, 92.016 x 153.090 um
+     - ingress_cluster, 812.592 x 397.170 um, 8 partitions, 32 empty SRAMs
+   * - Result
+     - PASS
+     - PASS
+
+The partition's views are the ones that the top's sign-off reads from the
+partition's build folder (``ingress_port_slow.lib``, ``_typical`` and
+``_fast``, written in func mode by the abstract stage). The hand-off adds the
+shift views and the SPEF. The views are built under ``build/handoff`` and
+are not committed.
