@@ -61,7 +61,7 @@ ci-equiv: | build
 	$(MAKE) --no-print-directory ingress_port.equiv
 	$(MAKE) --no-print-directory ingress_cluster.equiv
 
-# Rebuild every level to GDS, then run every check, the partition's sign-off first
+# Rebuild every level to GDS, then run every check, the partition's sign-off first, and build the hand-off views
 # A failed check does not stop the others; the target fails at the end and names each one that failed.
 signoff: | build
 	$(MAKE) --no-print-directory ingress_port.abstract ingress_cluster.final
@@ -71,5 +71,6 @@ signoff: | build
 	$(SIGNOFF) run signoff/ingress_port.toml --out $(SIGNOFF_OUT)/ingress_port || failed="$$failed ingress_port"; \
 	$(SIGNOFF) run signoff/ingress_cluster.toml --out $(SIGNOFF_OUT)/ingress_cluster || failed="$$failed ingress_cluster"; \
 	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed signoff-scripts"; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
 	echo "signoff: every check ran, and none failed"
