@@ -67,9 +67,11 @@ Clocks
      - 1,280 ps
 
 The insertion below was measured by ``make signoff-clocks`` on flat timing
-of both levels with extracted parasitics. The top was the layout routed at
-``6ad086d`` and the partition the one routed at ``4854dd0``. Neither is the
-present layout, so take the figures as those of an older layout.
+of both levels with extracted parasitics: the top routed at ``569b8a8`` (run
+``top_s4g``) and the partition routed at ``c07b33a``. The rx_clk rows come
+from the capture paths of the per-lane report (``runs/lane_budget.rpt``) of
+the same layouts, since the clock script reads the rx capture registers about
+one rx half period late and that reading is not resolved.
 
 .. list-table::
    :header-rows: 1
@@ -80,32 +82,29 @@ present layout, so take the figures as those of an older layout.
      - FF
    * - ``core_clk``, insertion
      - 650 ps
-     - 726.4 ps (top flops 640.9 to 726.4, SRAMs 589.6 to 693.4, partition
-       registers 658.2 to 679.8)
-     - 485.7 ps
+     - 664.5 ps (top flops 596.6 to 664.5, SRAMs 571.9 to 644.5, partition
+       registers 634.6 to 661.1)
+     - 457.8 ps
    * - ``core_clk``, skew across both levels
      - 120 ps
-     - 136.7 ps
-     - 86.0 ps
+     - 92.7 ps
+     - 54.7 ps
    * - ``cfg_clk``, insertion (773 sinks)
      - 765 ps
-     - 757.4 ps
-     - 449.5 ps
+     - 799.9 ps
+     - 514.5 ps
    * - ``rx_clk{p}``, insertion to the capture flops
      - 380 ps
-     - 220.9 to 221.2 ps
-     - 139.8 to 140.0 ps
+     - 171.8 to 214.7 ps
+     - see the lane report
    * - ``rx_clk{p}``, skew in a port
      - 60 ps
-     - 3.2 ps
-     - 4.1 ps
+     - 2.7 ps
+     - 3.0 ps
 
-Inside the partition alone, sign-off (``signoff_ingress_port_pass``, layout
-of ``2bef0f0``) read 204 ps of core_clk insertion with 77 ps of skew, and
-202 ps of rx_clk insertion with 2.1 ps of skew, at SS. No flat clock report
-has been run on a layout newer than those above. Until the block is signed
-off, balance your clocks against its delivered timing models rather than
-against the targets.
+core_clk misses its cap by 14.5 ps and cfg_clk by 34.9 ps at SS. Until the
+block is signed off, balance your clocks against its delivered timing models
+rather than against the targets.
 
 Forwarded cfg_clk
 ~~~~~~~~~~~~~~~~~
@@ -115,7 +114,7 @@ cfg_clk is core_clk divided by two inside the block. The divider is a flop
 core_clk. Its output passes the cfg_clk test mux, which is the root of the
 cfg_clk tree, and port buffers to ``cfg_clk_out``. cfg_clk therefore rises on
 every second rising edge of core_clk, later than that edge at the core_clk
-pin by the core tree up to the divider (267.2 ps at SS and 180.4 ps at FF in
+pin by the trunk up to the divider (312.8 ps at SS and 218.6 ps at FF in
 the clock run above), the divider's clock-to-output delay, the mux and the
 port buffers. The divider is held low by the top's reset register, so
 cfg_clk_out stops low by the second core_clk edge after ``rst_n`` is
@@ -231,8 +230,9 @@ things that your crossbar sees (:doc:`interface`, Egress):
   taken sooner waits, and its data comes later, in request order.
   ``eg{p}_rd_ready`` falls only while taken requests wait.
 
-No sign-off run has yet read a layout with the registered egress pins (see
-the open items).
+The whole sign-off of the layout routed at ``569b8a8`` still finds setup
+misses of up to 38.2 ps at SS at the egress read capture registers (see the
+open items).
 
 Resets
 ------
@@ -289,18 +289,18 @@ flops it crosses once, through a lockup latch.
      - Value
      - Run
    * - flops a chain
-     - 3,929 to 4,876, not balanced
-     - ``make ingress_cluster.scan`` trace, layout of ``6ad086d``
+     - 3,931 to 4,810, not balanced
+     - ``make ingress_cluster.scan`` trace, layout of ``569b8a8``
    * - scan flops in a partition
      - 14,927 on four chains
      - hand-off views, test build
    * - scan flops of the top
-     - 19,515
-     - hand-off views, test build
+     - 19,611
+     - hand-off views of ``569b8a8``
 
 The chains are uneven because the top's own flops join the chain of the
 nearest partition, and the lookup engine sits at the centre. All 32 chains
-shift a pattern through on the final netlist of ``6ad086d``.
+shift a pattern through on the final netlist of ``569b8a8``.
 
 Power
 -----
@@ -373,10 +373,11 @@ then reads each view back once and writes ``readback.rpt``:
        the reference arrivals of the port budgets are those of SS
 
 The per-lane capture-budget report at SS and FF comes from
-``make signoff-lanes``, after ``make signoff-flat``. The only build recorded
-(record "Hand-off views, test build") read every view back with a pass at
-both levels, but it was made from layouts that are not final, so its views
-are not handed over.
+``make signoff-lanes``, after ``make signoff-flat``, and is committed as
+``runs/lane_budget.rpt``. The views of the final layouts (partition routed at
+``c07b33a``, top at ``569b8a8``) were built and read back with a pass at both
+levels (record "Hand-off views, test build", section "Build on the final
+layouts").
 
 The top's sign-off and its flow do not use these views. They take the
 partition's LEF, its GDS and its slow, typical and fast Liberty from the
@@ -386,35 +387,27 @@ models leave the partitions' lane pins without a clock.
 Not signed off
 --------------
 
-The partition signs off (``signoff_ingress_port_pass``, SIGNOFF PASS on the
-layout of ``2bef0f0``), but its rx tree has taken its shift clock from the
-core_clk pin since ``31acff0``, and no sign-off has run on that change. The
-top does not sign off. As of the commit that last changed this page, these
-items stand open:
+The partition signs off (``signoff_ingress_port_shift_clock``, SIGNOFF PASS
+on the layout of ``c07b33a``). The top does not sign off. As of the commit
+that last changed this page, these items stand open, each in
+``signoff/pending`` and in :doc:`release`:
 
-* Egress inputs: on the layout of ``536ac90`` (run ``top_s3c``, slack group)
-  hold misses by 58.6 ps at FF in func on 741 endpoints and by 67.1 ps at SS
-  in shift on 670, setup by 41.4 ps at SS on 112 endpoints, and recovery by
-  24.6 ps on ``cfg_rst_n``. On the layout of ``6ad086d`` (run ``top_t7``)
-  setup missed by 143.0 ps on 1,151 egress inputs instead. The egress pins
-  are registered since ``a897548``, and no sign-off has read that layout.
-* Clock-pin slew: 86.2 ps at TT against 60 ps on 83 of 19,531 clock pins
-  (run ``top_t7``, layout of ``6ad086d``).
-* core_clk insertion and skew across both levels: 726.4 ps against 650 ps
-  and 136.7 ps against 120 ps at SS (``make signoff-clocks``, layouts of
-  ``6ad086d`` and ``4854dd0``).
-* Flat timing across both levels: func setup -122.4 ps at SS, func hold
-  -1.8 ps at FF, shift hold -78.0 ps at SS and -128.9 ps at FF
-  (``make signoff-flat``, same layouts).
-* Per-lane capture budget: lane 3 of ports 2 to 7 spreads 41.4 to 42.1 ps at
-  SS against 40 ps (``make signoff-lanes``, same layouts). The lane pins were
-  moved at ``2bef0f0`` and the report has not been run again.
-* Flow estimates after routing at ``536ac90``: func setup -43.3 ps, hold
-  -65.7 ps in func and -66.7 ps in shift, at SS.
-* Unconstrained endpoints in the flow: 15 in func and 2,101 in shift (the
-  partitions' lane pins).
-* Scan: the 32 chains hold 3,929 to 4,876 flops and are not balanced
-  (layout of ``6ad086d``), and the step from a partition's ``scan_out`` into
+* Top setup at SS: -38.2 ps on 137 endpoints, the egress read capture
+  registers and the partitions' lookup requests into the lookup engine (run
+  ``top_s4g``, layout of ``569b8a8``).
+* Top hold: -1.7 ps at FF in func on 5 egress capture registers, and in
+  shift -9.6 ps at TT and -18.5 ps at FF on 41 endpoints of the AXI4-Lite
+  slave (same run).
+* Flat timing across both levels: func setup -69.7 ps at SS, shift hold
+  -6.2 ps at FF (``make signoff-flat``, layouts of ``569b8a8`` and
+  ``c07b33a``).
+* core_clk insertion 664.5 ps against 650 ps, and cfg_clk 799.9 ps against
+  765 ps, at SS (``make signoff-clocks``, same layouts).
+* Flow estimates after routing at ``569b8a8``: func setup -43.4 ps and shift
+  hold -13.8 ps at SS; 16 unconstrained endpoints in func and 2,101 in shift
+  (the partitions' lane pins).
+* Scan: the 32 chains hold 3,931 to 4,810 flops and are not balanced
+  (layout of ``569b8a8``), and the step from a partition's ``scan_out`` into
   the top's flops has no lockup latch.
 
 What you must keep
