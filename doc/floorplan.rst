@@ -306,7 +306,12 @@ The reasons for each choice are these:
   its Liberty table (31 against 49 ps at 5.76 fF), but the mux is kept by
   dont_touch in the RTL.
 
-The plan is not met. By the flow's estimate the partition pins arrive about
+On the routed and extracted layouts (top at ``569b8a8``, partition at
+``c07b33a``), ``make signoff-clocks`` measured core_clk at 664.5 ps and
+92.7 ps of skew across both levels at SS (457.8 ps and 54.7 ps at FF), the
+top's registers at 596.6 to 664.5 ps, the SRAMs at 571.9 to 644.5 ps, the
+partition registers at 634.6 to 661.1 ps, and cfg_clk at 799.9 ps. The plan
+is not met. By the flow's estimate the partition pins arrive about
 100 ps after the plan, the trunk and drop being slower per um than the plan
 assumes, and the latest register at 758.9 ps, 109 ps over the cap. The
 sign-off timing of the layout routed at ``536ac90`` put its partition pins

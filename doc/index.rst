@@ -15,3 +15,4 @@ shared cuckoo hash table and buffers the packet for the egress crossbar.
    partition
    integration
    design_review
+   release
