@@ -69,3 +69,4 @@ top_s4b,5daa3d4,ingress_cluster,route,-97.3,-11790.3,-72.2,,0,,,divider output j
 top_s4d,1288fce,ingress_cluster,route,-46.0,-5242.8,-239.1,,0,,,clock plan merged and the divider given its own inverter; sign-off slack group: setup -42.8 ps on 125 endpoints; hold -6.0 ps at FF; shift hold -218.0 ps on AXI inputs
 top_s4e,b6a97e9,ingress_cluster,route,-79.9,-24507.7,-13.4,,0,,,port balance against the tree mean and repair kept off the scan line; extracted -76.4 ps on 905 endpoints; taken back; 16935 hold buffers
 top_s4g,569b8a8,ingress_cluster,route,-43.9,-5657.7,-13.8,,0,165864,,port balance against the port registers' mean again; ECO stage: extracted -37.8 ps on 245 endpoints and hold -3.2 ps before it; 2 pads off and 1 on; 32449 hold buffers
+signoff_ingress_cluster_registered_egress,569b8a8,ingress_cluster,signoff,-38.2,-2494.0,-18.5,,,165864,,whole sign-off stopped after 1162 s without a verdict: 16 checks passed and slack open; hold -1.7 ps at FF func and -18.5 ps at FF shift; IR 1.30% on VDD

@@ -15,8 +15,9 @@ holds the route lookup and insertion, the AXI4-Lite slave and all 32 SRAMs.
 the layout built at `c07b33a` (record `signoff_ingress_port_shift_clock`)
 ends in SIGNOFF PASS. The top is routed at full size; its whole sign-off on
 the layout of `569b8a8` (run `top_s4g`, record
-`signoff_ingress_cluster_registered_egress`) passes @TOPPASS@ and leaves
-@TOPOPEN@ open. Setup misses by up to 38.2 ps at SS on 137 endpoints,
+`signoff_ingress_cluster_registered_egress`) passed sixteen checks and left
+slack open before it stopped without a verdict, with clocks, DRC, LVS, IR
+drop and the constraint checks unfinished. Setup misses by up to 38.2 ps at SS on 137 endpoints,
 mostly the egress read inputs, whose capture registers are clocked early at
 SS and late at FF against the tree's mean, and shift hold misses by up to
 18.5 ps at FF on 41 endpoints. Every open item stands in `signoff/pending`
@@ -40,7 +41,7 @@ figures are the flow's own estimates. Commits and runs are named in
 |---|---|---|---|
 | Period, core_clk | 640 ps | met: setup +35.0 ps, hold +11.3 ps over both modes and corners (sign-off, `signoff_ingress_port_shift_clock`, `c07b33a`) | setup -38.2 ps at SS on 137 endpoints, hold -1.7 ps at FF in func on 5, shift hold -9.6 ps at TT and -18.5 ps at FF on 41 (sign-off, `top_s4g`, `569b8a8`): missed |
 | Flat timing across both levels | setup and hold met | | func setup -69.7 ps at SS, shift hold -6.2 ps at FF; func hold +27.1 / +11.5 ps, shift hold +12.9 ps at SS (`make signoff-flat`, layouts of `569b8a8` and `c07b33a`): missed |
-| Cells | about 37,000 / 32,000 of its own | 33,717 synthesized, 45,997 routed (`signoff_ingress_port_shift_clock`) | @TOP_CELLS@ |
+| Cells | about 37,000 / 32,000 of its own | 33,717 synthesized, 45,997 routed (`signoff_ingress_port_shift_clock`) | 70,426 synthesized; 165,864 routed with the partitions and SRAMs, 32,449 of them hold buffers (`top_s4g`, `569b8a8`) |
 | `DESKEW_DEPTH` | 4 to 20 | 8 (placed count nearest 37,000) | |
 | Line rate, 128-byte packets | 99.5% or more | 99.96% (bench `test=workload`, sign-off bench check) | same bench |
 | core_clk insertion and skew | 650 ps, 120 ps across both levels | 229 ps of latency (sign-off, `signoff_ingress_port_shift_clock`) | 664.5 ps, skew 92.7 ps at SS; 457.8 ps and 54.7 ps at FF (`make signoff-clocks`, same layouts): insertion missed |
@@ -51,10 +52,10 @@ figures are the flow's own estimates. Commits and runs are named in
 | Utilization | 68% / 62% | 67.9% (sign-off) | 63.0% (`make signoff-utilization`, `569b8a8`): met |
 | Die area at RTL freeze | 14,100 / 322,800 um2 | 14,086.7 um2 (sign-off goals check) | 322,737 um2 |
 | Channels between partitions | 12 um or less | | 4.32 um |
-| Static IR drop | 0.75% / 1.75% per rail | 0.47% (sign-off) | @TOP_IR@ |
-| Routing | M1-M6 / M1-M7, no markers | 0 markers, DRC and LVS pass (sign-off) | @TOP_ROUTING@ |
-| Coverage | 90% lines and branches | 100% lines and branches (sign-off) | @TOP_COV@ |
-| Mutants | 26 of 30, 14 of 20 in control | all caught (100% and 100%, sign-off) | @TOP_MUT@ |
+| Static IR drop | 0.75% / 1.75% per rail | 0.47% (sign-off) | 1.30% on VDD (sign-off IR analysis of `top_s4g`, which stopped before VSS) |
+| Routing | M1-M6 / M1-M7, no markers | 0 markers, DRC and LVS pass (sign-off) | 0 router markers (flow); sign-off DRC, LVS and routing did not finish on `569b8a8` |
+| Coverage | 90% lines and branches | 100% lines and branches (sign-off) | passes, three branches uncovered (sign-off, `top_s4g`) |
+| Mutants | 26 of 30, 14 of 20 in control | all caught (100% and 100%, sign-off) | passes (sign-off mutants check in the CI run of `b9c09c9`) |
 | Scan chains | lengths within 1% | 4 chains | 32 chains of 3,931 to 4,810 flops, each shifting a pattern through (`make ingress_cluster.scan`, `569b8a8`): not balanced |
 
 The partition's die is 92.016 x 153.09 um (14,086.7 um2, run
@@ -134,7 +135,10 @@ clock-pin slew script is needed.
   mux's SLVT variant, and several taps for the top's registers. The clock
   script reads the rx capture registers about half an rx period late, which
   the lane report's capture paths do not show; that is not resolved.
-@TOP_CLOCKS_OPEN@
+- The whole top sign-off of `569b8a8` stopped after 1,162 s, before its
+  clocks, DRC, LVS, routing, IR drop, mutants, rtl and constraint checks
+  ended; record `signoff_ingress_cluster_registered_egress` gives what ran
+  and what was started again.
 - Scan: the top's 32 chains hold 3,931 to 4,810 flops, since the top's own
   flops join the chain of the nearest partition; all shift a pattern through.
 - Shift views: the partition's timing views are written in func mode, and
