@@ -68,3 +68,22 @@ again alone on the same layout (``--only``, output ``top_s4g_rest``); the
 last section gives what finished before the session's landing. The top's
 mutants passed in the CI run of ``b9c09c9`` on the same RTL and bench
 (``signoff run --only lock,design,bench,mutants``).
+
+Checks run again alone
+----------------------
+
+``signoff run signoff/ingress_cluster.toml -j 12 --only
+routing,lvs,ir,sdc,constrained,exceptions,levels,goals`` on the same layout
+(output ``top_s4g_rest``), as far as it had come when the session landed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ir
+     - PASS: 1.30% on VDD, 1.41% on VSS, against 1.75%
+   * - routing, lvs, sdc, constrained, exceptions, levels, goals
+     - not finished at landing
+
+The clocks, DRC, rtl and mutants checks were not run again.
