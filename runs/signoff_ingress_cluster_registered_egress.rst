@@ -82,7 +82,7 @@ routing,lvs,ir,sdc,constrained,exceptions,levels,goals`` on the same layout
    * - Check
      - Result
    * - ir
-     - PASS: 1.30% on VDD, 1.41% on VSS, against 1.75%
+     - PASS: 1.30% on VDD, 1.12% on VSS, against 1.75%
    * - routing, lvs, sdc, constrained, exceptions, levels, goals
      - not finished at landing
 
