@@ -57,7 +57,8 @@ Each item stands in ``signoff/pending`` with its figure.
      - ``top_s4g``
    * - Top checks not finished
      - clocks (clock-pin slew at TT, port registers against the mean), DRC,
-       LVS, routing, rtl and the constraint checks; IR drop, run again alone,
+       LVS, rtl and the constraint checks; routing, run again alone, passes;
+       IR drop, run again alone,
        passes at 1.30% on VDD and 1.12% on VSS against 1.75%
      - ``top_s4g``, and ``top_s4g_rest`` started alone
    * - Flat timing across both levels

@@ -83,7 +83,9 @@ routing,lvs,ir,sdc,constrained,exceptions,levels,goals`` on the same layout
      - Result
    * - ir
      - PASS: 1.30% on VDD, 1.12% on VSS, against 1.75%
-   * - routing, lvs, sdc, constrained, exceptions, levels, goals
+   * - routing
+     - PASS, 6 of 6 items
+   * - lvs, sdc, constrained, exceptions, levels, goals
      - not finished at landing
 
 The clocks, DRC, rtl and mutants checks were not run again.

@@ -53,7 +53,7 @@ figures are the flow's own estimates. Commits and runs are named in
 | Die area at RTL freeze | 14,100 / 322,800 um2 | 14,086.7 um2 (sign-off goals check) | 322,737 um2 |
 | Channels between partitions | 12 um or less | | 4.32 um |
 | Static IR drop | 0.75% / 1.75% per rail | 0.47% (sign-off) | 1.30% on VDD, 1.12% on VSS (sign-off IR check run alone on `569b8a8`, `top_s4g_rest`): met |
-| Routing | M1-M6 / M1-M7, no markers | 0 markers, DRC and LVS pass (sign-off) | 0 router markers (flow); sign-off DRC, LVS and routing did not finish on `569b8a8` |
+| Routing | M1-M6 / M1-M7, no markers | 0 markers, DRC and LVS pass (sign-off) | 0 router markers; sign-off routing passes (run alone, `top_s4g_rest`); DRC and LVS did not finish on `569b8a8` |
 | Coverage | 90% lines and branches | 100% lines and branches (sign-off) | passes, three branches uncovered (sign-off, `top_s4g`) |
 | Mutants | 26 of 30, 14 of 20 in control | all caught (100% and 100%, sign-off) | passes (sign-off mutants check in the CI run of `b9c09c9`) |
 | Scan chains | lengths within 1% | 4 chains | 32 chains of 3,931 to 4,810 flops, each shifting a pattern through (`make ingress_cluster.scan`, `569b8a8`): not balanced |
