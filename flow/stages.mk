@@ -40,7 +40,7 @@ files_floorplan = tools/tools.mk flow/common/scan_swap.tcl flow/common/pins.tcl 
 files_place     = flow/common/report_stage.tcl flow/common/picture.tcl flow/common/write_def.tcl
 files_cts       = $(wildcard flow/$(LEVEL)/port_clocks.tcl flow/$(LEVEL)/reset_lines.tcl)
 files_route     =
-files_eco       = flow/common/eco_timing.tcl flow/common/report_stage.tcl $(SDC_FILE)
+files_eco       = flow/common/eco_timing.tcl flow/common/eco_shift_hold.tcl flow/common/report_stage.tcl $(SDC_FILE)
 files_final     =
 files_abstract  = flow/common/abstract.tcl
 
@@ -120,6 +120,10 @@ $(stamps)/route.done: $(stamps)/route.hash
 ifneq ($(ECO_INPUT),)
 $(stamps)/eco.done: $(stamps)/eco.hash
 	@echo "$(LEVEL) eco: running"
+	$(if $(ECO_SHIFT_HOLD_MARGIN),RESULTS_DIR=$(results) CONSTRAINTS_SDC=$(abspath $(SDC_FILE)) \
+		$(PNR_RUN) flow/common/eco_shift_hold.tcl > $(logs)/5_4_eco_shift.log 2>&1 || \
+		{ tail -20 $(logs)/5_4_eco_shift.log; exit 1; })
+	$(if $(ECO_SHIFT_HOLD_MARGIN),@grep -E "^eco:" $(logs)/5_4_eco_shift.log)
 	RESULTS_DIR=$(results) REPORTS_DIR=$(reports) CONSTRAINTS_SDC=$(abspath $(SDC_FILE)) \
 		$(PNR_RUN) flow/common/eco_timing.tcl > $(logs)/5_4_eco.log 2>&1 || { tail -20 $(logs)/5_4_eco.log; exit 1; }
 	@grep -E "^eco:" $(logs)/5_4_eco.log

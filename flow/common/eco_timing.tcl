@@ -88,17 +88,60 @@ foreach pin $captures {
         set hold [expr {$hold - $fast}]
         incr trimmed
     }
-    if {$hold < $hold_margin && $setup > $setup_margin + $::env(ECO_HOLD_CELL_DELAY)} {
+    set pads 0
+    while {$hold < $hold_margin && $pads < $::env(ECO_HOLD_PADS_MAX)} {
+        if {$setup < $setup_margin + $::env(ECO_HOLD_CELL_DELAY)} break
         set cell [insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list $pin] -buffer_name hold_eco \
             -net_name hold_eco_net]
         dict set touched_nets [[$iterm getNet] getName] 1
         foreach term [$cell getITerms] {
             if {[$term getNet] ne "NULL"} { dict set touched_nets [[$term getNet] getName] 1 }
         }
+
+        # Count the new pad at the delays that it takes at both corners
+        set in [get_pins [pin_name [$cell findITerm A]]]
+        set out [get_pins [pin_name [$cell findITerm Y]]]
+        set setup [expr {$setup - ([get_property $out arrival_max_rise] - [get_property $in arrival_max_rise])}]
+        set hold [expr {$hold + ([get_property $out arrival_min_rise] - [get_property $in arrival_min_rise])}]
+        incr pads
         incr padded
+    }
+    if {$hold < $hold_margin || $setup < $setup_margin} {
+        puts [format "eco: %s left at setup %.1f ps and hold %.1f ps with %d new pads" [get_full_name $pin] $setup \
+            $hold $pads]
     }
 }
 puts "eco: [llength $captures] capture registers, $trimmed pads taken off, $padded pads put on"
+
+# Pad the endpoints that miss hold in shift alone, where func setup can give the pads' slow delay
+# The shift session listed them with their slack at the worse corner.
+set shift_padded 0
+set shift_kept 0
+if {[info exists ::env(ECO_SHIFT_HOLD_MARGIN)]} {
+    set listed [open $results/5_4_eco_shift_hold.txt]
+    foreach line [split [string trim [read $listed]] "\n"] {
+        if {$line eq ""} continue
+        lassign $line name slack
+        set pin [get_pins $name]
+        set pads [expr {int(ceil(($::env(ECO_SHIFT_HOLD_MARGIN) - $slack) / $::env(ECO_SHIFT_PAD_FAST)))}]
+        set setup [get_property $pin slack_max]
+        if {$pads > $::env(ECO_SHIFT_PADS_MAX) || $setup < $setup_margin + $pads * $::env(ECO_SHIFT_PAD_SLOW)} {
+            puts [format "eco: %s keeps its shift hold of %.1f ps, func setup %.1f ps" $name $slack $setup]
+            incr shift_kept
+            continue
+        }
+        for {set pad 0} {$pad < $pads} {incr pad} {
+            set cell [insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list $pin] -buffer_name hold_shift \
+                -net_name hold_shift_net]
+            foreach term [$cell getITerms] {
+                if {[$term getNet] ne "NULL"} { dict set touched_nets [[$term getNet] getName] 1 }
+            }
+            incr shift_padded
+        }
+    }
+    close $listed
+    puts "eco: $shift_padded pads put on for hold in shift, $shift_kept endpoints kept"
+}
 eco_slacks "after the capture padding (wires of changed nets not yet extracted)"
 
 # Legalize the new and resized cells alone, holding the others where they stand

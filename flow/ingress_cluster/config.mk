@@ -116,6 +116,8 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 # The hook builds the core_clk trunk and both trees, so the stock step keeps them.
 export PRE_CTS_TCL         = $(LEVEL_DIR)/cts.tcl
 export CTS_TRUNK_BUFFER    = BUFx16f_ASAP7_75t_SL
+# The trunk routes on the top two layers
+export CTS_TRUNK_LAYERS    = M6-M7
 # Trunk buffers stand at equal steps of at most CTS_TRUNK_SPACING um. By the flow's estimate at SS a step of
 # 105 um takes 40 ps and one of 90 um 36 ps, so the longer step is slightly faster per um and saves a buffer.
 export CTS_TRUNK_SPACING   = 120
@@ -141,6 +143,17 @@ export CTS_PORT_WINDOW     = 20
 export CTS_PORT_ROUNDS     = 3
 export CTS_PORT_CELL       = BUFx4f_ASAP7_75t_SL
 export CTS_PORT_LOADS      = 8
+# Egress capture registers are clocked CTS_CAPTURE_OFFSET ps before the tree's mean at the slow corner, from a
+# buffer of their own per port, led by a head buffer from the tree net within CTS_CAPTURE_RADIUS um that comes
+# nearest. A feed's estimate is its arrival, CTS_CAPTURE_PS_PER_UM for each um to the registers and
+# CTS_CAPTURE_STAGE ps, which the second round replaces by what the first measured.
+export CTS_CAPTURE_OFFSET  = 75
+export CTS_CAPTURE_RADIUS  = 200
+export CTS_CAPTURE_PS_PER_UM = 0.15
+export CTS_CAPTURE_HEAD    = BUFx12f_ASAP7_75t_SL
+export CTS_CAPTURE_BUFFER  = BUFx6f_ASAP7_75t_SL
+export CTS_CAPTURE_STAGE   = 45
+export CTS_CAPTURE_ROUNDS  = 2
 # Reset pins reach their synchronizers through lines of strong buffers, one every RESET_LINE_SPACING um
 export RESET_LINE_PORTS    = rst_n cfg_rst_n
 export RESET_LINE_BUFFER   = BUFx12f_ASAP7_75t_R
@@ -171,10 +184,17 @@ export ECO_LIBS_SLOW       = $(call ECO_KIT_LIBS,SS) $(SRAM_LIBS) $(PARTITION_LI
 export ECO_LIBS_FAST       = $(call ECO_KIT_LIBS,FF) $(SRAM_LIBS) $(PARTITION_LIB_FAST)
 export ECO_RC_RULES        = $(PLATFORM_VIEWS)/rcx_patterns.rules
 export ECO_CUT_OHMS        = V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
-export ECO_SETUP_MARGIN    = 2
-export ECO_HOLD_MARGIN     = 2
+export ECO_SETUP_MARGIN    = 4
+export ECO_HOLD_MARGIN     = 6
 export ECO_FILL_CELLS      = $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
                                $(cell)_ASAP7_75t_$(vt)))
 export ECO_CAPTURE_PINS    = u_channel*.u_read_pin_skid.capture_*/D u_channel*.u_desc_pin_skid.ready_capture*/D
 export ECO_HOLD_CELL       = BUFx2_ASAP7_75t_R
 export ECO_HOLD_CELL_DELAY = 30
+export ECO_HOLD_PADS_MAX   = 3
+# Endpoints short of ECO_SHIFT_HOLD_MARGIN ps of hold in shift get up to ECO_SHIFT_PADS_MAX pads of about
+# ECO_SHIFT_PAD_FAST ps at FF and at most ECO_SHIFT_PAD_SLOW ps at SS each, where func setup allows
+export ECO_SHIFT_HOLD_MARGIN = 5
+export ECO_SHIFT_PADS_MAX  = 4
+export ECO_SHIFT_PAD_FAST  = 10
+export ECO_SHIFT_PAD_SLOW  = 35

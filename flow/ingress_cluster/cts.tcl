@@ -310,12 +310,11 @@ puts [format "cts: drop of %d buffers to %d partition pins, root at x %.1f um, y
 # Join the new buffers to the supplies
 global_connect
 
-# Route the trunk on M6 and M7 at double width and spacing
+# Route the trunk at double width and spacing
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers M6-M7 [get_nets [lmap net $trunk_nets {$net getName}]]
 set_dont_touch [get_cells {core_clk_port_buffer core_trunk_* scan_line_* scan_delay_* partition_tree_*}]
 
 
@@ -345,8 +344,9 @@ foreach net [list $tap $cfg_root] {
 }
 puts "cts: $gates clock gates below the core_clk tap and the cfg_clk root"
 
-# Read the tree builder's bounds
+# Read the tree builder's bounds, and route the trunk on M6 and M7
 source $::env(CTS_TREE_SCRIPT)
+keep_clock_layers $trunk_nets $::env(CTS_TRUNK_LAYERS)
 
 # Build the gated trees first
 # Built in one call with the rest, the gated trees came after the tree above their gates, and the gated flops
@@ -496,3 +496,20 @@ source [file join [file dirname [info script]] reset_lines.tcl]
 # took scan_clk to the cfg_clk registers 230 ps later in shift.
 set_dont_touch [get_nets [concat [$scan_net getName] [lmap net $scan_line {$net getName}] \
     [lmap net [get_nets scan_delay_*_clock] {get_full_name $net}]]]
+
+# Keep timing repair off the clock trees
+# Setup repair after the tree resized tree buffers across sizes and thresholds (BUFx4f, BUFx8 and BUFx24 among
+# the tree's BUFx12f), and the top's registers then spread over 110 ps.
+set held 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|CKINV|INV|HB)} [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr held
+        }
+    }
+}
+puts "cts: $held clock tree cells held from repair"
