@@ -338,6 +338,30 @@ registers' shift arrival against that of the core_clk registers. Repair is
 kept off that line too, since in func it carries a constant and slew repair
 had put five buffers on it (230 ps in shift).
 
+The egress capture registers are clocked ahead of the tree. The egress
+inputs are budgeted against the register nearest the tree's mean arrival (the
+SDC's reference pin), and the timer gives no reconvergence credit between
+that register's clock path and a capture register's. The 5% derates on the
+two paths therefore take about 94 ps at SS and 62 ps at FF (sign-off timing of
+the layout routed at ``569b8a8``). A capture register at the mean then needs
+about 77 ps of data delay at FF to meet hold, and that delay takes about
+184 ps at SS, all that setup leaves, so no number of pads meets both. Each
+port's capture registers (the read buffer's capture flops and the descriptor
+ready capture flop) hang on a ``CTS_CAPTURE_BUFFER`` of their own, led by a
+``CTS_CAPTURE_HEAD`` from the tree net within ``CTS_CAPTURE_RADIUS`` of them
+whose arrival comes nearest ``CTS_CAPTURE_OFFSET`` (75 ps) before the mean at
+SS by the flow's estimate. The head buffer stands beside the feed's driver, so
+that the branch's wire does not load the feed's own registers. Clocked 50 to
+90 ps early, an input needs up to two pads, and the timing ECO sets their
+number. Sign-off exempts these registers from the port skew check
+(``[[timing.offset]]`` in ``signoff/ingress_cluster.toml``). The budgets at
+the pins do not change.
+
+Timing repair is kept off every clock tree cell once the trees are built.
+Setup repair had resized tree buffers to other sizes and thresholds (``BUFx4f``,
+``BUFx8`` and ``BUFx24`` among the tree's ``BUFx12f``), and the top's
+registers then spread over 110 ps after routing.
+
 Not measured here: the partitions' own trees, which are measured only by
 their own sign-off, and every flat figure across both levels, which needs a
 routed and extracted top. The slew at the clock pins was read on placement
@@ -367,8 +391,13 @@ After routing, the ``eco`` stage of the top extracts the routed layout with the
 kit's rules and cut resistances, as sign-off does, loads both corners, and
 reads the functional constraints. At each egress capture register
 (``ECO_CAPTURE_PINS``) it takes a hold pad off while setup misses and hold
-keeps ``ECO_HOLD_MARGIN`` with the pad's fast delay gone, and puts one on
-where hold misses and setup can give ``ECO_HOLD_CELL_DELAY``. The changed
+keeps ``ECO_HOLD_MARGIN`` with the pad's fast delay gone, and puts up to
+``ECO_HOLD_PADS_MAX`` on while hold misses and setup can give
+``ECO_HOLD_CELL_DELAY``, counting each new pad at its own delay at both
+corners. The flow repairs hold in func mode alone, so a session ahead of
+it reads the shift constraints on the same extraction and lists every
+endpoint short of ``ECO_SHIFT_HOLD_MARGIN``. Each listed endpoint gets up to
+``ECO_SHIFT_PADS_MAX`` pads where its func setup can give them. The changed
 cells are legalized with the others held, their nets routed again, and the
 rows filled. The stage writes ``5_route.odb`` again from the route stage's
 database (``ECO_INPUT``), so it can be run again alone. It logs each capture

@@ -58,6 +58,11 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Egress capture registers clocked ahead of the tree's mean
+[[timing.offset]]
+name = ["u_channel*.u_read_pin_skid.capture_*", "u_channel*.u_desc_pin_skid.ready_capture*"]
+reason = "each egress input meets a plain capture flop at its pin; at the tree's mean the 5% derates on the reference and capture clock paths, which share no credited common path, leave no window between setup at SS and hold at FF, so these flops are clocked about 75 ps ahead of the mean at SS"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
