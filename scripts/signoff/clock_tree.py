@@ -27,7 +27,10 @@ def read_clock_pins(path):
 
 
 def read_capture_pins(path):
-    # Capture flops of each port, from the lane paths of the same session
+    # Capture flops of each port, with their late clock arrival, from the lane paths of the same session
+    # The rx clock mux passes both edges of rx_clk to its pin in the timer, so a clock pin's latest rising
+    # arrival there is that of the falling edge, half a period late. The hold paths' capture clock is the
+    # late arrival of the rising edge alone.
     captures = {}
     with open(path) as dump:
         for number, line in enumerate(dump, 1):
@@ -37,7 +40,11 @@ def read_capture_pins(path):
             if len(words) != 6:
                 raise ValueError(f"{path}:{number}: unparsed line {line.strip()}")
             instance = words[2].rsplit("/", 1)[0]
-            captures.setdefault(int(words[0]), set()).add(instance)
+            flops = captures.setdefault(int(words[0]), {})
+            flops.setdefault(instance, None)
+            if words[3] == "min":
+                late = float(words[5])
+                flops[instance] = late if flops[instance] is None else max(flops[instance], late)
     return captures
 
 
@@ -123,14 +130,14 @@ def main():
 
         # rx_clk of each port, at its capture flops
         for port in range(8):
-            flops = captures.get(port, set())
+            flops = captures.get(port, {})
             group = {}
-            for flop in flops:
+            for flop, late in flops.items():
                 pin = pins.get(f"{flop}/CLK")
-                if pin is None or f"rx_clk{port}" not in pin[0]:
+                if pin is None or f"rx_clk{port}" not in pin[0] or late is None:
                     failures.append(f"{corner}: capture flop {flop} has no rx_clk{port} arrival")
                     continue
-                group[flop] = pin
+                group[flop] = (pin[0], late, pin[2])
             if not group:
                 failures.append(f"{corner}: no capture flops of port {port}")
                 continue
