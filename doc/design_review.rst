@@ -8,7 +8,9 @@ are faults found while the RTL and the testbench were built, and F4 to F13
 faults found since in synthesis, the netlist checks and layout. Rows M1 to M3
 are mutants of the sign-off mutant check that no bench run catches, with the
 reason. Rows C1 to C8 come from a review of the clock distribution plan in
-:doc:`floorplan`, made from the requirements and that plan alone. Every finding held. The specification carries each fix, and F9 has
+:doc:`floorplan`, made from the requirements and that plan alone, and rows E1
+to E4 from a review, made the same way, of the early clock of the egress
+capture registers and of the trees held from repair. Every finding held. The specification carries each fix, and F9 has
 none yet. Bench runs are named by their ``+test`` argument. Layout and timing runs are named by their run record.
 R9 to R13 have layout runs now, and none of them has been through sign-off.
 
@@ -445,3 +447,37 @@ R9 to R13 have layout runs now, and none of them has been through sign-off.
      - Read them on the final layouts.
      - the partition's sign-off (rx insertion, port skew) and the per-lane
        capture-budget report
+   * - E1
+     - The capture branch is picked on the slow corner alone. A branch whose
+       skipped delay is cells and whose added delay is wire keeps less of its
+       offset at FF, and at 75 ps at SS with 30 ps at FF no pad count meets
+       setup at SS and hold at FF.
+     - serious
+     - The tree step logs each branch's offset at both corners, and the ECO
+       logs each capture register that it leaves short. The offset at FF is
+       not yet a condition of the pick.
+     - ``top_s5g``: 54 to 91 ps at SS and 19 to 47 ps at FF by the flow's
+       estimate, and every capture register met setup and hold in sign-off's
+       slack group
+   * - E2
+     - Each capture register feeds registers at the mean, whose hold then
+       needs about 40 ps more at FF, and only the route stage's repair on
+       estimated wires pads them.
+     - moderate
+     - None beyond the flow's hold repair with its 15 ps margin.
+     - the top's sign-off slack group at FF (met on ``top_s5g``)
+   * - E3
+     - The ECO put at most one pad on a capture register and counted it at a
+       fixed 30 ps, while one pad takes 24 to 41 ps at SS.
+     - moderate
+     - The ECO puts up to ``ECO_HOLD_PADS_MAX`` pads on, each counted at its
+       own delay at both corners.
+     - the ECO's log of each run
+   * - E4
+     - Tree nets held to M4 and M5 run slower on M4 than the builder's M5
+       estimate, by about 8 ps over 200 um.
+     - minor
+     - Moot: holding the tree nets to M4 and M5 spread the registers by up to
+       265 ps (``top_s5f``), and the tree nets are left to the router.
+     - record "Top, egress capture registers clocked ahead, and hold repair in
+       shift"

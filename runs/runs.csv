@@ -70,3 +70,14 @@ top_s4d,1288fce,ingress_cluster,route,-46.0,-5242.8,-239.1,,0,,,clock plan merge
 top_s4e,b6a97e9,ingress_cluster,route,-79.9,-24507.7,-13.4,,0,,,port balance against the tree mean and repair kept off the scan line; extracted -76.4 ps on 905 endpoints; taken back; 16935 hold buffers
 top_s4g,569b8a8,ingress_cluster,route,-43.9,-5657.7,-13.8,,0,165864,,port balance against the port registers' mean again; ECO stage: extracted -37.8 ps on 245 endpoints and hold -3.2 ps before it; 2 pads off and 1 on; 32449 hold buffers
 signoff_ingress_cluster_registered_egress,569b8a8,ingress_cluster,signoff,-38.2,-2494.0,-18.5,,,165864,,whole sign-off stopped after 1162 s without a verdict: 16 checks passed and slack open; hold -1.7 ps at FF func and -18.5 ps at FF shift; IR 1.30% on VDD
+top_s5a,4c9b1ad,ingress_cluster,route,-198.5,-65000.7,30.4,,,,,trial not committed: partition-side skid buffers held in their strips again and capture feeds walked up the tree; lookup registers 110 ps apart after routing; ECO extraction -136.6 ps on 1075 endpoints
+top_s5b,4c9b1ad,ingress_cluster,route,-76.2,-18564.2,28.2,,,,,trial not committed: capture feeds within 90 um; ECO extraction -76.8 ps on 456 endpoints; stopped in the ECO
+top_s5c,4c9b1ad,ingress_cluster,route,-89.5,-18103.4,38.6,,,,,trial not committed: head buffer beside the feed and chains in equal bands; sign-off slack: setup -55.8 ps on 274 and hold -2.5 ps at FF on 4
+top_s5d,4c9b1ad,ingress_cluster,route,-88.4,-16096.3,21.7,,,,,trial not committed: tree held from repair and cfg_clk mux beside its trunk stage; ECO extraction -53.2 ps on 197 endpoints; lookup registers 114 ps apart after routing
+top_s5f,4c9b1ad,ingress_cluster,route,-128.9,-33712.1,20.1,,,,,trial not committed: every tree net held to M4 and M5; registers up to 265 ps apart and global route overflowing
+top_s5g,4c9b1ad,ingress_cluster,route,-48.5,-6500.9,33.3,,0,,,trial before 1798738: placement of 569b8a8 with capture offset and tree held from repair and shift ECO; ECO extraction -32.9 ps on 54; sign-off slack: setup -33.6 ps on 37 and hold met in func and shift
+top_s5h,4c9b1ad,ingress_cluster,route,,,,,,,,trial not committed: top_s5g with the skid groups and the new chain order; ECO extraction -61.6 ps on 255 endpoints
+top_s5j,4c9b1ad,ingress_cluster,route,-48.5,-6500.9,33.3,,,,,trial not committed: top_s5g with a routed-timing repair in the ECO; -32.5 ps on 76 after it and 18772 hold buffers more; taken out
+top_s5i,4c9b1ad,ingress_cluster,cts,,,,,,,,trial not committed: top_s5g with the chains in equal bands; stopped in the tree step where the first capture register of port 1 hung off the mapped tree
+top_s5l,4c9b1ad,ingress_cluster,route,-123.8,-18455.1,21.6,,,,,trial not committed: top_s5g with the partition drop two trunk stages ahead of the tap; settings into the partitions -82 ps; ECO extraction -52.5 ps on 176 endpoints
+top_s5k,1798738,ingress_cluster,final,-48.5,-6500.9,33.3,,0,,,committed state of top_s5g; ECO extraction -32.9 ps on 54 endpoints; 29012 hold buffers; flat func setup -33.2 ps at SS and hold met in both modes
