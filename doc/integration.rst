@@ -67,11 +67,9 @@ Clocks
      - 1,280 ps
 
 The insertion below was measured by ``make signoff-clocks`` on flat timing
-of both levels with extracted parasitics: the top routed at ``569b8a8`` (run
-``top_s4g``) and the partition routed at ``c07b33a``. The rx_clk rows come
-from the capture paths of the per-lane report (``runs/lane_budget.rpt``) of
-the same layouts, since the clock script reads the rx capture registers about
-one rx half period late and that reading is not resolved.
+of both levels with extracted parasitics: the top routed at ``1798738`` (run
+``top_s5k``) and the partition routed at ``c07b33a``. The rx_clk rows are the
+late clock arrival of the lane capture paths of the same session.
 
 .. list-table::
    :header-rows: 1
@@ -82,29 +80,35 @@ one rx half period late and that reading is not resolved.
      - FF
    * - ``core_clk``, insertion
      - 650 ps
-     - 664.5 ps (top flops 596.6 to 664.5, SRAMs 571.9 to 644.5, partition
-       registers 634.6 to 661.1)
-     - 457.8 ps
+     - 666.6 ps (top flops 535.1 to 666.6, SRAMs 575.5 to 647.0, partition
+       registers 634.4 to 659.4)
+     - 460.8 ps
    * - ``core_clk``, skew across both levels
      - 120 ps
-     - 92.7 ps
-     - 54.7 ps
+     - 131.5 ps; 91.1 ps without the 96 egress capture registers, which are
+       clocked early on purpose
+     - 90.0 ps
    * - ``cfg_clk``, insertion (773 sinks)
      - 765 ps
-     - 799.9 ps
-     - 514.5 ps
+     - 790.9 ps
+     - 510.1 ps
    * - ``rx_clk{p}``, insertion to the capture flops
      - 380 ps
-     - 171.8 to 214.7 ps
-     - see the lane report
+     - 214.9 ps
+     - 135.3 ps
    * - ``rx_clk{p}``, skew in a port
      - 60 ps
      - 2.7 ps
      - 3.0 ps
 
-core_clk misses its cap by 14.5 ps and cfg_clk by 34.9 ps at SS. Until the
+core_clk misses its cap by 16.6 ps and cfg_clk by 25.9 ps at SS. Until the
 block is signed off, balance your clocks against its delivered timing models
 rather than against the targets.
+
+The egress capture registers of each port are clocked 50 to 90 ps ahead of
+the top's mean register at SS. The egress budgets at the pins do not change:
+inputs may arrive up to 320 ps after the clock and must be held 0 ps after
+it, against the mean.
 
 Forwarded cfg_clk
 ~~~~~~~~~~~~~~~~~
@@ -230,8 +234,8 @@ things that your crossbar sees (:doc:`interface`, Egress):
   taken sooner waits, and its data comes later, in request order.
   ``eg{p}_rd_ready`` falls only while taken requests wait.
 
-The whole sign-off of the layout routed at ``569b8a8`` still finds setup
-misses of up to 38.2 ps at SS at the egress read capture registers (see the
+The egress capture registers meet setup and hold in the whole sign-off of
+the layout routed at ``1798738``. That run still finds other setup misses (see the
 open items).
 
 Resets
@@ -290,17 +294,17 @@ flops it crosses once, through a lockup latch.
      - Run
    * - flops a chain
      - 3,931 to 4,810, not balanced
-     - ``make ingress_cluster.scan`` trace, layout of ``569b8a8``
+     - ``make ingress_cluster.scan`` trace, layout of ``1798738``
    * - scan flops in a partition
      - 14,927 on four chains
      - hand-off views, test build
    * - scan flops of the top
      - 19,611
-     - hand-off views of ``569b8a8``
+     - ``make ingress_cluster.scan``, layout of ``1798738``
 
 The chains are uneven because the top's own flops join the chain of the
 nearest partition, and the lookup engine sits at the centre. All 32 chains
-shift a pattern through on the final netlist of ``569b8a8``.
+shift a pattern through on the final netlist of ``1798738``.
 
 Power
 -----
@@ -375,9 +379,8 @@ then reads each view back once and writes ``readback.rpt``:
 The per-lane capture-budget report at SS and FF comes from
 ``make signoff-lanes``, after ``make signoff-flat``, and is committed as
 ``runs/lane_budget.rpt``. The views of the final layouts (partition routed at
-``c07b33a``, top at ``569b8a8``) were built and read back with a pass at both
-levels (record "Hand-off views, test build", section "Build on the final
-layouts").
+``c07b33a``, top at ``1798738``) were built and read back with a pass at both
+levels (``make handoff``).
 
 The top's sign-off and its flow do not use these views. They take the
 partition's LEF, its GDS and its slow, typical and fast Liberty from the
@@ -392,23 +395,24 @@ on the layout of ``c07b33a``). The top does not sign off. As of the commit
 that last changed this page, these items stand open, each in
 ``signoff/pending`` and in :doc:`release`:
 
-* Top setup at SS: -38.2 ps on 137 endpoints, the egress read capture
-  registers and the partitions' lookup requests into the lookup engine (run
-  ``top_s4g``, layout of ``569b8a8``).
-* Top hold: -1.7 ps at FF in func on 5 egress capture registers, and in
-  shift -9.6 ps at TT and -18.5 ps at FF on 41 endpoints of the AXI4-Lite
-  slave (same run).
-* Flat timing across both levels: func setup -69.7 ps at SS, shift hold
-  -6.2 ps at FF (``make signoff-flat``, layouts of ``569b8a8`` and
-  ``c07b33a``).
-* core_clk insertion 664.5 ps against 650 ps, and cfg_clk 799.9 ps against
-  765 ps, at SS (``make signoff-clocks``, same layouts).
-* Flow estimates after routing at ``569b8a8``: func setup -43.4 ps and shift
-  hold -13.8 ps at SS; 16 unconstrained endpoints in func and 2,101 in shift
-  (the partitions' lane pins).
-* Scan: the 32 chains hold 3,931 to 4,810 flops and are not balanced
-  (layout of ``569b8a8``), and the step from a partition's ``scan_out`` into
-  the top's flops has no lockup latch.
+* Top setup at SS: -33.6 ps on 37 endpoints, partition outputs into the
+  descriptor skid buffers and into the lookup engine (run ``top_s5k``,
+  layout of ``1798738``). Hold is met in both modes at every corner.
+* Flat timing across both levels: func setup -33.2 ps at SS on the same paths
+  (``make signoff-flat``, layouts of ``1798738`` and ``c07b33a``).
+* core_clk insertion 666.6 ps against 650 ps and skew 131.5 ps against 120 ps
+  (91.1 ps without the early egress capture registers), and cfg_clk 790.9 ps
+  against 765 ps, at SS (``make signoff-clocks``, same layouts).
+* Flow estimates after the ECO at ``1798738``: func setup -48.5 ps at SS; 16
+  unconstrained endpoints in func and 2,101 in shift (the partitions' lane
+  pins).
+* Scan: the 32 chains hold 3,931 to 4,810 flops and are not balanced, and the
+  step from a partition's ``scan_out`` into the top's flops has no lockup
+  latch.
+* Top clocks: one egress output register 33.5 ps from the mean against 32 ps
+  at SS, and 105.6 ps of clock slew at TT on the cfg_clk divider's clock pin
+  (whole sign-off of ``1798738``, SIGNOFF FAIL with slack and clocks open
+  and levels failed).
 
 What you must keep
 ------------------

@@ -14,14 +14,16 @@ holds the route lookup and insertion, the AXI4-Lite slave and all 32 SRAMs.
 **The design is not signed off.** The partition signs off: its whole run on
 the layout built at `c07b33a` (record `signoff_ingress_port_shift_clock`)
 ends in SIGNOFF PASS. The top is routed at full size; its whole sign-off on
-the layout of `569b8a8` (run `top_s4g`, record
-`signoff_ingress_cluster_registered_egress`) passed sixteen checks and left
-slack open before it stopped without a verdict, with clocks, DRC, LVS, IR
-drop and the constraint checks unfinished. Setup misses by up to 38.2 ps at SS on 137 endpoints,
-mostly the egress read inputs, whose capture registers are clocked early at
-SS and late at FF against the tree's mean, and shift hold misses by up to
-18.5 ps at FF on 41 endpoints. Every open item stands in `signoff/pending`
-with its figure, and the release note (`doc/release.rst`) lists them.
+the layout of `1798738` (run `top_s5k`, record
+`signoff_ingress_cluster_capture_offset`) finished every check for the first
+time and ends in SIGNOFF FAIL: 26 checks pass, among them DRC, LVS, IR drop,
+mutants and gate-level simulation, slack and clocks stay open, and the levels
+check failed because the partition's GDS was written again after its own run.
+Setup misses by up to 33.6 ps at SS on 37 endpoints, all of them partition
+outputs that cross the band to the descriptor skid buffers and the lookup
+engine; hold is met in both modes at every corner. Every open item stands in
+`signoff/pending` with its figure, and the release note (`doc/release.rst`)
+lists them.
 
 RTL freeze is declared at commit `29780d4`. Since then the RTL has changed
 three times, each for a recorded cause: the partition's assertions wait for
@@ -39,24 +41,24 @@ figures are the flow's own estimates. Commits and runs are named in
 
 | Target | Limit | Partition (`ingress_port`) | Top (`ingress_cluster`) |
 |---|---|---|---|
-| Period, core_clk | 640 ps | met: setup +35.0 ps, hold +11.3 ps over both modes and corners (sign-off, `signoff_ingress_port_shift_clock`, `c07b33a`) | setup -38.2 ps at SS on 137 endpoints, hold -1.7 ps at FF in func on 5, shift hold -9.6 ps at TT and -18.5 ps at FF on 41 (sign-off, `top_s4g`, `569b8a8`): missed |
-| Flat timing across both levels | setup and hold met | | func setup -69.7 ps at SS, shift hold -6.2 ps at FF; func hold +27.1 / +11.5 ps, shift hold +12.9 ps at SS (`make signoff-flat`, layouts of `569b8a8` and `c07b33a`): missed |
-| Cells | about 37,000 / 32,000 of its own | 33,717 synthesized, 45,997 routed (`signoff_ingress_port_shift_clock`) | 70,426 synthesized; 165,864 routed with the partitions and SRAMs, 32,449 of them hold buffers (`top_s4g`, `569b8a8`) |
+| Period, core_clk | 640 ps | met: setup +35.0 ps, hold +11.3 ps over both modes and corners (sign-off, `signoff_ingress_port_shift_clock`, `c07b33a`) | setup -33.6 ps at SS on 37 endpoints; hold met in func and shift at every corner, +2.1 ps (sign-off, `top_s5k`, `1798738`): missed |
+| Flat timing across both levels | setup and hold met | | func setup -33.2 ps at SS; func hold +27.1 / +11.5 ps, shift hold +34.3 / +13.5 ps at SS / FF (`make signoff-flat`, layouts of `1798738` and `c07b33a`): missed |
+| Cells | about 37,000 / 32,000 of its own | 33,717 synthesized, 45,997 routed (`signoff_ingress_port_shift_clock`) | 70,426 synthesized; 161,524 placed with the partitions and SRAMs, 29,012 of them hold buffers (sign-off, `top_s5k`, `1798738`) |
 | `DESKEW_DEPTH` | 4 to 20 | 8 (placed count nearest 37,000) | |
 | Line rate, 128-byte packets | 99.5% or more | 99.96% (bench `test=workload`, sign-off bench check) | same bench |
-| core_clk insertion and skew | 650 ps, 120 ps across both levels | 229 ps of latency (sign-off, `signoff_ingress_port_shift_clock`) | 664.5 ps, skew 92.7 ps at SS; 457.8 ps and 54.7 ps at FF (`make signoff-clocks`, same layouts): insertion missed |
-| cfg_clk insertion | 765 ps or less | | 799.9 ps at SS, 514.5 ps at FF (same run): missed |
-| rx_clk insertion / skew | 380 ps / 60 ps a port | | capture paths 171.8 to 214.7 ps, skew 2.7 ps at SS (`runs/lane_budget.rpt`, same layouts); the clock script's reading of 835 ps is not resolved |
-| Per-lane capture budget | 40 ps in a lane, 80 ps across a port | | worst lane 32.5 ps, worst port 32.5 ps at SS (`runs/lane_budget.rpt`, `569b8a8`): met |
-| SLVT share | 32% or less | 8.7% | 18.8% of the top's own cells, 11.8% over the cluster (`make signoff-slvt`, same layouts): met |
-| Utilization | 68% / 62% | 67.9% (sign-off) | 63.0% (`make signoff-utilization`, `569b8a8`): met |
+| core_clk insertion and skew | 650 ps, 120 ps across both levels | 229 ps of latency (sign-off, `signoff_ingress_port_shift_clock`) | 666.6 ps, skew 131.5 ps at SS (91.1 ps without the 96 egress capture registers clocked early on purpose); 460.8 ps and 90.0 ps at FF (`make signoff-clocks`, same layouts): missed |
+| cfg_clk insertion | 765 ps or less | | 790.9 ps at SS, 510.1 ps at FF (same run): missed |
+| rx_clk insertion / skew | 380 ps / 60 ps a port | | 214.9 ps, skew 2.7 ps at SS; 135.3 ps and 3.0 ps at FF (same run): met |
+| Per-lane capture budget | 40 ps in a lane, 80 ps across a port | | worst lane 32.6 ps, worst port 32.6 ps at SS (`runs/lane_budget.rpt`, `1798738`): met |
+| SLVT share | 32% or less | 8.7% | 21.0% of the top's own cells, 12.4% over the cluster (`make signoff-slvt`, same layouts): met |
+| Utilization | 68% / 62% | 67.9% (sign-off) | 62.9% (`make signoff-utilization`, `1798738`): met |
 | Die area at RTL freeze | 14,100 / 322,800 um2 | 14,086.7 um2 (sign-off goals check) | 322,737 um2 |
 | Channels between partitions | 12 um or less | | 4.32 um |
-| Static IR drop | 0.75% / 1.75% per rail | 0.47% (sign-off) | 1.30% on VDD, 1.12% on VSS (sign-off IR check run alone on `569b8a8`, `top_s4g_rest`): met |
-| Routing | M1-M6 / M1-M7, no markers | 0 markers, DRC and LVS pass (sign-off) | 0 router markers; sign-off routing passes (run alone, `top_s4g_rest`); DRC and LVS did not finish on `569b8a8` |
-| Coverage | 90% lines and branches | 100% lines and branches (sign-off) | passes, three branches uncovered (sign-off, `top_s4g`) |
-| Mutants | 26 of 30, 14 of 20 in control | all caught (100% and 100%, sign-off) | passes (sign-off mutants check in the CI run of `b9c09c9`) |
-| Scan chains | lengths within 1% | 4 chains | 32 chains of 3,931 to 4,810 flops, each shifting a pattern through (`make ingress_cluster.scan`, `569b8a8`): not balanced |
+| Static IR drop | 0.75% / 1.75% per rail | 0.47% (sign-off) | 1.22% on VDD, 1.27% on VSS (sign-off, `top_s5k`): met |
+| Routing | M1-M6 / M1-M7, no markers | 0 markers, DRC and LVS pass (sign-off) | 0 router markers; routing, DRC and LVS pass (sign-off, `top_s5k`): met |
+| Coverage | 90% lines and branches | 100% lines and branches (sign-off) | 99.9% lines, 99.5% branches (sign-off, `top_s5k`): met |
+| Mutants | 26 of 30, 14 of 20 in control | all caught (100% and 100%, sign-off) | 96.7% and 95.0% caught (sign-off, `top_s5k`): met |
+| Scan chains | lengths within 1% | 4 chains | 32 chains of 3,931 to 4,810 flops, each shifting a pattern through (`make ingress_cluster.scan`, `1798738`): not balanced |
 
 The partition's die is 92.016 x 153.09 um (14,086.7 um2, run
 `signoff_ingress_port_shift_clock`). The top's die is 812.592 x 397.17 um
@@ -116,31 +118,29 @@ clock-pin slew script is needed.
 
 ## What is open
 
-- Top timing, egress read inputs: each input now meets a plain capture flop
-  at its pin, and the timing ECO stage trims or adds the hold padding on its
-  own extraction, but setup at SS and hold at FF leave most of the 96 capture
-  registers no window. Their branch of the tree is mostly wire, so they are
-  clocked about 42 ps before the tree's mean register at SS and 26 ps after
-  it at FF, and the 5% derates on both clock paths take the rest. Record
-  `top_route_registered_egress` gives one path in full and the cause to fix
-  next (a branch to the channel whose delay is in cells).
-- Top timing, other classes: the partitions' lookup requests into
-  `u_lookup.receive_prefix` (setup, up to -38 ps at SS) and shift hold in the
-  AXI4-Lite slave (`u_config.lid_index` into `lid_write_index`, -18.5 ps at
-  FF), which the flow does not repair since it repairs hold in func alone.
-- Flat timing: func setup -69.7 ps at SS and shift hold -6.2 ps at FF.
-- Clocks across both levels: core_clk insertion 664.5 ps against 650 ps, and
-  cfg_clk 799.9 ps against 765 ps, at SS. The plan's review (rows C1 to C8 of
-  the design review) names the next steps: a drop built like the trunk, the
-  mux's SLVT variant, and several taps for the top's registers. The clock
-  script reads the rx capture registers about half an rx period late, which
-  the lane report's capture paths do not show; that is not resolved.
-- The whole top sign-off of `569b8a8` stopped after 1,162 s, before its
-  clocks, DRC, LVS, routing, IR drop, mutants, rtl and constraint checks
-  ended; record `signoff_ingress_cluster_registered_egress` gives what ran
-  and what was started again.
+- Top setup at SS: 37 endpoints miss by up to 33.6 ps, all partition outputs
+  that cross the band through chains of small repeaters, into the descriptor
+  skid buffers (`u_channel{p}.u_desc_skid`) and into the lookup engine's
+  receive registers of ports 5 to 7. The skid buffers are meant to stand in a
+  strip under their partition, but the scan swap drops them from that region.
+  Holding them there again changed the placement, and after routing the tree
+  builder's registers then spread by over 100 ps (record
+  `top_route_capture_offset`), so the fix waits for a tree that is robust to
+  placement.
+- Egress inputs: each port's capture registers are clocked 50 to 90 ps ahead
+  of the tree's mean on purpose, since at the mean the derates on the two
+  clock paths leave setup at SS and hold at FF no window. Sign-off lists them
+  as registers clocked apart for pin timing; they pass. They also set the
+  core_clk skew across both levels to 131.5 ps (91.1 ps without them).
+- Clocks across both levels: core_clk insertion 666.6 ps against 650 ps, and
+  cfg_clk 790.9 ps against 765 ps, at SS.
+- Flat timing: func setup -33.2 ps at SS, the same paths as above.
 - Scan: the top's 32 chains hold 3,931 to 4,810 flops, since the top's own
   flops join the chain of the nearest partition; all shift a pattern through.
+  Chains in equal bands (612 or 613 top flops each) change the placement, with
+  the same effect on the tree as above.
+- Levels: the partition's GDS was written again by a rebuild after its
+  sign-off, so the top's levels check does not find that run on this GDS.
 - Shift views: the partition's timing views are written in func mode, and
   sign-off takes one view a corner, so in shift the flow leaves 2,101
   partition lane pins unclocked.
