@@ -306,11 +306,13 @@ The reasons for each choice are these:
   its Liberty table (31 against 49 ps at 5.76 fF), but the mux is kept by
   dont_touch in the RTL.
 
-On the routed and extracted layouts (top at ``569b8a8``, partition at
-``c07b33a``), ``make signoff-clocks`` measured core_clk at 664.5 ps and
-92.7 ps of skew across both levels at SS (457.8 ps and 54.7 ps at FF), the
-top's registers at 596.6 to 664.5 ps, the SRAMs at 571.9 to 644.5 ps, the
-partition registers at 634.6 to 661.1 ps, and cfg_clk at 799.9 ps. The plan
+On the routed and extracted layouts (top at ``1798738``, partition at
+``c07b33a``), ``make signoff-clocks`` measured core_clk at 666.6 ps and
+131.5 ps of skew across both levels at SS (460.8 ps and 90.0 ps at FF), the
+top's registers at 535.1 to 666.6 ps (the early egress capture registers at
+535.1 to 568.8 ps), the SRAMs at 575.5 to 647.0 ps, the partition registers
+at 634.4 to 659.4 ps, and cfg_clk at 790.9 ps. Without the egress capture
+registers the skew is 91.1 ps. The plan
 is not met. By the flow's estimate the partition pins arrive about
 100 ps after the plan, the trunk and drop being slower per um than the plan
 assumes, and the latest register at 758.9 ps, 109 ps over the cap. The
