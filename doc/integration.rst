@@ -411,8 +411,9 @@ that last changed this page, these items stand open, each in
   latch.
 * Top clocks: one egress output register 33.5 ps from the mean against 32 ps
   at SS, and 105.6 ps of clock slew at TT on the cfg_clk divider's clock pin
-  (whole sign-off of ``1798738``, SIGNOFF FAIL with slack and clocks open
-  and levels failed).
+  (whole sign-off of ``1798738``, SIGNOFF FAIL with slack and clocks open;
+  its levels check passes once the partition's run on the same GDS is
+  there).
 
 What you must keep
 ------------------

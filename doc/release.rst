@@ -22,15 +22,17 @@ Sign-off runs
      - Verdict
    * - ``ingress_port``
      - routed at ``c07b33a``
-     - ``signoff_ingress_port_shift_clock`` (``build/signoff/port_s4``)
-     - SIGNOFF PASS, 27 checks passed
+     - ``signoff_ingress_port_shift_clock`` (``build/signoff/port_s4``), run
+       again on the GDS that the top merges (``build/signoff/port_s5``)
+     - SIGNOFF PASS, 27 checks passed, both times
    * - ``ingress_cluster``
      - routed at ``1798738`` (run ``top_s5k``)
      - ``signoff_ingress_cluster_capture_offset``
        (``build/signoff/ingress_cluster``)
      - SIGNOFF FAIL: 26 checks passed, slack and clocks open, levels failed
        (record "Top, whole sign-off with the egress capture registers
-       clocked ahead")
+       clocked ahead"); levels passes when run again alone after the
+       partition's run on the same GDS
 
 The project's own checks ran on the same layouts (``make signoff-scripts``):
 the per-lane capture budget, the SLVT share and utilization pass, and flat
@@ -56,10 +58,6 @@ Each item stands in ``signoff/pending`` with its figure.
      - one egress output register 33.5 ps from the mean against 32 ps at
        SS; clock-pin slew 105.6 ps against 60 ps at TT on the cfg_clk
        divider
-     - ``top_s5k``
-   * - Levels
-     - the partition's GDS was written again after its own sign-off, with
-       the same DEF and netlist, and no run of the partition has judged it
      - ``top_s5k``
    * - Flat timing across both levels
      - func setup -33.2 ps at SS, on the same paths; hold met in both modes

@@ -59,7 +59,14 @@ the placer put the cfg_clk mux; holding the mux beside its trunk stage
 (``top_s5d``) mends that, but changed the placement and with it the tree.
 The partition's GDS was written again by a rebuild after its own sign-off,
 with the same DEF and netlist, so the levels check found no run of the
-partition on this GDS; the partition's whole sign-off was started again on
-it.
+partition on this GDS. The partition's whole sign-off was run again on it
+(``signoff run signoff/ingress_port.toml -j 12 --record``, output
+``build/signoff/port_s5``, 01:51 to 02:38)::
+
+   SIGNOFF PASS ingress_port: 27 passed
+
+with setup +35.0 ps, hold +11.3 ps, IR drop 0.47% and every mutant caught, as
+before. The top's levels check, run again alone afterwards (``--only
+levels``), passes for the partition.
 
 Not run: ``signoff run --release``, which fails on any open item.

@@ -19,6 +19,8 @@ the layout of `1798738` (run `top_s5k`, record
 time and ends in SIGNOFF FAIL: 26 checks pass, among them DRC, LVS, IR drop,
 mutants and gate-level simulation, slack and clocks stay open, and the levels
 check failed because the partition's GDS was written again after its own run.
+The partition's whole run, made again on that GDS, passes, and the levels
+check then passes alone.
 Setup misses by up to 33.6 ps at SS on 37 endpoints, all of them partition
 outputs that cross the band to the descriptor skid buffers and the lookup
 engine; hold is met in both modes at every corner. Every open item stands in
@@ -140,7 +142,10 @@ clock-pin slew script is needed.
   Chains in equal bands (612 or 613 top flops each) change the placement, with
   the same effect on the tree as above.
 - Levels: the partition's GDS was written again by a rebuild after its
-  sign-off, so the top's levels check does not find that run on this GDS.
+  sign-off, so the top's whole run failed its levels check. The partition's
+  whole sign-off was run again on this GDS (`build/signoff/port_s5`, SIGNOFF
+  PASS, same figures), and the top's levels check, run again alone, then
+  passes.
 - Shift views: the partition's timing views are written in func mode, and
   sign-off takes one view a corner, so in shift the flow leaves 2,101
   partition lane pins unclocked.
