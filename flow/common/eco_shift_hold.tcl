@@ -45,5 +45,17 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
     incr count
 }
 close $listed
+
+# List the endpoints within ECO_SHIFT_LIST_MARGIN ps of hold in shift, so that the func session's setup recovery
+# takes no delay off a path that shift hold needs
+set listed [open $results/5_4_eco_shift_slack.txt w]
+set near 0
+foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+        -slack_max $::env(ECO_SHIFT_LIST_MARGIN)] {
+    puts $listed [format "%s %.2f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    incr near
+}
+close $listed
+puts "eco: $near endpoints within $::env(ECO_SHIFT_LIST_MARGIN) ps of hold in shift"
 file delete $spef
 puts "eco: $count endpoints short of $::env(ECO_SHIFT_HOLD_MARGIN) ps of hold in shift"

@@ -21,13 +21,16 @@ dict for {layer ohms} $::env(ECO_CUT_OHMS) {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 
-# Extract once, since the kit has one RC model for every corner
+# Extract once for both corners, since the kit has one RC model for every corner
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(ECO_RC_RULES)
-set spef $results/5_4_eco_extracted.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+proc eco_extract {} {
+    extract_parasitics -ext_model_file $::env(ECO_RC_RULES)
+    set spef $::env(RESULTS_DIR)/5_4_eco_extracted.spef
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+eco_extract
 
 # Read the functional constraints behind the built tree
 set ::env(SIGNOFF_MODE) func
@@ -144,52 +147,557 @@ if {[info exists ::env(ECO_SHIFT_HOLD_MARGIN)]} {
 }
 eco_slacks "after the capture padding (wires of changed nets not yet extracted)"
 
-# Legalize the new and resized cells alone, holding the others where they stand
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus FIRM
-        lappend held $inst
+# Clock the late port registers from one stage higher
+# Port budgets count from the mean clock arrival at the port registers of each clock. A register that its leaf
+# clocks more than ECO_PORT_LATE ps after that mean takes its clock from the net ahead of its leaf buffer, which
+# the tree's own buffer drives, when that brings it nearer the mean. The capture registers, clocked early on
+# purpose, count in neither the mean nor the moves.
+proc eco_register_clock {pin} {
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    if {$iterm eq "NULL"} { return {} }
+    set inst [$iterm getInst]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { return {} }
+    return [list $inst $clock]
+}
+set port_registers {}
+set capture_insts {}
+foreach pin $captures {
+    dict set capture_insts [[[[ord::get_db_block] findITerm [get_full_name $pin]] getInst] getName] 1
+}
+foreach pin [concat [get_fanin -to [all_outputs] -startpoints_only -flat] \
+        [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]] {
+    set found [eco_register_clock $pin]
+    if {$found eq {}} continue
+    lassign $found inst clock
+    if {[dict exists $capture_insts [$inst getName]]} continue
+    set name [get_full_name [get_pins [pin_name $clock]]]
+    set domains [get_property [get_pins $name] clock_domains]
+    if {[llength $domains] != 1} continue
+    dict set port_registers [$inst getName] [list $inst $clock [get_full_name [lindex $domains 0]]]
+}
+set arrivals {}
+dict for {name item} $port_registers {
+    lassign $item inst clock domain
+    dict lappend arrivals $domain [get_property [get_pins [pin_name $clock]] arrival_max_rise]
+}
+set moved 0
+dict for {domain values} $arrivals {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "eco: %d port registers of %s, clocked %.1f to %.1f ps at SS, mean %.1f ps" [llength $values] \
+        $domain [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+    dict set means $domain $mean
+}
+dict for {name item} $port_registers {
+    lassign $item inst clock domain
+    set mean [dict get $means $domain]
+    set arrival [get_property [get_pins [pin_name $clock]] arrival_max_rise]
+    if {$arrival - $mean <= $::env(ECO_PORT_LATE)} continue
+    set leaf [$clock getNet]
+    set buffer {}
+    foreach term [$leaf getITerms] {
+        if {[$term isOutputSignal]} { set buffer [$term getInst] }
     }
+    if {$buffer eq {} || ![regexp {^BUF} [[$buffer getMaster] getName]]} {
+        puts "eco: $name clocked [format %.1f [expr {$arrival - $mean}]] ps after the mean, behind no leaf buffer"
+        continue
+    }
+    set parent [[$buffer findITerm A] getNet]
+    set earlier [get_property [get_pins [pin_name [$buffer findITerm A]]] arrival_max_rise]
+    if {abs($earlier - $mean) >= $arrival - $mean} continue
+    $clock disconnect
+    $clock connect $parent
+    dict set touched_nets [$leaf getName] 1
+    dict set touched_nets [$parent getName] 1
+    puts [format "eco: %s clocked %.1f ps after the %s mean, moved from %s to %s (%.1f ps ahead of it there)" \
+        $name [expr {$arrival - $mean}] $domain [$leaf getName] [$parent getName] [expr {$arrival - $earlier}]]
+    incr moved
 }
-puts "eco: [llength $changed] new or resized cells"
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+puts "eco: $moved late port registers clocked one stage higher"
 
-# Take the wires off every net of a changed cell, so that the router draws them again
-set rewired 0
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $rewired_nets $net]} continue
-        dict set rewired_nets $net 1
+# Give each register clock pin whose slew exceeds ECO_CLOCK_SLEW ps at SS a buffer of its own beside it
+# A long branch of the trunk to one register leaves its clock pin a slow edge, which the clock buffer restores.
+set slew_buffers 0
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $::env(ECO_CLOCK_SLEW)} continue
+    set found [eco_register_clock $pin]
+    if {$found eq {}} continue
+    lassign $found inst clock
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    set net [$clock getNet]
+    if {[llength [$net getITerms]] > 6} continue
+    set location [$inst getLocation]
+    set cell [insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins [list $pin] -location \
+        [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+        -buffer_name clock_slew -net_name clock_slew_net]
+    foreach term [$cell getITerms] {
+        if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} {
+            [$term getNet] setSigType CLOCK
+            dict set touched_nets [[$term getNet] getName] 1
+        }
+    }
+    puts [format "eco: %s took its clock at %.1f ps of slew at SS; %s now drives it" [get_full_name $pin] $slew \
+        [$cell getName]]
+    incr slew_buffers
+}
+puts "eco: $slew_buffers clock buffers for slow clock pins"
+
+# Take delay off the paths that still miss setup
+# Flow repair leaves long nets with chains of small repeaters, a few of them stacked at one spot, and hold pads on
+# D pins that a slow path shares with a short one. Walking each failing path, a buffer comes off where it drives
+# one load, its driver is a cell that drives it alone (or one of drive ECO_GATE_DRIVE or more whose other loads
+# have ECO_SIDE_SLACK ps of setup beyond the margin), the net that the driver then takes spans at most
+# ECO_MERGE_UM um (ECO_STACK_UM um where the driver is a gate of drive below ECO_GATE_DRIVE, since such a gate
+# that drove the buffer's wire was seen to lose more than the buffer took), and hold keeps its margin at both
+# corners in func and in shift with the buffer's fast delay taken away. Buffers on the shortest merged spans go
+# first; each counts ECO_MERGE_CREDIT of its delay on the path until the next extraction measures it.
+set shift_slack {}
+if {[file exists $results/5_4_eco_shift_slack.txt]} {
+    set listed [open $results/5_4_eco_shift_slack.txt]
+    foreach line [split [string trim [read $listed]] "\n"] {
+        if {$line ne ""} { dict set shift_slack [lindex $line 0] [lindex $line 1] }
+    }
+    close $listed
+} elseif {[info exists ::env(ECO_SHIFT_HOLD_MARGIN)]} {
+    error "eco: the shift session wrote no 5_4_eco_shift_slack.txt"
+}
+proc eco_location {iterm} {
+    return [[$iterm getInst] getLocation]
+}
+proc eco_buffer_check {inst} {
+    # Returns the merged span in um, or a reason for keeping the buffer
+    if {[$inst isDoNotTouch] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return "not a free buffer" }
+    set in [[$inst findITerm A] getNet]
+    set out [[$inst findITerm Y] getNet]
+    if {$in eq "NULL" || $out eq "NULL"} { return "unconnected" }
+    if {[$in getSigType] ne "SIGNAL" || [$out getSigType] ne "SIGNAL"} { return "not a signal" }
+    if {[llength [$in getBTerms]] || [llength [$out getBTerms]]} { return "it meets a port" }
+    if {[llength [$out getITerms]] != 2} { return "it drives more than one load" }
+    set driver {}
+    foreach term [$in getITerms] {
+        if {[$term isOutputSignal]} { set driver $term }
+    }
+    if {$driver eq {} || ![[[$driver getInst] getMaster] isCore]} { return "driven by a block" }
+    set strong [expr {[eco_drive [$driver getInst]] >= $::env(ECO_GATE_DRIVE)}]
+
+    # A driver with other loads keeps them only where it is strong and they have setup to spare
+    if {[llength [$in getITerms]] != 2} {
+        if {!$strong} { return "its driver drives more" }
+        foreach term [$in getITerms] {
+            if {$term eq $driver || [$term getInst] eq $inst} continue
+            set side [get_property [get_pins [pin_name $term]] slack_max]
+            if {$side < $::env(ECO_SETUP_MARGIN) + $::env(ECO_SIDE_SLACK)} {
+                return "its driver's other loads are short"
+            }
+        }
+    }
+    set xs {}
+    set ys {}
+    foreach term [concat [$in getITerms] [$out getITerms]] {
+        if {[$term getInst] eq $inst} continue
+        lassign [eco_location $term] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+        - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    if {$span > $::env(ECO_MERGE_UM)} { return [format "span of %.1f um" $span] }
+    if {$span > $::env(ECO_STACK_UM) && !$strong && ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+        return "a weak gate would drive the span"
+    }
+    return $span
+}
+proc eco_drive {inst} {
+    # The drive of a cell, as the number after the x in its master's name (0 for fractions)
+    if {[regexp {x([0-9]+)[a-z]*_ASAP7} [[$inst getMaster] getName] -> drive]} { return $drive }
+    return 0
+}
+proc eco_register_pins {inst} {
+    # The register's signal inputs and outputs, as timing pins
+    set outputs {}
+    set inputs {}
+    set clock [$inst findITerm CLK]
+    foreach term [$inst getITerms] {
+        if {[$term getNet] eq "NULL" || [[$term getNet] getSigType] ne "SIGNAL"} continue
+        if {[$term isOutputSignal]} { lappend outputs [get_pins [pin_name $term]] }
+        if {[$term isInputSignal] && $term ne $clock} { lappend inputs [get_pins [pin_name $term]] }
+    }
+    return [list $inputs $outputs]
+}
+proc eco_worst {pins property} {
+    set worst 1e9
+    foreach pin $pins { set worst [expr {min($worst, [get_property $pin $property])}] }
+    return $worst
+}
+proc eco_shift_worst {pins} {
+    global shift_slack
+    set worst 1e9
+    foreach pin $pins {
+        set key [get_full_name $pin]
+        if {[dict exists $shift_slack $key]} { set worst [expr {min($worst, [dict get $shift_slack $key])}] }
+    }
+    return $worst
+}
+proc eco_swap_check {inst} {
+    # Returns the faster master of the same footprint, or a reason for keeping the cell
+    set master [$inst getMaster]
+    if {[$inst isDoNotTouch] || ![$master isCore] || [regexp {^(ICG|DHL|DLL)} [$master getName]]} {
+        return "not a free gate"
+    }
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem vt]} { return "already the fastest" }
+    set faster [[ord::get_db] findMaster ${stem}$::env(ECO_SWAP_VT)]
+    if {$faster eq "NULL"} { return "no faster master" }
+    return $faster
+}
+proc eco_recover_setup {round} {
+    global setup_margin hold_margin shift_slack masters
+    set recover_margin $::env(ECO_RECOVER_MARGIN)
+    set block [ord::get_db_block]
+    set removed 0
+    set swapped 0
+    set left 0
+    set paths [find_timing_paths -path_delay max -slack_max $recover_margin -group_path_count 100000 \
+        -endpoint_path_count 1]
+    # Read every path before the first edit, since an edit deletes the pins that later paths hold
+    set failing {}
+    foreach path $paths {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        set need [expr {$recover_margin - [get_property $path slack]}]
+
+        # The buffers on the path, with their delay along it
+        set candidates {}
+        set swaps {}
+        set last_iterm NULL
+        set last_arrival 0
+        foreach point [get_property $path points] {
+            set iterm [$block findITerm [get_full_name [get_property $point pin]]]
+            set arrival [get_property $point arrival]
+
+            # The register that launches the path counts its clock-to-output delay
+            if {$last_iterm eq "NULL" && $iterm ne "NULL" && [$iterm isOutputSignal]} {
+                set clock [[$iterm getInst] findITerm CLK]
+                if {$clock ne "NULL"} {
+                    lappend swaps [list [[$iterm getInst] getName] \
+                        [expr {$arrival - [get_property [get_pins [pin_name $clock]] arrival_max_rise]}]]
+                }
+            }
+            if {$iterm ne "NULL" && $last_iterm ne "NULL" && [$iterm isOutputSignal]
+                    && [$iterm getInst] eq [$last_iterm getInst]} {
+                set inst [$iterm getInst]
+                set span [eco_buffer_check $inst]
+                if {[string is double -strict $span]} {
+                    lappend candidates [list [$inst getName] $span [expr {$arrival - $last_arrival}]]
+                } else {
+                    lappend swaps [list [$inst getName] [expr {$arrival - $last_arrival}]]
+                }
+            }
+            set last_iterm $iterm
+            set last_arrival $arrival
+        }
+
+        # The register at the end of the path counts ECO_SWAP_SETUP ps, for its setup time
+        if {$last_iterm ne "NULL" && [[$last_iterm getInst] findITerm CLK] ne "NULL"} {
+            lappend swaps [list [[$last_iterm getInst] getName] $::env(ECO_SWAP_SETUP)]
+        }
+        lappend failing [list $endpoint $need $candidates $swaps]
+    }
+
+    foreach item $failing {
+        lassign $item endpoint need candidates swaps
+        foreach candidate [lsort -real -index 1 $candidates] {
+            if {$need <= 0} break
+            lassign $candidate name span delay
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || ![string is double -strict [eco_buffer_check $inst]]} continue
+            set in [get_pins [pin_name [$inst findITerm A]]]
+            set out [get_pins [pin_name [$inst findITerm Y]]]
+            set fast [expr {max([get_property $out arrival_min_rise] - [get_property $in arrival_min_rise], \
+                [get_property $out arrival_min_fall] - [get_property $in arrival_min_fall])}]
+            if {[get_property $out slack_min] - $fast < $hold_margin} continue
+            set ends [lmap end [get_fanout -from $out -endpoints_only -flat] {get_full_name $end}]
+            set short 0
+            foreach end $ends {
+                if {[dict exists $shift_slack $end] && [dict get $shift_slack $end] - $fast < $hold_margin} {
+                    set short 1
+                }
+            }
+            if {$short} continue
+            foreach end $ends {
+                if {[dict exists $shift_slack $end]} {
+                    dict set shift_slack $end [expr {[dict get $shift_slack $end] - $fast}]
+                }
+            }
+            remove_buffers [list $name]
+            puts [format "eco: round %d, %s off (%.1f um merged, %.1f ps on the path to %s)" $round $name $span \
+                $delay $endpoint]
+            set need [expr {$need - $::env(ECO_MERGE_CREDIT) * $delay}]
+            incr removed
+        }
+
+        # Then gates of the slower threshold voltages take the faster one in the same footprint, slowest first;
+        # the register that launches the path is one of them. Each counts ECO_SWAP_CREDIT of its delay on the
+        # path, and hold gives up ECO_SWAP_CREDIT_FAST of the cell's fast delay. A stronger drive was tried as
+        # well and lost more than it took (larger cells moved away and loaded the gate ahead), so sizes stay.
+        foreach kind {swap} {
+            foreach swap [lsort -real -decreasing -index 1 $swaps] {
+                if {$need <= 0} break
+                lassign $swap name delay
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} continue
+                set faster [eco_${kind}_check $inst]
+                if {[llength $faster] != 1} continue
+                set out {}
+                foreach term [$inst getITerms] {
+                    if {[$term isOutputSignal]} { set out [get_pins [pin_name $term]] }
+                }
+                if {$out eq {}} continue
+                set fast 0
+                foreach term [$inst getITerms] {
+                    if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+                    set in [get_pins [pin_name $term]]
+                    set rise [expr {[get_property $out arrival_min_rise] - [get_property $in arrival_min_rise]}]
+                    set fall [expr {[get_property $out arrival_min_fall] - [get_property $in arrival_min_fall]}]
+                    set fast [expr {max($fast, $rise, $fall)}]
+                }
+                set fast [expr {$::env(ECO_SWAP_CREDIT_FAST) * $fast}]
+                if {[get_property $out slack_min] - $fast < $hold_margin} continue
+
+                # A register's own inputs keep ECO_SWAP_HOLD ps of hold beyond the margin, since the faster
+                # master's hold time differs
+                if {[$inst findITerm CLK] ne "NULL"} {
+                    lassign [eco_register_pins $inst] inputs outputs
+                    if {[eco_worst $inputs slack_min] < $hold_margin + $::env(ECO_SWAP_HOLD)
+                            || [eco_shift_worst $inputs] < $hold_margin + $::env(ECO_SWAP_HOLD)} continue
+                }
+                set ends [lmap end [get_fanout -from $out -endpoints_only -flat] {get_full_name $end}]
+                set short 0
+                foreach end $ends {
+                    if {[dict exists $shift_slack $end] && [dict get $shift_slack $end] - $fast < $hold_margin} {
+                        set short 1
+                    }
+                }
+                if {$short} continue
+                foreach end $ends {
+                    if {[dict exists $shift_slack $end]} {
+                        dict set shift_slack $end [expr {[dict get $shift_slack $end] - $fast}]
+                    }
+                }
+                set from [[$inst getMaster] getName]
+                $inst swapMaster $faster
+
+                # A new threshold voltage keeps the footprint and its wires; a new drive is placed and wired again
+                if {$kind eq "swap"} { dict set masters $name [$faster getName] }
+                puts [format "eco: round %d, %s from %s to %s (%.1f ps on the path to %s)" $round $name $from \
+                    [$faster getName] $delay $endpoint]
+                set need [expr {$need - $::env(ECO_SWAP_CREDIT) * $delay}]
+                incr swapped
+            }
+        }
+        if {$need > 0} {
+            puts [format "eco: round %d, %s short of %.1f ps after its free buffers" $round $endpoint $need]
+            incr left
+        }
+    }
+    puts "eco: round $round, [llength $failing] ends short of setup, $removed buffers taken off, $swapped gates\
+        swapped, $left left short"
+    return [list [llength $failing] [expr {$removed + $swapped}]]
+}
+
+# Legalize the new and resized cells alone, route what changed, and note the cells again for the next round
+proc eco_commit {} {
+    global masters touched_nets
+    set block [ord::get_db_block]
+    set changed {}
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+    puts "eco: [llength $changed] new or resized cells"
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+
+    # Take the wires off every net of a changed cell and every touched net, so that the router draws them again
+    set rewired_nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set rewired_nets [$net getName] 1
+        }
+    }
+    foreach name [dict keys $touched_nets] {
+        dict set rewired_nets $name 1
+    }
+    set rewired 0
+    foreach name [dict keys $rewired_nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
             incr rewired
         }
     }
+    puts "eco: wires of $rewired nets taken off"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    set touched_nets {}
 }
-foreach name [dict keys $touched_nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [dict exists $rewired_nets $net]} continue
-    dict set rewired_nets $net 1
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rewired
+
+# Rounds: recover setup on the current extraction, route, and extract again
+set rounds $::env(ECO_SETUP_ROUNDS)
+for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [eco_recover_setup $round] failing changed
+    if {$changed == 0 && $round > 1} break
+    eco_commit
+    eco_extract
+    eco_slacks "after round $round, extracted"
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 12 -sort_by_slack] {
+        puts [format "eco: round %d, %.1f ps at %s" $round [get_property $path slack] \
+            [get_full_name [get_property $path endpoint]]]
     }
 }
-puts "eco: wires of $rewired nets taken off"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+# Clock the registers that still miss setup a buffer later, where their outputs' setup and their inputs' hold
+# in func and in shift can give its delay (the slowest of ECO_SKEW_CELLS that they can), or else the register
+# that launches the path one stage earlier
+# The buffer goes beside the register on its clock pin, and is taken off again when its measured delay leaves the
+# output paths short; a launch register goes back to its leaf when its lead leaves its own paths short.
+# Moving a register to a later leaf nearby was tried too: the leaf's wire made it later than its buffer's
+# arrival told, and its outputs then missed by up to 17 ps, so registers stay on their leaves.
+set skewed 0
+foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SKEW_BELOW) -group_path_count 100000 \
+        -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set found [eco_register_clock $pin]
+    if {$found eq {}} continue
+    lassign $found inst clock
+    set name [$inst getName]
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    if {[dict exists $capture_insts $name] || [dict exists $port_registers $name]} continue
+    lappend late [list $name [get_full_name $pin] [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]]]
+}
+if {![info exists late]} { set late {} }
+set launched 0
+foreach item $late {
+    lassign $item name endpoint slack start
+    set inst [$block findInst $name]
+
+    set clock [$inst findITerm CLK]
+    set clock_pin [get_pins [pin_name $clock]]
+    lassign [eco_register_pins $inst] inputs outputs
+    set before_max [get_property $clock_pin arrival_max_rise]
+    set before_min [get_property $clock_pin arrival_min_rise]
+    set location [$inst getLocation]
+    set kept {}
+    foreach buffer_cell $::env(ECO_SKEW_CELLS) {
+        set cell [insert_buffer -buffer_cell $buffer_cell -load_pins [list $clock_pin] -location \
+            [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+            -buffer_name clock_skew -net_name clock_skew_net]
+        set slow [expr {[get_property $clock_pin arrival_max_rise] - $before_max}]
+        set fast [expr {[get_property $clock_pin arrival_min_rise] - $before_min}]
+        set worst_out [eco_worst $outputs slack_max]
+        set worst_in [eco_worst $inputs slack_min]
+        set shift_in [eco_shift_worst $inputs]
+        if {$worst_out >= $setup_margin && $worst_in >= $hold_margin && $shift_in - $fast >= $hold_margin} {
+            set kept $cell
+            break
+        }
+        remove_buffers [list [$cell getName]]
+        puts [format "eco: %s keeps its clock (%.1f ps later at SS by %s would leave outputs %.1f ps, inputs' hold\
+            %.1f ps, shift hold %.1f ps)" $endpoint $slow $buffer_cell $worst_out $worst_in [expr {$shift_in - $fast}]]
+    }
+    if {$kept eq {}} {
+
+        # Else clock the register that launches the path one stage higher, as for the late port registers, where
+        # its own inputs' setup and its outputs' hold in func and in shift can give the lead
+        set found [eco_register_clock [get_pins $start]]
+        if {$found eq {}} continue
+        lassign $found source source_clock
+        if {![regexp {^(DFF|SDF)} [[$source getMaster] getName]] || [dict exists $capture_insts [$source getName]]
+                || [dict exists $port_registers [$source getName]]} continue
+        set leaf [$source_clock getNet]
+        set buffer {}
+        foreach term [$leaf getITerms] {
+            if {[$term isOutputSignal]} { set buffer [$term getInst] }
+        }
+        if {$buffer eq {} || ![regexp {^BUF} [[$buffer getMaster] getName]]} continue
+        set parent [[$buffer findITerm A] getNet]
+        set source_pin [get_pins [pin_name $source_clock]]
+        set before_max [get_property $source_pin arrival_max_rise]
+        set before_min [get_property $source_pin arrival_min_rise]
+        $source_clock disconnect
+        $source_clock connect $parent
+        set lead [expr {$before_max - [get_property $source_pin arrival_max_rise]}]
+        set lead_fast [expr {$before_min - [get_property $source_pin arrival_min_rise]}]
+        lassign [eco_register_pins $source] source_inputs source_outputs
+        set ends {}
+        foreach out $source_outputs {
+            set ends [concat $ends [get_fanout -from $out -endpoints_only -flat]]
+        }
+        set in_setup [eco_worst $source_inputs slack_max]
+        set out_hold [eco_worst $source_outputs slack_min]
+        set out_shift [eco_shift_worst $ends]
+        if {$in_setup < $setup_margin || $out_hold < $hold_margin || $out_shift - $lead_fast < $hold_margin} {
+            $source_clock disconnect
+            $source_clock connect $leaf
+            puts [format "eco: %s keeps its clock as well (%.1f ps earlier would leave inputs %.1f ps,\
+                outputs' hold %.1f ps, shift hold %.1f ps)" [$source getName] $lead $in_setup $out_hold \
+                [expr {$out_shift - $lead_fast}]]
+            continue
+        }
+        foreach end $ends {
+            set key [get_full_name $end]
+            if {[dict exists $shift_slack $key]} {
+                dict set shift_slack $key [expr {[dict get $shift_slack $key] - $lead_fast}]
+            }
+        }
+        dict set touched_nets [$leaf getName] 1
+        dict set touched_nets [$parent getName] 1
+        puts [format "eco: %s at %.1f ps launched %.1f ps earlier at SS (%.1f ps at FF) from %s" $endpoint $slack \
+            $lead $lead_fast [$parent getName]]
+        incr launched
+        continue
+    }
+    foreach term [$cell getITerms] {
+        if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} {
+            [$term getNet] setSigType CLOCK
+        }
+    }
+    foreach in $inputs {
+        set key [get_full_name $in]
+        if {[dict exists $shift_slack $key]} { dict set shift_slack $key [expr {[dict get $shift_slack $key] - $fast}] }
+    }
+    puts [format "eco: %s at %.1f ps clocked %.1f ps later at SS (%.1f ps at FF) by %s" $endpoint $slack $slow $fast \
+        [$cell getName]]
+    incr skewed
+}
+puts "eco: $skewed registers clocked later and $launched launched earlier for setup"
+if {$skewed || $launched} {
+    eco_commit
+    eco_extract
+    eco_slacks "after the later clocks, extracted"
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 12 -sort_by_slack] {
+        puts [format "eco: %.1f ps at %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+}
+report_checks -path_delay max -slack_max 0 -group_path_count 12 -fields {fanout cap slew} -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -violators
 
 # Fill the rows again and save
 filler_placement $::env(ECO_FILL_CELLS)

@@ -198,3 +198,37 @@ export ECO_SHIFT_HOLD_MARGIN = 5
 export ECO_SHIFT_PADS_MAX  = 4
 export ECO_SHIFT_PAD_FAST  = 10
 export ECO_SHIFT_PAD_SLOW  = 35
+# The shift session also lists the endpoints within ECO_SHIFT_LIST_MARGIN ps of hold, which setup recovery keeps
+export ECO_SHIFT_LIST_MARGIN = 80
+# Port registers clocked more than ECO_PORT_LATE ps after their clock's mean at SS (in the session's derated
+# arrivals, about 7% above sign-off's) take their clock one stage higher; sign-off allows 32 ps
+export ECO_PORT_LATE       = 28
+# Register clock pins above ECO_CLOCK_SLEW ps of slew at SS get an ECO_CLOCK_BUFFER beside them (sign-off allows
+# 60 ps at TT; the clock gates' pins reach about 78 ps at SS and pass at TT)
+export ECO_CLOCK_SLEW      = 90
+export ECO_CLOCK_BUFFER    = BUFx6f_ASAP7_75t_SL
+# Setup recovery: up to ECO_SETUP_ROUNDS rounds of taking delay off the paths within ECO_RECOVER_MARGIN ps of
+# setup, each routed and extracted; sign-off read up to 6 ps less than this extraction on the partitions' long
+# nets (run top_s6a), so recovery works to a wider margin than the other steps;
+# a merged net spans at most ECO_MERGE_UM um (ECO_STACK_UM um behind a gate), and a removal counts
+# ECO_MERGE_CREDIT of the buffer's delay
+export ECO_SETUP_ROUNDS    = 3
+export ECO_RECOVER_MARGIN  = 10
+export ECO_MERGE_UM        = 60
+export ECO_MERGE_CREDIT    = 0.5
+export ECO_STACK_UM        = 5
+export ECO_GATE_DRIVE      = 4
+export ECO_SIDE_SLACK      = 10
+# Gates on a failing path may then swap to the ECO_SWAP_VT master of their footprint, counting ECO_SWAP_CREDIT of
+# their delay on the path and ECO_SWAP_CREDIT_FAST of their fast delay off hold
+export ECO_SWAP_VT         = SL
+export ECO_SWAP_CREDIT     = 0.15
+export ECO_SWAP_CREDIT_FAST = 0.35
+# The register at the end of a path is swapped too, counted at ECO_SWAP_SETUP ps, where its inputs keep
+# ECO_SWAP_HOLD ps of hold beyond the margin
+export ECO_SWAP_SETUP      = 20
+export ECO_SWAP_HOLD       = 3
+# Registers still below ECO_SKEW_BELOW ps of setup after the rounds may take their clock through one of
+# ECO_SKEW_CELLS beside them, the slowest that their own paths allow
+export ECO_SKEW_BELOW      = 4
+export ECO_SKEW_CELLS      = BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
