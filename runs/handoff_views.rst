@@ -136,3 +136,14 @@ partition's build folder (``ingress_port_slow.lib``, ``_typical`` and
 ``_fast``, written in func mode by the abstract stage). The hand-off adds the
 shift views and the SPEF. The views are built under ``build/handoff`` and
 are not committed.
+
+Build on the layouts of ``f49de34``
+-----------------------------------
+
+``make handoff`` was run again on the top routed at ``1798738`` and finished
+by the timing ECO of ``f49de34`` (run ``top_s6b``), with the partition routed
+at ``c07b33a``. Both levels read back with PASS. The top's netlist has
+161,449 instances, 19,611 scan flops and 8 partitions; its GDS holds the 8
+partitions, the 32 empty SRAM cells and 594,679 standard-cell instances of
+335 masters; each of its six Liberty views has 4,858 pins, and each SPEF
+leaves no loaded driver unannotated.

@@ -81,3 +81,6 @@ top_s5j,4c9b1ad,ingress_cluster,route,-48.5,-6500.9,33.3,,,,,trial not committed
 top_s5i,4c9b1ad,ingress_cluster,cts,,,,,,,,trial not committed: top_s5g with the chains in equal bands; stopped in the tree step where the first capture register of port 1 hung off the mapped tree
 top_s5l,4c9b1ad,ingress_cluster,route,-123.8,-18455.1,21.6,,,,,trial not committed: top_s5g with the partition drop two trunk stages ahead of the tap; settings into the partitions -82 ps; ECO extraction -52.5 ps on 176 endpoints
 top_s5k,1798738,ingress_cluster,final,-48.5,-6500.9,33.3,,0,,,committed state of top_s5g; ECO extraction -32.9 ps on 54 endpoints; 29012 hold buffers; flat func setup -33.2 ps at SS and hold met in both modes
+top_s6a,7b58711,ingress_cluster,final,,,,,0,,,trial not committed: ECO with repeater and hold-pad removal and SLVT swaps and later clocks on the routed database of top_s5k; ECO extraction -5.4 ps on 5 endpoints; sign-off slack -4.9 ps on 2 (u_lookup.eligible[5] and receive_prefix[439])
+top_s6b,f49de34,ingress_cluster,final,,,,,0,,,timing ECO with setup recovery to 10 ps on the routed database of top_s5k; ECO extraction -2.0 ps on 1 endpoint and hold +5.7 ps; sign-off slack setup +5.0 ps and hold +3.0 ps
+signoff_ingress_cluster_eco_setup,f49de34,ingress_cluster,signoff,5.0,0.0,3.0,,0,161449,21001,whole sign-off of top_s6b: SIGNOFF PASS with 29 checks; port skew 28.4 ps and clock-pin slew 49.5 ps at TT; IR 1.22% and 1.27%; mutants 96.7% and 95.0%
