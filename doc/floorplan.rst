@@ -306,13 +306,17 @@ The reasons for each choice are these:
   its Liberty table (31 against 49 ps at 5.76 fF), but the mux is kept by
   dont_touch in the RTL.
 
-On the routed and extracted layouts (top at ``1798738``, partition at
-``c07b33a``), ``make signoff-clocks`` measured core_clk at 666.6 ps and
-131.5 ps of skew across both levels at SS (460.8 ps and 90.0 ps at FF), the
-top's registers at 535.1 to 666.6 ps (the early egress capture registers at
-535.1 to 568.8 ps), the SRAMs at 575.5 to 647.0 ps, the partition registers
-at 634.4 to 659.4 ps, and cfg_clk at 790.9 ps. Without the egress capture
-registers the skew is 91.1 ps. The plan
+On the routed and extracted layouts (top routed at ``1798738`` and finished
+by the timing ECO of ``f49de34``, run ``top_s6b``; partition at
+``c07b33a``), ``make signoff-clocks`` measured core_clk at 670.4 ps and
+131.5 ps of skew across both levels at SS (464.5 ps and 90.1 ps at FF), the
+top's registers at 538.9 to 670.4 ps (the early egress capture registers at
+538.9 to 572.7 ps), the SRAMs at 579.2 to 650.7 ps, the partition registers
+at 638.0 to 663.0 ps, and cfg_clk at 793.0 ps. Without the egress capture
+registers the skew is 91.2 ps. Before the ECO's clock changes (late port
+registers one stage higher, a clock buffer at the divider, three registers
+clocked later for setup) the same script read 666.6 ps, 131.5 ps and
+790.9 ps on ``1798738``. The plan
 is not met. By the flow's estimate the partition pins arrive about
 100 ps after the plan, the trunk and drop being slower per um than the plan
 assumes, and the latest register at 758.9 ps, 109 ps over the cap. The
@@ -391,21 +395,54 @@ Timing ECO
 
 After routing, the ``eco`` stage of the top extracts the routed layout with the
 kit's rules and cut resistances, as sign-off does, loads both corners, and
-reads the functional constraints. At each egress capture register
-(``ECO_CAPTURE_PINS``) it takes a hold pad off while setup misses and hold
-keeps ``ECO_HOLD_MARGIN`` with the pad's fast delay gone, and puts up to
-``ECO_HOLD_PADS_MAX`` on while hold misses and setup can give
-``ECO_HOLD_CELL_DELAY``, counting each new pad at its own delay at both
-corners. The flow repairs hold in func mode alone, so a session ahead of
-it reads the shift constraints on the same extraction and lists every
-endpoint short of ``ECO_SHIFT_HOLD_MARGIN``. Each listed endpoint gets up to
-``ECO_SHIFT_PADS_MAX`` pads where its func setup can give them. The changed
-cells are legalized with the others held, their nets routed again, and the
-rows filled. The stage writes ``5_route.odb`` again from the route stage's
-database (``ECO_INPUT``), so it can be run again alone. It logs each capture
-register whose padding it cannot change, with both slacks and the pad's delay
-at both corners. Record "Top, registered egress pins, reset lines and the
-timing ECO" has its figures.
+reads the functional constraints. A session ahead of it reads the shift
+constraints on the same extraction, lists every endpoint short of
+``ECO_SHIFT_HOLD_MARGIN`` of hold in shift, and writes the shift hold of
+every endpoint within ``ECO_SHIFT_LIST_MARGIN`` for the later steps to keep.
+The stage writes ``5_route.odb`` again from the route stage's database
+(``ECO_INPUT``), so it can be run again alone, and logs every change with
+the figures that decided it. Its steps, in order:
+
+* Egress capture padding. At each egress capture register
+  (``ECO_CAPTURE_PINS``) a hold pad comes off while setup misses and hold
+  keeps ``ECO_HOLD_MARGIN`` with the pad's fast delay gone, and up to
+  ``ECO_HOLD_PADS_MAX`` go on while hold misses and setup can give
+  ``ECO_HOLD_CELL_DELAY``, each counted at its own delay at both corners.
+* Shift hold. Each listed endpoint gets up to ``ECO_SHIFT_PADS_MAX`` pads
+  where its func setup can give them.
+* Late port registers. The port budgets count from the mean clock arrival at
+  the port registers of each clock. A port register clocked more than
+  ``ECO_PORT_LATE`` ps after that mean (in the session's derated arrivals)
+  takes its clock from the net ahead of its leaf buffer where that brings it
+  nearer the mean. The egress capture registers, early on purpose, count in
+  neither the mean nor the moves.
+* Clock-pin slew. A register clock pin above ``ECO_CLOCK_SLEW`` ps of slew at
+  SS gets an ``ECO_CLOCK_BUFFER`` beside it. This serves the cfg_clk divider,
+  which hangs on a trunk stage through a long branch.
+* Setup recovery, up to ``ECO_SETUP_ROUNDS`` rounds, each legalized, routed
+  and extracted again. On each path that misses ``ECO_SETUP_MARGIN``, a
+  buffer comes off where it drives one load, its driver drives it alone (or
+  is of drive ``ECO_GATE_DRIVE`` or more and its other loads have
+  ``ECO_SIDE_SLACK`` ps beyond the margin), the merged net spans at most
+  ``ECO_MERGE_UM`` um (``ECO_STACK_UM`` behind a weaker gate), and hold keeps
+  its margin in func and in shift without the buffer's fast delay. Flow
+  repair leaves such buffers in chains on the long nets from the partitions'
+  pins, several of them stacked at the pin, and as hold pads on D pins that a
+  slow path shares with a short one. Gates on the path, the launching
+  register among them, then take the SLVT master of their footprint
+  (``ECO_SWAP_*``), which needs no new wiring, under the same hold test.
+* Later clocks. A register that still misses takes its clock through the
+  slowest of ``ECO_SKEW_CELLS`` beside it that its output paths and its
+  inputs' hold in both modes allow, or else the register that launches its
+  path takes its clock one stage higher where its own paths allow.
+
+Three further moves were tried in trials of this stage and left out, each for
+what it did (record "Top, setup recovery in the timing ECO"): taking off
+buffers that drive several loads or that a weak gate drives over more than
+a few um (the paths behind them lost more than the buffer took), stronger
+drives (larger cells moved away and loaded the gate ahead), and moving a
+register to a later leaf nearby (the leaf's wire made it later than its
+buffer's arrival told, and its outputs missed by up to 17 ps).
 
 Power grid
 ----------

@@ -67,8 +67,9 @@ Clocks
      - 1,280 ps
 
 The insertion below was measured by ``make signoff-clocks`` on flat timing
-of both levels with extracted parasitics: the top routed at ``1798738`` (run
-``top_s5k``) and the partition routed at ``c07b33a``. The rx_clk rows are the
+of both levels with extracted parasitics: the top routed at ``1798738`` and
+finished by the timing ECO of ``f49de34`` (run ``top_s6b``) and the partition
+routed at ``c07b33a``. The rx_clk rows are the
 late clock arrival of the lane capture paths of the same session.
 
 .. list-table::
@@ -80,18 +81,18 @@ late clock arrival of the lane capture paths of the same session.
      - FF
    * - ``core_clk``, insertion
      - 650 ps
-     - 666.6 ps (top flops 535.1 to 666.6, SRAMs 575.5 to 647.0, partition
-       registers 634.4 to 659.4)
-     - 460.8 ps
+     - 670.4 ps (top flops 538.9 to 670.4, SRAMs 579.2 to 650.7, partition
+       registers 638.0 to 663.0)
+     - 464.5 ps
    * - ``core_clk``, skew across both levels
      - 120 ps
-     - 131.5 ps; 91.1 ps without the 96 egress capture registers, which are
+     - 131.5 ps; 91.2 ps without the 96 egress capture registers, which are
        clocked early on purpose
-     - 90.0 ps
+     - 90.1 ps
    * - ``cfg_clk``, insertion (773 sinks)
      - 765 ps
-     - 790.9 ps
-     - 510.1 ps
+     - 793.0 ps
+     - 514.7 ps
    * - ``rx_clk{p}``, insertion to the capture flops
      - 380 ps
      - 214.9 ps
@@ -101,7 +102,7 @@ late clock arrival of the lane capture paths of the same session.
      - 2.7 ps
      - 3.0 ps
 
-core_clk misses its cap by 16.6 ps and cfg_clk by 25.9 ps at SS. Until the
+core_clk misses its cap by 20.4 ps and cfg_clk by 28.0 ps at SS. Until the
 block is signed off, balance your clocks against its delivered timing models
 rather than against the targets.
 
@@ -235,8 +236,9 @@ things that your crossbar sees (:doc:`interface`, Egress):
   ``eg{p}_rd_ready`` falls only while taken requests wait.
 
 The egress capture registers meet setup and hold in the whole sign-off of
-the layout routed at ``1798738``. That run still finds other setup misses (see the
-open items).
+the layout routed at ``1798738`` and finished by the timing ECO of
+``f49de34``, which passes (record "Top, whole sign-off after the setup
+recovery").
 
 Resets
 ------
@@ -294,17 +296,17 @@ flops it crosses once, through a lockup latch.
      - Run
    * - flops a chain
      - 3,931 to 4,810, not balanced
-     - ``make ingress_cluster.scan`` trace, layout of ``1798738``
+     - ``make ingress_cluster.scan`` trace, layouts of ``1798738`` and ``f49de34``
    * - scan flops in a partition
      - 14,927 on four chains
      - hand-off views, test build
    * - scan flops of the top
      - 19,611
-     - ``make ingress_cluster.scan``, layout of ``1798738``
+     - ``make ingress_cluster.scan``, layouts of ``1798738`` and ``f49de34``
 
 The chains are uneven because the top's own flops join the chain of the
 nearest partition, and the lookup engine sits at the centre. All 32 chains
-shift a pattern through on the final netlist of ``1798738``.
+shift a pattern through on the final netlists of ``1798738`` and ``f49de34``.
 
 Power
 -----
@@ -327,26 +329,28 @@ those pins comes on top of it.
      - Value
      - Run
    * - static drop, partition
-     - 0.46% on VDD and VSS
-     - ``signoff_ingress_port_pass``, layout of ``2bef0f0``
+     - 0.47%
+     - ``signoff_ingress_port_shift_clock``, layout of ``c07b33a``
    * - static drop, top
-     - 1.27% on VDD, 1.38% on VSS
-     - ``signoff_ingress_cluster_whole`` (run ``top_t7``), layout of
-       ``6ad086d``
+     - 1.22% on VDD, 1.27% on VSS
+     - ``signoff_ingress_cluster_eco_setup`` (run ``top_s6b``), layout of
+       ``f49de34``
    * - SRAM power taken for the drop analysis
      - 1.8 mW for each 256x256, 1.1 mW for each 256x128, 46.4 mW for the 32
      - the specification's, in ``signoff/ingress_cluster.limits.toml``
-   * - power on the bench's workload, top
-     - 427.2 mW
-     - ``signoff_ingress_cluster_whole`` (run ``top_t7``), layout of
-       ``6ad086d``
+   * - power on the bench's workload, top, at TT
+     - 430.2 mW: 347.4 mW in macros (the eight partitions at 20.19 mW each
+       and the 32 SRAMs by their Liberty), 82.8 mW in the top's own cells
+     - ``signoff_ingress_cluster_eco_setup`` (run ``top_s6b``), layout of
+       ``f49de34``
    * - power on the bench's workload, partition
-     - 20.3 mW
-     - ``signoff_ingress_port_pass``, layout of ``2bef0f0``
+     - 20.19 mW
+     - the partition's whole run on the GDS that the top merges
+       (``build/signoff/port_s5``), layout of ``c07b33a``
 
 Sign-off computes power on the final netlist with its parasitics, from a
-simulated workload at the 640 ps period. The record of ``top_t7`` does not
-split the 427.2 mW between the levels.
+simulated workload at the 640 ps period, without glitch power. It counts
+each partition at the power of its own run.
 
 Hand-off views
 --------------
@@ -379,8 +383,9 @@ then reads each view back once and writes ``readback.rpt``:
 The per-lane capture-budget report at SS and FF comes from
 ``make signoff-lanes``, after ``make signoff-flat``, and is committed as
 ``runs/lane_budget.rpt``. The views of the final layouts (partition routed at
-``c07b33a``, top at ``1798738``) were built and read back with a pass at both
-levels (``make handoff``).
+``c07b33a``, top routed at ``1798738`` and finished by the timing ECO of
+``f49de34``) were built and read back with a pass at both levels
+(``make handoff``).
 
 The top's sign-off and its flow do not use these views. They take the
 partition's LEF, its GDS and its slow, typical and fast Liberty from the
@@ -390,30 +395,26 @@ models leave the partitions' lane pins without a clock.
 Not signed off
 --------------
 
-The partition signs off (``signoff_ingress_port_shift_clock``, SIGNOFF PASS
-on the layout of ``c07b33a``). The top does not sign off. As of the commit
-that last changed this page, these items stand open, each in
-``signoff/pending`` and in :doc:`release`:
+Both levels pass their whole sign-off: the partition
+(``signoff_ingress_port_shift_clock``, SIGNOFF PASS on the layout of
+``c07b33a``) and the top (``signoff_ingress_cluster_eco_setup``, SIGNOFF PASS
+on the layout of ``f49de34``). The project's own checks leave these items
+open, each in ``signoff/pending`` and in :doc:`release`:
 
-* Top setup at SS: -33.6 ps on 37 endpoints, partition outputs into the
-  descriptor skid buffers and into the lookup engine (run ``top_s5k``,
-  layout of ``1798738``). Hold is met in both modes at every corner.
-* Flat timing across both levels: func setup -33.2 ps at SS on the same paths
-  (``make signoff-flat``, layouts of ``1798738`` and ``c07b33a``).
-* core_clk insertion 666.6 ps against 650 ps and skew 131.5 ps against 120 ps
-  (91.1 ps without the early egress capture registers), and cfg_clk 790.9 ps
+* Flat timing across both levels: func setup -23.4 ps at SS, worst on the
+  egress capture registers (``make signoff-flat``, layouts of ``f49de34`` and
+  ``c07b33a``). The flat session counts the top's port budgets from the
+  register nearest the mean over both levels' registers, later than the
+  top's own session does, where these paths pass. Hold is met in both modes.
+* core_clk insertion 670.4 ps against 650 ps and skew 131.5 ps against 120 ps
+  (91.2 ps without the early egress capture registers), and cfg_clk 793.0 ps
   against 765 ps, at SS (``make signoff-clocks``, same layouts).
-* Flow estimates after the ECO at ``1798738``: func setup -48.5 ps at SS; 16
-  unconstrained endpoints in func and 2,101 in shift (the partitions' lane
-  pins).
+* Flow estimates after the ECO at ``f49de34``: func setup -43.6 ps at SS on
+  global-route parasitics; 16 unconstrained endpoints in func and 2,101 in
+  shift (the partitions' lane pins).
 * Scan: the 32 chains hold 3,931 to 4,810 flops and are not balanced, and the
   step from a partition's ``scan_out`` into the top's flops has no lockup
   latch.
-* Top clocks: one egress output register 33.5 ps from the mean against 32 ps
-  at SS, and 105.6 ps of clock slew at TT on the cfg_clk divider's clock pin
-  (whole sign-off of ``1798738``, SIGNOFF FAIL with slack and clocks open;
-  its levels check passes once the partition's run on the same GDS is
-  there).
 
 What you must keep
 ------------------

@@ -1,14 +1,13 @@
 Release 1.0
 ===========
 
-Release 1.0 of the ingress cluster is the design at commit ``1798738``: the
+Release 1.0 of the ingress cluster is the design at commit ``f49de34``: the
 RTL, constraints and flow that built both final layouts. Later commits up to
-the one that brings in this note add records, documents and the project's own
-clock script only. It replaces the candidate at ``569b8a8``, whose top left
-more open. It is not signed off: the partition passes its whole sign-off, and
-the top leaves the items below open. Because items stay open,
-``signoff run --release`` was not run on either level, since it fails on any
-open item.
+the one that brings in this note add records and documents only. It replaces
+the candidate at ``1798738``, whose top did not sign off. Both levels pass
+their whole sign-off. The release is not signed off as a whole: the
+project's own scripts leave the items below open, so ``signoff run
+--release``, which fails on any open item, was not run on either level.
 
 Sign-off runs
 -------------
@@ -26,18 +25,19 @@ Sign-off runs
        again on the GDS that the top merges (``build/signoff/port_s5``)
      - SIGNOFF PASS, 27 checks passed, both times
    * - ``ingress_cluster``
-     - routed at ``1798738`` (run ``top_s5k``)
-     - ``signoff_ingress_cluster_capture_offset``
-       (``build/signoff/ingress_cluster``)
-     - SIGNOFF FAIL: 26 checks passed, slack and clocks open, levels failed
-       (record "Top, whole sign-off with the egress capture registers
-       clocked ahead"); levels passes when run again alone after the
-       partition's run on the same GDS
+     - routed at ``1798738``, finished by the timing ECO of ``f49de34`` (run
+       ``top_s6b``)
+     - ``signoff_ingress_cluster_eco_setup`` (``build/signoff/ingress_cluster``)
+     - SIGNOFF PASS, 29 checks passed, the partition's levels check among
+       them (record "Top, whole sign-off after the setup recovery")
 
 The project's own checks ran on the same layouts (``make signoff-scripts``):
 the per-lane capture budget, the SLVT share and utilization pass, and flat
-timing and the clock report fail (see below). The hand-off views of both
-levels were built from the final layouts and read back with PASS.
+timing and the clock report fail (see below). The scan shift simulation
+passes through all 32 chains of the final netlist, whose lengths are not
+balanced. The hand-off views of both levels were built from the final
+layouts and read back with PASS (record "Hand-off views, test build", last
+section).
 
 Open items
 ----------
@@ -50,33 +50,31 @@ Each item stands in ``signoff/pending`` with its figure.
    * - Item
      - Figure
      - Run
-   * - Top setup at SS
-     - -33.6 ps on 37 endpoints: partition outputs into the descriptor skid
-       buffers and into the lookup engine's receive registers
-     - ``top_s5k``
-   * - Top clocks
-     - one egress output register 33.5 ps from the mean against 32 ps at
-       SS; clock-pin slew 105.6 ps against 60 ps at TT on the cfg_clk
-       divider
-     - ``top_s5k``
    * - Flat timing across both levels
-     - func setup -33.2 ps at SS, on the same paths; hold met in both modes
-     - ``make signoff-flat`` on ``1798738`` and ``c07b33a``
+     - func setup -23.4 ps at SS, worst on the egress capture registers,
+       whose port budget the flat session counts from a reference later
+       than the top's own; hold met in both modes
+     - ``make signoff-flat`` on ``f49de34`` and ``c07b33a``
    * - core_clk insertion and skew across both levels
-     - 666.6 ps against 650 ps at SS; skew 131.5 ps against 120 ps, 91.1 ps
+     - 670.4 ps against 650 ps at SS; skew 131.5 ps against 120 ps, 91.2 ps
        without the egress capture registers clocked early on purpose
      - ``make signoff-clocks``, same layouts
    * - cfg_clk insertion
-     - 790.9 ps against 765 ps at SS
+     - 793.0 ps against 765 ps at SS
      - same run
    * - Scan chain balance
      - 3,931 to 4,810 flops in the top's 32 chains
-     - ``make ingress_cluster.scan`` on ``1798738``, where every chain
+     - ``make ingress_cluster.scan`` on ``f49de34``, where every chain
        shifts a pattern through
    * - Flow estimates
-     - setup -48.5 ps at SS after the ECO; 16 unconstrained endpoints in
-       func and 2,101 in shift
-     - ``top_s5k``
+     - setup -43.6 ps at SS after the ECO on global-route parasitics (the
+       ECO's extraction reads -2.0 ps, sign-off +5.0 ps); 16 unconstrained
+       endpoints in func and 2,101 in shift
+     - ``make ingress_cluster.check`` on ``f49de34``
+
+``make signoff`` from a clean checkout with an empty ``build/`` has not been
+run for this release; the layouts were built stage by stage from the
+committed files.
 
 The records in ``runs/`` give the causes and the next steps, and the design
 review (rows C1 to C8, E1 to E4, F14, F15, M1 to M3) the findings behind

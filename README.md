@@ -11,21 +11,22 @@ holds the route lookup and insertion, the AXI4-Lite slave and all 32 SRAMs.
 
 ![Routed top level: the eight partitions in the north row, the route SRAMs in the middle band and the packet SRAMs along the south edge](runs/ingress_cluster_route.png)
 
-**The design is not signed off.** The partition signs off: its whole run on
-the layout built at `c07b33a` (record `signoff_ingress_port_shift_clock`)
-ends in SIGNOFF PASS. The top is routed at full size; its whole sign-off on
-the layout of `1798738` (run `top_s5k`, record
-`signoff_ingress_cluster_capture_offset`) finished every check for the first
-time and ends in SIGNOFF FAIL: 26 checks pass, among them DRC, LVS, IR drop,
-mutants and gate-level simulation, slack and clocks stay open, and the levels
-check failed because the partition's GDS was written again after its own run.
-The partition's whole run, made again on that GDS, passes, and the levels
-check then passes alone.
-Setup misses by up to 33.6 ps at SS on 37 endpoints, all of them partition
-outputs that cross the band to the descriptor skid buffers and the lookup
-engine; hold is met in both modes at every corner. Every open item stands in
-`signoff/pending` with its figure, and the release note (`doc/release.rst`)
-lists them.
+**Both levels sign off.** The partition's whole run on the layout built at
+`c07b33a` ends in SIGNOFF PASS (record `signoff_ingress_port_shift_clock`,
+run again on the GDS that the top merges, `build/signoff/port_s5`). The
+top's whole run on the layout routed at `1798738` and finished by the timing
+ECO of `f49de34` (run `top_s6b`, record `signoff_ingress_cluster_eco_setup`)
+ends in SIGNOFF PASS with 29 checks, among them DRC, LVS, slack, clocks, IR
+drop, mutants, equivalence, gate-level simulation and the levels check of
+the partition. Setup is met by 5.0 ps at SS and hold by 3.0 ps (shift, FF).
+
+The release is not signed off as a whole, since the project's own scripts
+still miss four targets: flat timing across both levels (func setup
+-23.4 ps at SS on the egress capture registers, which the top's sign-off
+passes), core_clk insertion and skew and cfg_clk insertion across both
+levels, and the balance of the top's scan chains. Each stands in
+`signoff/pending` with its figure and cause, and the release note
+(`doc/release.rst`) lists them. `signoff run --release` was not run.
 
 RTL freeze is declared at commit `29780d4`. Since then the RTL has changed
 three times, each for a recorded cause: the partition's assertions wait for
@@ -43,24 +44,24 @@ figures are the flow's own estimates. Commits and runs are named in
 
 | Target | Limit | Partition (`ingress_port`) | Top (`ingress_cluster`) |
 |---|---|---|---|
-| Period, core_clk | 640 ps | met: setup +35.0 ps, hold +11.3 ps over both modes and corners (sign-off, `signoff_ingress_port_shift_clock`, `c07b33a`) | setup -33.6 ps at SS on 37 endpoints; hold met in func and shift at every corner, +2.1 ps (sign-off, `top_s5k`, `1798738`): missed |
-| Flat timing across both levels | setup and hold met | | func setup -33.2 ps at SS; func hold +27.1 / +11.5 ps, shift hold +34.3 / +13.5 ps at SS / FF (`make signoff-flat`, layouts of `1798738` and `c07b33a`): missed |
-| Cells | about 37,000 / 32,000 of its own | 33,717 synthesized, 45,997 routed (`signoff_ingress_port_shift_clock`) | 70,426 synthesized; 161,524 placed with the partitions and SRAMs, 29,012 of them hold buffers (sign-off, `top_s5k`, `1798738`) |
+| Period, core_clk | 640 ps | met: setup +35.0 ps, hold +11.3 ps over both modes and corners (sign-off, `signoff_ingress_port_shift_clock`, `c07b33a`) | met: setup +5.0 ps at SS; hold +5.5 ps in func and +3.0 ps in shift, at FF (sign-off, `top_s6b`, `f49de34`) |
+| Flat timing across both levels | setup and hold met | | func setup -23.4 ps at SS, worst on the egress capture registers, whose port budget the flat session counts from a later reference than the top's; func hold +27.1 / +7.5 ps, shift hold +34.3 / +7.5 ps at SS / FF (`make signoff-flat`, layouts of `f49de34` and `c07b33a`): missed |
+| Cells | about 37,000 / 32,000 of its own | 33,717 synthesized, 45,997 routed (`signoff_ingress_port_shift_clock`) | 70,426 synthesized; 161,449 placed with the partitions and SRAMs, 28,625 of them named as hold buffers (sign-off and DEF, `top_s6b`, `f49de34`) |
 | `DESKEW_DEPTH` | 4 to 20 | 8 (placed count nearest 37,000) | |
 | Line rate, 128-byte packets | 99.5% or more | 99.96% (bench `test=workload`, sign-off bench check) | same bench |
-| core_clk insertion and skew | 650 ps, 120 ps across both levels | 229 ps of latency (sign-off, `signoff_ingress_port_shift_clock`) | 666.6 ps, skew 131.5 ps at SS (91.1 ps without the 96 egress capture registers clocked early on purpose); 460.8 ps and 90.0 ps at FF (`make signoff-clocks`, same layouts): missed |
-| cfg_clk insertion | 765 ps or less | | 790.9 ps at SS, 510.1 ps at FF (same run): missed |
+| core_clk insertion and skew | 650 ps, 120 ps across both levels | 229 ps of latency (sign-off, `signoff_ingress_port_shift_clock`) | 670.4 ps, skew 131.5 ps at SS (91.2 ps without the 96 egress capture registers clocked early on purpose); 464.5 ps and 90.1 ps at FF (`make signoff-clocks`, same layouts): missed |
+| cfg_clk insertion | 765 ps or less | | 793.0 ps at SS, 514.7 ps at FF (same run): missed |
 | rx_clk insertion / skew | 380 ps / 60 ps a port | | 214.9 ps, skew 2.7 ps at SS; 135.3 ps and 3.0 ps at FF (same run): met |
-| Per-lane capture budget | 40 ps in a lane, 80 ps across a port | | worst lane 32.6 ps, worst port 32.6 ps at SS (`runs/lane_budget.rpt`, `1798738`): met |
+| Per-lane capture budget | 40 ps in a lane, 80 ps across a port | | worst lane 32.6 ps, worst port 32.6 ps at SS (`runs/lane_budget.rpt`, `f49de34`): met |
 | SLVT share | 32% or less | 8.7% | 21.0% of the top's own cells, 12.4% over the cluster (`make signoff-slvt`, same layouts): met |
-| Utilization | 68% / 62% | 67.9% (sign-off) | 62.9% (`make signoff-utilization`, `1798738`): met |
+| Utilization | 68% / 62% | 67.9% (sign-off) | 62.9% (`make signoff-utilization`, `f49de34`): met |
 | Die area at RTL freeze | 14,100 / 322,800 um2 | 14,086.7 um2 (sign-off goals check) | 322,737 um2 |
 | Channels between partitions | 12 um or less | | 4.32 um |
-| Static IR drop | 0.75% / 1.75% per rail | 0.47% (sign-off) | 1.22% on VDD, 1.27% on VSS (sign-off, `top_s5k`): met |
-| Routing | M1-M6 / M1-M7, no markers | 0 markers, DRC and LVS pass (sign-off) | 0 router markers; routing, DRC and LVS pass (sign-off, `top_s5k`): met |
-| Coverage | 90% lines and branches | 100% lines and branches (sign-off) | 99.9% lines, 99.5% branches (sign-off, `top_s5k`): met |
-| Mutants | 26 of 30, 14 of 20 in control | all caught (100% and 100%, sign-off) | 96.7% and 95.0% caught (sign-off, `top_s5k`): met |
-| Scan chains | lengths within 1% | 4 chains | 32 chains of 3,931 to 4,810 flops, each shifting a pattern through (`make ingress_cluster.scan`, `1798738`): not balanced |
+| Static IR drop | 0.75% / 1.75% per rail | 0.47% (sign-off) | 1.22% on VDD, 1.27% on VSS (sign-off, `top_s6b`): met |
+| Routing | M1-M6 / M1-M7, no markers | 0 markers, DRC and LVS pass (sign-off) | 0 router markers; routing, DRC and LVS pass (sign-off, `top_s6b`): met |
+| Coverage | 90% lines and branches | 100% lines and branches (sign-off) | 99.9% lines, 99.5% branches (sign-off, `top_s6b`): met |
+| Mutants | 26 of 30, 14 of 20 in control | all caught (100% and 100%, sign-off) | 96.7% and 95.0% caught (sign-off, `top_s6b`): met |
+| Scan chains | lengths within 1% | 4 chains | 32 chains of 3,931 to 4,810 flops, each shifting a pattern through (`make ingress_cluster.scan`, `f49de34`): not balanced |
 
 The partition's die is 92.016 x 153.09 um (14,086.7 um2, run
 `signoff_ingress_port_shift_clock`). The top's die is 812.592 x 397.17 um
@@ -120,38 +121,33 @@ clock-pin slew script is needed.
 
 ## What is open
 
-- Top setup at SS: 37 endpoints miss by up to 33.6 ps, all partition outputs
-  that cross the band through chains of small repeaters, into the descriptor
-  skid buffers (`u_channel{p}.u_desc_skid`) and into the lookup engine's
-  receive registers of ports 5 to 7. The skid buffers are meant to stand in a
-  strip under their partition, but the scan swap drops them from that region.
-  Holding them there again changed the placement, and after routing the tree
-  builder's registers then spread by over 100 ps (record
-  `top_route_capture_offset`), so the fix waits for a tree that is robust to
-  placement.
-- Egress inputs: each port's capture registers are clocked 50 to 90 ps ahead
-  of the tree's mean on purpose, since at the mean the derates on the two
-  clock paths leave setup at SS and hold at FF no window. Sign-off lists them
-  as registers clocked apart for pin timing; they pass. They also set the
-  core_clk skew across both levels to 131.5 ps (91.1 ps without them).
-- Clocks across both levels: core_clk insertion 666.6 ps against 650 ps, and
-  cfg_clk 790.9 ps against 765 ps, at SS.
-- Flat timing: func setup -33.2 ps at SS, the same paths as above.
+- Flat timing: func setup -23.4 ps at SS (total -1,160 ps), worst on the
+  egress capture registers. In the flat session the top's port budgets count
+  from the register nearest the mean over both levels' registers, 94,432 of
+  the 113,318 core_clk sinks being partition registers at 638 to 663 ps, so
+  the reference (`u_lookup.read_lid[66]`, 669.8 ps) is later than in the
+  top's own session, where sign-off passes these paths. Hold is met in both
+  modes.
+- Clocks across both levels: core_clk insertion 670.4 ps against 650 ps and
+  skew 131.5 ps against 120 ps, and cfg_clk 793.0 ps against 765 ps, at SS.
+  The 96 egress capture registers are clocked 50 to 90 ps ahead of the mean
+  on purpose (sign-off lists them as registers clocked apart for pin timing;
+  they pass) and set the skew; without them it is 91.2 ps.
 - Scan: the top's 32 chains hold 3,931 to 4,810 flops, since the top's own
   flops join the chain of the nearest partition; all shift a pattern through.
-  Chains in equal bands (612 or 613 top flops each) change the placement, with
-  the same effect on the tree as above.
-- Levels: the partition's GDS was written again by a rebuild after its
-  sign-off, so the top's whole run failed its levels check. The partition's
-  whole sign-off was run again on this GDS (`build/signoff/port_s5`, SIGNOFF
-  PASS, same figures), and the top's levels check, run again alone, then
-  passes.
-- Shift views: the partition's timing views are written in func mode, and
-  sign-off takes one view a corner, so in shift the flow leaves 2,101
-  partition lane pins unclocked.
+  Chains in equal bands (612 or 613 top flops each) changed the placement,
+  after which the tree builder's registers spread by over 100 ps after
+  routing (record `top_route_capture_offset`).
+- Flow estimates: the flow's own timing on global-route parasitics reads func
+  setup -43.6 ps at SS after the ECO, where the ECO's extraction reads
+  -2.0 ps and sign-off +5.0 ps; 2,101 partition lane pins are unclocked in
+  shift, since the partition's timing views are written in func mode and
+  sign-off takes one view a corner.
 - One mutant that no bench run catches, the event counters' carry into byte
   2, needs 65,536 drops on one counter; the design review (row M1) gives the
   numbers. Two others are equivalent under legal use (rows M2 and M3).
+- `make signoff` from a clean checkout with an empty `build/` was not run;
+  the layouts were built stage by stage from the committed files.
 
 ## Documents
 
