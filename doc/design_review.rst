@@ -132,7 +132,9 @@ R9 to R13 have layout runs now, and none of them has been through sign-off.
      - "Port partition, capture branch and chain order": with the branch,
        func hold at SS went from -143.9 to 29.9 ps and WNS from -115.1 to
        -10.7 ps. The capture latency and its spread within a lane were not
-       measured, and the per-lane capture-budget report has not been run
+       measured then; on the final layouts the per-lane capture-budget
+       report gives 32.6 ps within a lane and across a port at SS
+       (``runs/lane_budget.rpt``, ``f49de34``)
    * - R13
      - The farthest core_clk sink is about 1,075 um from the corner, which
        leaves about 55 ps of the 650 ps cap.

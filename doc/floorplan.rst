@@ -386,9 +386,12 @@ side. It must also stay within 20 ps of the lane's other capture flops, half
 the 40 ps lane budget, and the port's lanes within the 80 ps port budget. The
 capture branch is held to the 380 ps insertion cap and 60 ps skew. The
 branch is built and meets hold at SS (record "Port partition, capture branch
-and chain order"), but the capture latency, its spread within each lane and
-the rx skew have not been measured, and the per-lane capture-budget report
-has not been run.
+and chain order"). On the final layouts (top at ``f49de34``, partition at
+``c07b33a``), ``make signoff-clocks`` puts rx_clk at 214.9 ps of insertion
+and 2.7 ps of skew in a port at SS (135.3 ps and 3.0 ps at FF), and the
+per-lane capture-budget report (``runs/lane_budget.rpt``) gives a worst
+spread of 32.6 ps within a lane and 32.6 ps across a port at SS, against
+40 ps and 80 ps.
 
 Timing ECO
 ----------
