@@ -117,3 +117,26 @@ Sign-off of the layout of ``f49de34``, ``signoff run --only slack``
 so setup and hold are met in both modes at every corner, and the row was
 removed. The whole sign-off of this layout is recorded in "Top, whole
 sign-off after the setup recovery".
+
+Weaknesses of the stage
+-----------------------
+
+Found by reasoning and by the trials above; none is covered by a test of
+its own, and sign-off is what judged the result.
+
+* Between extractions the session times changed nets without their
+  parasitics, so a removal, a clock buffer's delay or a register's lead is
+  counted from a net without wires until the next round's extraction. The
+  credits (``ECO_MERGE_CREDIT``, ``ECO_SWAP_CREDIT``) and the rounds stand in
+  for that, and the trials of moving registers to other leaves show how far
+  it can be off (about 9 ps counted, over 17 ps lost).
+* The ECO's extraction and sign-off's differ by a few ps on some paths, in
+  both directions (``top_s6a``), which the 10 ps recovery margin covers on
+  this layout only.
+* A port register moved one stage higher adds its pin to a tree net whose
+  slew no step checks; sign-off's clock-pin slew (49.5 ps at TT) is the only
+  check of it.
+* The shift hold of each change is taken from the shift session's list,
+  which is read once before the func session and then lowered by each
+  change's fast delay; it is not measured again after the changes. Sign-off
+  reads shift hold at +3.0 ps at FF.
