@@ -26,6 +26,10 @@ signoff_corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(f
 SIGNOFF_LIBS_SS ?= $(strip $(call signoff_corner_libs,SS))
 SIGNOFF_LIBS_FF ?= $(strip $(call signoff_corner_libs,FF))
 
+# The partition's timing views, which the top's own session reads to pick its port budgets' reference registers
+SIGNOFF_PARTITION_LIB_SS ?= $(SIGNOFF_PARTITION_RESULTS)/ingress_port_slow.lib
+SIGNOFF_PARTITION_LIB_FF ?= $(SIGNOFF_PARTITION_RESULTS)/ingress_port_fast.lib
+
 # Modes, corners and limits, which a run may narrow or tighten
 FLAT_MODES    ?= func shift
 FLAT_CORNERS  ?= SS FF
@@ -52,6 +56,7 @@ signoff-flat: | build
 	TOP_NETLIST=$(SIGNOFF_TOP_NETLIST) TOP_SPEF=$(SIGNOFF_TOP_SPEF) TOP_SDC=$(SIGNOFF_TOP_SDC) \
 	PARTITION_NETLIST=$(SIGNOFF_PARTITION_NETLIST) PARTITION_SPEF=$(SIGNOFF_PARTITION_SPEF) \
 	PARTITION_SDC=$(SIGNOFF_PARTITION_SDC) FLAT_LIBS_SS="$(SIGNOFF_LIBS_SS)" FLAT_LIBS_FF="$(SIGNOFF_LIBS_FF)" \
+	FLAT_PARTITION_LIB_SS=$(SIGNOFF_PARTITION_LIB_SS) FLAT_PARTITION_LIB_FF=$(SIGNOFF_PARTITION_LIB_FF) \
 	$(PYTHON) scripts/signoff/flat_timing.py --out $(SIGNOFF_SCRIPTS_OUT)/flat \
 		--modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" $(FLAT_ARGS)
 

@@ -34,6 +34,7 @@ def main():
     args = parser.parse_args()
     needed = ["TOP_NETLIST", "PARTITION_NETLIST", "TOP_SPEF", "PARTITION_SPEF", "TOP_SDC", "PARTITION_SDC"]
     needed += [f"FLAT_LIBS_{corner}" for corner in args.corners.split()]
+    needed += [f"FLAT_PARTITION_LIB_{corner}" for corner in args.corners.split()]
     missing = [name for name in needed if not os.environ.get(name)]
     if missing:
         print(f"flat_timing: FAIL variables not set: {' '.join(missing)}")
@@ -56,6 +57,8 @@ def main():
     # Run a copy of the session script, which sta reads as it goes
     script = os.path.join(args.out, "flat_timing.tcl")
     shutil.copyfile(os.path.join(HERE, "flat_timing.tcl"), script)
+    reference_script = os.path.join(args.out, "flat_reference.tcl")
+    shutil.copyfile(os.path.join(HERE, "flat_reference.tcl"), reference_script)
 
     # Run one session for each mode and corner
     results = []
@@ -73,8 +76,27 @@ def main():
             for path in dumps:
                 if os.path.exists(path):
                     os.remove(path)
+            references = os.path.join(args.out, f"references_{tag}.txt")
+            if os.path.exists(references):
+                os.remove(references)
             environment.update(FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=args.out,
-                               FLAT_LIBS=os.environ[f"FLAT_LIBS_{corner}"])
+                               FLAT_LIBS=os.environ[f"FLAT_LIBS_{corner}"], FLAT_REFERENCES=references,
+                               FLAT_PARTITION_LIB=os.environ[f"FLAT_PARTITION_LIB_{corner}"])
+
+            # The registers that the top's own session counts its port budgets from
+            reference_log = os.path.join(args.out, f"reference_{tag}.log")
+            print(f"flat_timing: reference registers of the top alone, {mode} mode at {corner}, log {reference_log}",
+                  flush=True)
+            with open(reference_log, "w") as output:
+                code = subprocess.run(["sta", "-no_splash", "-exit", reference_script], env=environment,
+                                      stdout=output, stderr=subprocess.STDOUT).returncode
+            if code or not os.path.isfile(references):
+                failures.append(f"{tag}: reference session failed (exit {code}), see {reference_log}")
+                results.append((tag, None, (0.0, float("nan"))))
+                continue
+            for line in open(reference_log):
+                if line.startswith("reference: ") and " counts from " in line:
+                    print(f"  {line.rstrip()}", flush=True)
             print(f"flat_timing: {mode} mode at {corner}, log {log}", flush=True)
             start = time.time()
             with open(log, "w") as output:

@@ -78,9 +78,40 @@ if {$unannotated} {
 }
 
 # Read the top's constraints on the built tree
+# Each port budget counts from the register that the top's own session picks at this corner (written by
+# flat_reference.tcl), since over the flat netlist the helper's mean would take in every partition register.
+set ::flat_references {}
+set file [open $::env(FLAT_REFERENCES)]
+foreach line [split [string trim [read $file]] "\n"] {
+    if {[llength $line] != 2} {
+        puts "flat: FAIL unparsed reference line: $line"
+        exit 1
+    }
+    dict set ::flat_references {*}$line
+}
+close $file
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
+rename ::source ::__top_source
+proc ::source {args} {
+    uplevel 1 [linsert $args 0 ::__top_source]
+    if {[file tail [lindex $args end]] eq "sdc.tcl"} {
+        proc ::at_mean_arrival {clock} {
+            if {![dict exists $::flat_references $clock]} {
+                error "no reference register of the top's session for $clock"
+            }
+            set pin [get_pins -quiet [dict get $::flat_references $clock]]
+            if {$pin eq ""} {
+                error "reference register pin [dict get $::flat_references $clock] not found"
+            }
+            return [list -clock $clock -reference_pin $pin]
+        }
+    }
+}
 read_sdc $::env(TOP_SDC)
+rename ::source {}
+rename ::__top_source ::source
+puts "flat: port budgets count from [join [lmap {clock pin} $::flat_references {string cat $clock " " $pin}] {, }]"
 set_propagated_clock [all_clocks]
 puts "flat: top constraints read, clocks [lmap clock [all_clocks] {get_name $clock}]"
 
