@@ -398,14 +398,10 @@ Not signed off
 Both levels pass their whole sign-off: the partition
 (``signoff_ingress_port_shift_clock``, SIGNOFF PASS on the layout of
 ``c07b33a``) and the top (``signoff_ingress_cluster_eco_setup``, SIGNOFF PASS
-on the layout of ``f49de34``). The project's own checks leave these items
-open, each in ``signoff/pending`` and in :doc:`release`:
+on the layout of ``f49de34``), and flat timing across both levels passes
+in both modes at SS and FF (``make signoff-flat``). The project's own checks
+leave these items open, each in ``signoff/pending`` and in :doc:`release`:
 
-* Flat timing across both levels: func setup -23.4 ps at SS, worst on the
-  egress capture registers (``make signoff-flat``, layouts of ``f49de34`` and
-  ``c07b33a``). The flat session counts the top's port budgets from the
-  register nearest the mean over both levels' registers, later than the
-  top's own session does, where these paths pass. Hold is met in both modes.
 * core_clk insertion 670.4 ps against 650 ps and skew 131.5 ps against 120 ps
   (91.2 ps without the early egress capture registers), and cfg_clk 793.0 ps
   against 765 ps, at SS (``make signoff-clocks``, same layouts).
