@@ -3,7 +3,9 @@ Release 1.0
 
 Release 1.0 of the ingress cluster is the design at commit ``f49de34``: the
 RTL, constraints and flow that built both final layouts. Later commits up to
-the one that brings in this note add records and documents only. It replaces
+the one that brings in this note add records and documents, and one change
+to the project's own flat timing script (``f46303a``), which now counts the
+top's port budgets from the registers that the top's own session picks. It replaces
 the candidate at ``1798738``, whose top did not sign off. Both levels pass
 their whole sign-off. The release is not signed off as a whole: the
 project's own scripts leave the items below open, so ``signoff run
