@@ -24,8 +24,9 @@ Sign-off runs
    * - ``ingress_port``
      - routed at ``c07b33a``
      - ``signoff_ingress_port_shift_clock`` (``build/signoff/port_s4``), run
-       again on the GDS that the top merges (``build/signoff/port_s5``)
-     - SIGNOFF PASS, 27 checks passed, both times
+       again on each GDS that a rebuild wrote (``build/signoff/port_s5``,
+       ``build/signoff/port_s6``)
+     - SIGNOFF PASS, 27 checks passed, each time
    * - ``ingress_cluster``
      - routed at ``1798738``, finished by the timing ECO of ``f49de34`` (run
        ``top_s6b``)

@@ -62,3 +62,19 @@ short or rule violation.
 Not run: ``signoff run --release`` on either level, since the project's
 own scripts leave items open (flat timing, core_clk and cfg_clk insertion
 and skew, chain balance; see ``signoff/pending``).
+
+After this run, a dry run of CI in a clone (``.ci/run`` with an empty HOME,
+on ``77ad564``, which passed) rebuilt the partition from the same files at
+07:49, since its stage hashes no longer matched, and wrote its GDS again.
+The partition's whole sign-off was run on that GDS (``signoff run
+signoff/ingress_port.toml --record -j 10``, output ``build/signoff/port_s6``,
+08:03 to 08:43)::
+
+   SIGNOFF PASS ingress_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+with the same figures as before (setup +35.0 ps, hold +11.3 ps, IR drop
+0.47%, mutants 100% and 100%; ``runs/signoff.csv`` unchanged), and the top's
+levels check, run again alone (``--only levels``, output
+``build/signoff/top_s6_levels``), passes on it. Why the partition's hashes
+changed was not found: its synthesis inputs are the same files as when they
+were last written.

@@ -13,7 +13,8 @@ holds the route lookup and insertion, the AXI4-Lite slave and all 32 SRAMs.
 
 **Both levels sign off.** The partition's whole run on the layout built at
 `c07b33a` ends in SIGNOFF PASS (record `signoff_ingress_port_shift_clock`,
-run again on the GDS that the top merges, `build/signoff/port_s5`). The
+run again on each GDS that a rebuild wrote, `build/signoff/port_s5` and
+`build/signoff/port_s6`). The
 top's whole run on the layout routed at `1798738` and finished by the timing
 ECO of `f49de34` (run `top_s6b`, record `signoff_ingress_cluster_eco_setup`)
 ends in SIGNOFF PASS with 29 checks, among them DRC, LVS, slack, clocks, IR
