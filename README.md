@@ -141,6 +141,11 @@ clock-pin slew script is needed.
   numbers. Two others are equivalent under legal use (rows M2 and M3).
 - `make signoff` from a clean checkout with an empty `build/` was not run;
   the layouts were built stage by stage from the committed files.
+- A clone of the repository found the partition's synthesis inputs changed
+  although its files matched those that its stage hashes were written from,
+  and rebuilt it; the new GDS needed a partition run of its own before the
+  top's levels check passed again (record
+  `signoff_ingress_cluster_eco_setup`). The cause was not found.
 
 ## Documents
 
