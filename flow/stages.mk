@@ -54,12 +54,14 @@ previous_abstract  = final
 
 # Variables from the caller's environment are left out, and paths are hashed
 # relative to the checkout, so that a clone elsewhere reuses the same stages.
+# Files are concatenated in the order of their names relative to the checkout,
+# since the order of absolute names changes with the checkout's place.
 name_matches = $(if $(filter \%%%,$(2)),$(findstring $(subst %,,$(2)),$(1)),$(filter $(2),$(1)))
 stage_names = $(sort $(foreach name,$(.VARIABLES),$(if $(filter environment%,$(origin $(name))),,\
 	$(if $(strip $(foreach pattern,$(settings_$(1)),$(call name_matches,$(name),$(pattern)))),$(name)))))
 stage_settings = $(subst $(CURDIR)/,,$(foreach name,$(call stage_names,$(1)),$(name)=$($(name))))
 only_files = $(foreach file,$(1),$(if $(wildcard $(file)/.),,$(file)))
-stage_files = $(sort $(files_$(1)) $(call only_files,$(wildcard $(foreach name,$(call stage_names,$(1)),$($(name))))))
+stage_files = $(sort $(subst $(CURDIR)/,,$(files_$(1)) $(call only_files,$(wildcard $(foreach name,$(call stage_names,$(1)),$($(name)))))))
 
 .PHONY: $(stages) force
 $(stages): %: $(stamps)/%.done
