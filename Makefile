@@ -21,8 +21,7 @@ build:
 # One target for each stage of each level, as LEVEL.STAGE
 define level_rules
 $(1): $(1).abstract
-$(1).synth: | $(addsuffix .abstract,$($(1)_needs))
-$(addprefix $(1).,$(STEPS)): | build
+$(addprefix $(1).,$(STEPS)): | build $(addsuffix .abstract,$($(1)_needs))
 	@$$(MAKE) --no-print-directory -f flow/stages.mk LEVEL=$(1) $$(subst $(1).,,$$@)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
