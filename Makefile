@@ -21,7 +21,11 @@ build:
 # One target for each stage of each level, as LEVEL.STAGE
 define level_rules
 $(1): $(1).abstract
+# Synthesis runs in a make of its own first, so that the later stages' settings are read with the outline that
+# it writes (read at the start of a make, so in the make that synthesized they missed it, and the next make found
+# the floorplan's inputs changed)
 $(addprefix $(1).,$(STEPS)): | build $(addsuffix .abstract,$($(1)_needs))
+	@$$(MAKE) --no-print-directory -f flow/stages.mk LEVEL=$(1) synth
 	@$$(MAKE) --no-print-directory -f flow/stages.mk LEVEL=$(1) $$(subst $(1).,,$$@)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
