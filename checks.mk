@@ -1,6 +1,8 @@
 # Checks, integration and sign-off
 
 SIGNOFF      ?= signoff
+# Options for the whole sign-off runs of make signoff, such as -j 10 or --record
+SIGNOFF_ARGS ?=
 PYTHON       ?= python3
 SIGNOFF_OUT  := build/signoff
 
@@ -68,8 +70,8 @@ signoff: | build
 	@failed=""; \
 	$(MAKE) --no-print-directory sim-checks || failed="$$failed sim-checks"; \
 	$(MAKE) --no-print-directory ci-equiv || failed="$$failed equivalence"; \
-	$(SIGNOFF) run signoff/ingress_port.toml --out $(SIGNOFF_OUT)/ingress_port || failed="$$failed ingress_port"; \
-	$(SIGNOFF) run signoff/ingress_cluster.toml --out $(SIGNOFF_OUT)/ingress_cluster || failed="$$failed ingress_cluster"; \
+	$(SIGNOFF) run $(SIGNOFF_ARGS) signoff/ingress_port.toml --out $(SIGNOFF_OUT)/ingress_port || failed="$$failed ingress_port"; \
+	$(SIGNOFF) run $(SIGNOFF_ARGS) signoff/ingress_cluster.toml --out $(SIGNOFF_OUT)/ingress_cluster || failed="$$failed ingress_cluster"; \
 	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed signoff-scripts"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
