@@ -40,7 +40,8 @@ files_floorplan = tools/tools.mk flow/common/scan_swap.tcl flow/common/pins.tcl 
 files_place     = flow/common/report_stage.tcl flow/common/picture.tcl flow/common/write_def.tcl
 files_cts       = $(wildcard flow/$(LEVEL)/port_clocks.tcl flow/$(LEVEL)/reset_lines.tcl)
 files_route     =
-files_eco       = flow/common/eco_timing.tcl flow/common/eco_shift_hold.tcl flow/common/report_stage.tcl $(SDC_FILE)
+files_eco       = flow/common/eco_clock.tcl flow/common/eco_timing.tcl flow/common/eco_shift_hold.tcl \
+                  flow/common/report_stage.tcl $(SDC_FILE)
 files_final     =
 files_abstract  = flow/common/abstract.tcl
 
@@ -119,14 +120,20 @@ $(stamps)/route.done: $(stamps)/route.hash
 
 # Timing ECO on the routed layout, where the level sets ECO_INPUT, the name that the route stage saves its
 # database under; the ECO writes 5_route.odb again from it
+# Where the level names clock path cells for other thresholds, the ECO's sessions start from the layout with them
 ifneq ($(ECO_INPUT),)
+eco_start = $(if $(ECO_CLOCK_FAST_CELLS)$(ECO_CLOCK_SLOW_CELLS),5_4_eco_clock.odb,$(ECO_INPUT))
 $(stamps)/eco.done: $(stamps)/eco.hash
 	@echo "$(LEVEL) eco: running"
-	$(if $(ECO_SHIFT_HOLD_MARGIN),RESULTS_DIR=$(results) CONSTRAINTS_SDC=$(abspath $(SDC_FILE)) \
+	$(if $(ECO_CLOCK_FAST_CELLS)$(ECO_CLOCK_SLOW_CELLS),RESULTS_DIR=$(results) \
+		$(PNR_RUN) flow/common/eco_clock.tcl > $(logs)/5_4_eco_clock.log 2>&1 || \
+		{ tail -20 $(logs)/5_4_eco_clock.log; exit 1; })
+	$(if $(ECO_CLOCK_FAST_CELLS)$(ECO_CLOCK_SLOW_CELLS),@grep -E "^eco: [0-9]" $(logs)/5_4_eco_clock.log)
+	$(if $(ECO_SHIFT_HOLD_MARGIN),RESULTS_DIR=$(results) CONSTRAINTS_SDC=$(abspath $(SDC_FILE)) ECO_INPUT=$(eco_start) \
 		$(PNR_RUN) flow/common/eco_shift_hold.tcl > $(logs)/5_4_eco_shift.log 2>&1 || \
 		{ tail -20 $(logs)/5_4_eco_shift.log; exit 1; })
 	$(if $(ECO_SHIFT_HOLD_MARGIN),@grep -E "^eco:" $(logs)/5_4_eco_shift.log)
-	RESULTS_DIR=$(results) REPORTS_DIR=$(reports) CONSTRAINTS_SDC=$(abspath $(SDC_FILE)) \
+	RESULTS_DIR=$(results) REPORTS_DIR=$(reports) CONSTRAINTS_SDC=$(abspath $(SDC_FILE)) ECO_INPUT=$(eco_start) \
 		$(PNR_RUN) flow/common/eco_timing.tcl > $(logs)/5_4_eco.log 2>&1 || { tail -20 $(logs)/5_4_eco.log; exit 1; }
 	@grep -E "^eco:" $(logs)/5_4_eco.log
 	$(call stage_reports,5_route)

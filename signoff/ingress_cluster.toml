@@ -61,7 +61,7 @@ load_ff = 4.0
 # Egress capture registers clocked ahead of the tree's mean
 [[timing.offset]]
 name = ["u_channel*.u_read_pin_skid.capture_*", "u_channel*.u_desc_pin_skid.ready_capture*"]
-reason = "each egress input meets a plain capture flop at its pin; at the tree's mean the 5% derates on the reference and capture clock paths, which share no credited common path, leave no window between setup at SS and hold at FF, so these flops are clocked about 75 ps ahead of the mean at SS"
+reason = "each egress input meets a plain capture flop at its pin; at the tree's mean the 5% derates on the reference and capture clock paths, which share no credited common path, leave no window between setup at SS and hold at FF, so these flops are clocked ahead of the mean at SS, by about 75 ps as the tree is built and about 60 ps once the timing ECO puts their branch buffers on RVT"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -573,8 +573,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
 }
 # Clock the registers that still miss setup a buffer later, where their outputs' setup and their inputs' hold
-# in func and in shift can give its delay (the slowest of ECO_SKEW_CELLS that they can), or else the register
-# that launches the path one stage earlier
+# in func and in shift can give its delay (the slowest of ECO_SKEW_CELLS that they can) and the clock stays at
+# or below ECO_CLOCK_CEILING ps at SS, or else the register that launches the path one stage earlier
 # The buffer goes beside the register on its clock pin, and is taken off again when its measured delay leaves the
 # output paths short; a launch register goes back to its leaf when its lead leaves its own paths short.
 # Moving a register to a later leaf nearby was tried too: the leaf's wire made it later than its buffer's
@@ -614,13 +614,16 @@ foreach item $late {
         set worst_out [eco_worst $outputs slack_max]
         set worst_in [eco_worst $inputs slack_min]
         set shift_in [eco_shift_worst $inputs]
-        if {$worst_out >= $setup_margin && $worst_in >= $hold_margin && $shift_in - $fast >= $hold_margin} {
+        set arrival [get_property $clock_pin arrival_max_rise]
+        if {$worst_out >= $setup_margin && $worst_in >= $hold_margin && $shift_in - $fast >= $hold_margin
+                && $arrival <= $::env(ECO_CLOCK_CEILING)} {
             set kept $cell
             break
         }
         remove_buffers [list [$cell getName]]
         puts [format "eco: %s keeps its clock (%.1f ps later at SS by %s would leave outputs %.1f ps, inputs' hold\
-            %.1f ps, shift hold %.1f ps)" $endpoint $slow $buffer_cell $worst_out $worst_in [expr {$shift_in - $fast}]]
+            %.1f ps, shift hold %.1f ps, clock at %.1f ps)" $endpoint $slow $buffer_cell $worst_out $worst_in \
+            [expr {$shift_in - $fast}] $arrival]
     }
     if {$kept eq {}} {
 

@@ -232,3 +232,15 @@ export ECO_SWAP_HOLD       = 3
 # ECO_SKEW_CELLS beside them, the slowest that their own paths allow
 export ECO_SKEW_BELOW      = 4
 export ECO_SKEW_CELLS      = BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+# A register clocked later for setup stays at or below ECO_CLOCK_CEILING ps at SS in the session's derated
+# arrivals, which read about 2% above the insertion that the clock report measures against its 650 ps cap
+export ECO_CLOCK_CEILING   = 655
+# Clock path thresholds ahead of the ECO's sessions. The test muxes of core_clk and cfg_clk and the cfg_clk
+# divider are the only RVT cells ahead of the trees (the mux took 56.7 ps at SS, the divider 121.6 ps from its
+# clock to its output on sign-off's extraction of the layout of f49de34), so they take SLVT. The egress capture
+# branches take RVT, which clocks the capture registers later, nearer the tree's mean, so that the skew across
+# both levels, which counts them, stays within its cap once the rest of the tree arrives earlier.
+export ECO_CLOCK_FAST_CELLS = u_core_clock_mux.u_mux u_cfg_clock_mux.u_mux u_cfg_divider.phase*
+export ECO_CLOCK_FAST_VT   = SL
+export ECO_CLOCK_SLOW_CELLS = capture_head_* capture_clock_*
+export ECO_CLOCK_SLOW_VT   = R
