@@ -117,7 +117,11 @@ foreach pin $captures {
 puts "eco: [llength $captures] capture registers, $trimmed pads taken off, $padded pads put on"
 
 # Pad the endpoints that miss hold in shift alone, where func setup can give the pads' slow delay
-# The shift session listed them with their slack at the worse corner.
+# The shift session listed them with their slack at the worse corner. Each pad is the first of
+# ECO_SHIFT_PAD_CELLS whose slow delay, measured once it is in, func setup can give; its fast delay counts
+# toward the shift hold, up to ECO_SHIFT_PADS_MAX pads an endpoint. The egress capture registers are left to
+# their own padding above: their window between func setup and hold is a few ps wide, and shift pads there took
+# func setup below the margin once routed.
 set shift_padded 0
 set shift_kept 0
 if {[info exists ::env(ECO_SHIFT_HOLD_MARGIN)]} {
@@ -126,20 +130,37 @@ if {[info exists ::env(ECO_SHIFT_HOLD_MARGIN)]} {
         if {$line eq ""} continue
         lassign $line name slack
         set pin [get_pins $name]
-        set pads [expr {int(ceil(($::env(ECO_SHIFT_HOLD_MARGIN) - $slack) / $::env(ECO_SHIFT_PAD_FAST)))}]
+        if {[lsearch -exact $captures $pin] >= 0} continue
         set setup [get_property $pin slack_max]
-        if {$pads > $::env(ECO_SHIFT_PADS_MAX) || $setup < $setup_margin + $pads * $::env(ECO_SHIFT_PAD_SLOW)} {
-            puts [format "eco: %s keeps its shift hold of %.1f ps, func setup %.1f ps" $name $slack $setup]
-            incr shift_kept
-            continue
-        }
-        for {set pad 0} {$pad < $pads} {incr pad} {
-            set cell [insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list $pin] -buffer_name hold_shift \
-                -net_name hold_shift_net]
-            foreach term [$cell getITerms] {
+        set pads 0
+        while {$slack < $::env(ECO_SHIFT_HOLD_MARGIN) && $pads < $::env(ECO_SHIFT_PADS_MAX)} {
+            set kept {}
+            foreach pad_cell $::env(ECO_SHIFT_PAD_CELLS) {
+                set cell [insert_buffer -buffer_cell $pad_cell -load_pins [list $pin] -buffer_name hold_shift \
+                    -net_name hold_shift_net]
+                set in [get_pins [pin_name [$cell findITerm A]]]
+                set out [get_pins [pin_name [$cell findITerm Y]]]
+                set slow [expr {[get_property $out arrival_max_rise] - [get_property $in arrival_max_rise]}]
+                set fast [expr {[get_property $out arrival_min_rise] - [get_property $in arrival_min_rise]}]
+                if {$setup - $slow >= $setup_margin} {
+                    set kept $cell
+                    break
+                }
+                remove_buffers [list [$cell getName]]
+            }
+            if {$kept eq {}} break
+            foreach term [$kept getITerms] {
                 if {[$term getNet] ne "NULL"} { dict set touched_nets [[$term getNet] getName] 1 }
             }
+            set setup [expr {$setup - $slow}]
+            set slack [expr {$slack + $fast}]
+            incr pads
             incr shift_padded
+        }
+        if {$slack < $::env(ECO_SHIFT_HOLD_MARGIN)} {
+            puts [format "eco: %s keeps a shift hold of %.1f ps with %d pads, func setup %.1f ps" $name $slack $pads \
+                $setup]
+            incr shift_kept
         }
     }
     close $listed

@@ -192,12 +192,13 @@ export ECO_CAPTURE_PINS    = u_channel*.u_read_pin_skid.capture_*/D u_channel*.u
 export ECO_HOLD_CELL       = BUFx2_ASAP7_75t_R
 export ECO_HOLD_CELL_DELAY = 30
 export ECO_HOLD_PADS_MAX   = 3
-# Endpoints short of ECO_SHIFT_HOLD_MARGIN ps of hold in shift get up to ECO_SHIFT_PADS_MAX pads of about
-# ECO_SHIFT_PAD_FAST ps at FF and at most ECO_SHIFT_PAD_SLOW ps at SS each, where func setup allows
+# Endpoints short of ECO_SHIFT_HOLD_MARGIN ps of hold in shift get up to ECO_SHIFT_PADS_MAX pads, each the first
+# of ECO_SHIFT_PAD_CELLS whose measured delay at SS func setup can give
+# A fixed bound of 35 ps a pad at SS left u_config.ar_wait at -0.3 ps of shift hold with 28.7 ps of func setup
+# (sign-off: -2.2 ps at FF), where a pad of about 20 ps served.
 export ECO_SHIFT_HOLD_MARGIN = 5
 export ECO_SHIFT_PADS_MAX  = 4
-export ECO_SHIFT_PAD_FAST  = 10
-export ECO_SHIFT_PAD_SLOW  = 35
+export ECO_SHIFT_PAD_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 # The shift session also lists the endpoints within ECO_SHIFT_LIST_MARGIN ps of hold, which setup recovery keeps
 export ECO_SHIFT_LIST_MARGIN = 80
 # Port registers clocked more than ECO_PORT_LATE ps after their clock's mean at SS (in the session's derated
