@@ -10,8 +10,10 @@ are mutants of the sign-off mutant check that no bench run catches, with the
 reason. Rows C1 to C8 come from a review of the clock distribution plan in
 :doc:`floorplan`, made from the requirements and that plan alone, and rows E1
 to E4 from a review, made the same way, of the early clock of the egress
-capture registers and of the trees held from repair. Every finding held. The specification carries each fix, and F9 has
-none yet. Bench runs are named by their ``+test`` argument. Layout and timing runs are named by their run record.
+capture registers and of the trees held from repair. Rows V1 to V8 come from
+a review, made the same way, of the clock path thresholds that the timing ECO
+sets. Every finding held. The specification carries each fix, and F9, V3 and
+V4 have none yet. Bench runs are named by their ``+test`` argument. Layout and timing runs are named by their run record.
 R9 to R13 have layout runs now, and none of them has been through sign-off.
 
 .. list-table::
@@ -483,3 +485,75 @@ R9 to R13 have layout runs now, and none of them has been through sign-off.
        265 ps (``top_s5f``), and the tree nets are left to the router.
      - record "Top, egress capture registers clocked ahead, and hold repair in
        shift"
+   * - V1
+     - The ECO's own extraction of the layout with the new clock thresholds
+       ends 2.4 ps short of setup on one endpoint, and the sign-off figures
+       quoted beside it belong to the layout before the change.
+     - serious
+     - Sign the changed layout off before it is taken.
+     - ``signoff run --only slack,electrical`` on the layout of ``d24fc7e``
+       (run ``top_s7e``): setup +4.6 ps, hold +1.1 ps in func and +0.9 ps in
+       shift at FF, electrical passes; whole sign-off in record "Top, whole
+       sign-off with the clock path thresholds"
+   * - V2
+     - The latest core_clk sink is 2.8 ps under the 650 ps cap, the ECO's
+       ceiling on later clocks (655 ps derated) is not derived from the clock
+       report's measure, and the clock-pin slew step adds a buffer with no
+       test against the cap.
+     - moderate
+     - The ceiling governs only the clocks that the ECO delays, and the
+       latest sink is a gated register of the lookup engine that the ECO
+       does not move. The only register that the slew step serves is the
+       cfg_clk divider, clocked at 319.5 ps. A test against the cap in the
+       slew step and a ceiling read in the clock report's measure are not
+       in this release.
+     - ``make signoff-clocks``, which fails above 650 ps, in ``make signoff``
+   * - V3
+     - Two ECO steps move register clocks (late port registers one stage
+       higher, a buffer at a slow clock pin) with no hold test, and the
+       shift hold is not read again after them.
+     - moderate
+     - Not in the ECO of this release. Sign-off reads hold in func and in
+       shift at SS, TT and FF on the final layout.
+     - sign-off slack (``top_s7e``): hold +1.1 ps in func and +0.9 ps in
+       shift at FF; scan shift simulation through every chain
+   * - V4
+     - The capture branches on RVT and the rest of the tree on SLVT vary
+       apart across the die more than one 5% derate covers (RVT spreads about
+       1.35 times as far between corners in the kit's tables), and the
+       capture registers' hold at FF is the thinnest in func.
+     - moderate
+     - Make the branches later with SLVT cells of lower drive (``BUFx6f`` or
+       ``BUFx4f``, 7 to 16 ps a stage at SS) instead of RVT, so that the
+       tree keeps one flavour. Not in this release, whose sign-off applies
+       the requirements' 5% to every cell alike.
+     - open; sign-off hold at the capture pins +1.1 ps at FF (``top_s7e``)
+   * - V5
+     - Clock slew was given at TT on placement parasitics only, and the RVT
+       branches raise the slew at 96 capture register clock pins.
+     - moderate
+     - Sign-off reads the slew at every clock pin of the routed layout
+       against 60 ps at TT.
+     - electrical and clock checks of sign-off (``top_s7e``): pass
+   * - V6
+     - The SLVT share is not bounded by the ECO's swaps.
+     - minor
+     - ``make signoff-slvt`` reports the share of each level's final netlist
+       against 32%.
+     - ``make signoff-slvt`` in ``make signoff``
+   * - V7
+     - cfg_clk moved about 76 ps earlier against core_clk in func, and the
+       scan delay stages on the cfg_clk scan line were set before the
+       change.
+     - minor
+     - Held: in shift scan_clk passes neither the divider nor any other
+       swapped cell but the two muxes, which moved alike, so the shift
+       relation that the delay stages set did not change.
+     - sign-off shift hold (``top_s7e``): +0.9 ps at FF
+   * - V8
+     - The plan gave the cfg_clk gain of the divider and its mux as about
+       95 ps (the trial shows 76 ps) and the capture registers' move as
+       about 12 ps (20 to 33 ps against the rest of the tree at SS).
+     - minor
+     - The figures in :doc:`floorplan` are corrected.
+     - :doc:`floorplan`, section "Timing ECO"

@@ -159,7 +159,8 @@ Clock trees
 -----------
 
 ``core_clk`` enters at the southwest corner through a port buffer and the
-test clock mux (``OA222x2_ASAP7_75t_R``, kept as the RTL instantiates it).
+test clock mux (``OA222x2_ASAP7_75t_R`` as the RTL instantiates it, which
+the timing ECO puts on its SLVT master ``OA222x2_ASAP7_75t_SL``).
 A trunk of ``BUFx16f_ASAP7_75t_SL`` buffers then runs up the west edge and
 along the middle band to the centre of the top's sinks (x 431 um), on M6 and
 M7 with a rule of double width and spacing. Its buffers stand at equal steps
@@ -301,25 +302,26 @@ The reasons for each choice are these:
   later.
 - The port balance cells are ``BUFx4f``, so that eight registers behind one
   keep their clock slew. With the tree of t3 no port register needed one.
-- The mux cell stays as the RTL has it. It takes 60.5 ps at SS, 9% of the
-  cap. Its SLVT variant of the same size would take about a third less by
-  its Liberty table (31 against 49 ps at 5.76 fF), but the mux is kept by
-  dont_touch in the RTL.
+- The mux cell is built as the RTL has it, and dont_touch keeps synthesis
+  and repair off it. It took 60.5 ps at SS by the estimate and 56.7 ps by
+  sign-off's extraction, 9% of the cap. The timing ECO swaps it, the
+  cfg_clk mux and the divider to the SLVT master of their footprint on the
+  routed layout, which moved every core_clk sink 22.9 ps earlier in a
+  session on sign-off's extraction (record "Top, clock path thresholds and
+  chains of equal length").
 
 On the routed and extracted layouts (top routed at ``1798738`` and finished
-by the timing ECO of ``f49de34``, run ``top_s6b``; partition at
-``c07b33a``), ``make signoff-clocks`` measured core_clk at 670.4 ps and
-131.5 ps of skew across both levels at SS (464.5 ps and 90.1 ps at FF), the
-top's registers at 538.9 to 670.4 ps (the early egress capture registers at
-538.9 to 572.7 ps), the SRAMs at 579.2 to 650.7 ps, the partition registers
-at 638.0 to 663.0 ps, and cfg_clk at 793.0 ps. Without the egress capture
-registers the skew is 91.2 ps. Before the ECO's clock changes (late port
-registers one stage higher, a clock buffer at the divider, three registers
-clocked later for setup) the same script read 666.6 ps, 131.5 ps and
-790.9 ps on ``1798738``. The plan
-is not met. By the flow's estimate the partition pins arrive about
-100 ps after the plan, the trunk and drop being slower per um than the plan
-assumes, and the latest register at 758.9 ps, 109 ps over the cap. The
+by the timing ECO of ``d24fc7e``, run ``top_s7e``; partition at
+``c07b33a``), ``make signoff-clocks`` measured core_clk at 646.5 ps and
+111.0 ps of skew across both levels at SS (456.1 ps and 83.3 ps at FF), the
+top's registers at 535.5 to 646.5 ps (the egress capture registers from
+535.5 ps), the SRAMs at 555.4 to 626.9 ps, the partition registers at 614.1
+to 639.1 ps, and cfg_clk at 693.9 ps (481.5 ps at FF). All three meet their
+caps. Before the ECO's clock path thresholds (layout of ``f49de34``) the same
+script read 670.4 ps, 131.5 ps and 793.0 ps. The segments themselves do not
+follow the plan. By the flow's estimate the partition pins arrive about
+100 ps after it, since the trunk and drop are slower per um than the plan
+assumes, and the latest register at 758.9 ps. The
 sign-off timing of the layout routed at ``536ac90`` put its partition pins
 at 500 ps, where this estimate reads 538 ps on the tree of t0, built by the
 hook as it stood before this plan. The estimate is therefore likely
@@ -406,13 +408,26 @@ The stage writes ``5_route.odb`` again from the route stage's database
 (``ECO_INPUT``), so it can be run again alone, and logs every change with
 the figures that decided it. Its steps, in order:
 
+* Clock path thresholds. Ahead of both sessions, a script of its own gives
+  the cells named in ``ECO_CLOCK_FAST_CELLS`` (the core_clk and cfg_clk test
+  muxes and the cfg_clk divider, the only RVT cells ahead of the trees)
+  their SLVT master, and those in ``ECO_CLOCK_SLOW_CELLS`` (the head and
+  branch buffers of the eight egress capture branches) their RVT master,
+  each in its footprint, so that no cell moves and no wire changes. The
+  muxes bring every core_clk sink about 23 ps earlier, and the divider and
+  the cfg_clk mux bring cfg_clk about 76 ps earlier again. The capture
+  registers, which the tree clocks about 75 ps ahead of its mean, come 20
+  to 33 ps later against the rest of the tree at SS (about 7 ps at FF),
+  which keeps the skew across both levels within its cap (record "Top,
+  clock path thresholds and chains of equal length").
 * Egress capture padding. At each egress capture register
   (``ECO_CAPTURE_PINS``) a hold pad comes off while setup misses and hold
   keeps ``ECO_HOLD_MARGIN`` with the pad's fast delay gone, and up to
   ``ECO_HOLD_PADS_MAX`` go on while hold misses and setup can give
   ``ECO_HOLD_CELL_DELAY``, each counted at its own delay at both corners.
-* Shift hold. Each listed endpoint gets up to ``ECO_SHIFT_PADS_MAX`` pads
-  where its func setup can give them.
+* Shift hold. Each listed endpoint gets up to ``ECO_SHIFT_PADS_MAX`` pads,
+  each the first of ``ECO_SHIFT_PAD_CELLS`` whose delay at SS, measured once
+  it is in, its func setup can give.
 * Late port registers. The port budgets count from the mean clock arrival at
   the port registers of each clock. A port register clocked more than
   ``ECO_PORT_LATE`` ps after that mean (in the session's derated arrivals)
@@ -436,8 +451,10 @@ the figures that decided it. Its steps, in order:
   (``ECO_SWAP_*``), which needs no new wiring, under the same hold test.
 * Later clocks. A register that still misses takes its clock through the
   slowest of ``ECO_SKEW_CELLS`` beside it that its output paths and its
-  inputs' hold in both modes allow, or else the register that launches its
-  path takes its clock one stage higher where its own paths allow.
+  inputs' hold in both modes allow and that keeps its clock at or below
+  ``ECO_CLOCK_CEILING`` (655 ps at SS in the session's derated arrivals,
+  about 642 ps in the clock report's), or else the register that launches
+  its path takes its clock one stage higher where its own paths allow.
 
 Three further moves were tried in trials of this stage and left out, each for
 what it did (record "Top, setup recovery in the timing ECO"): taking off

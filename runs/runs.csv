@@ -84,3 +84,8 @@ top_s5k,1798738,ingress_cluster,final,-48.5,-6500.9,33.3,,0,,,committed state of
 top_s6a,7b58711,ingress_cluster,final,,,,,0,,,trial not committed: ECO with repeater and hold-pad removal and SLVT swaps and later clocks on the routed database of top_s5k; ECO extraction -5.4 ps on 5 endpoints; sign-off slack -4.9 ps on 2 (u_lookup.eligible[5] and receive_prefix[439])
 top_s6b,f49de34,ingress_cluster,final,,,,,0,,,timing ECO with setup recovery to 10 ps on the routed database of top_s5k; ECO extraction -2.0 ps on 1 endpoint and hold +5.7 ps; sign-off slack setup +5.0 ps and hold +3.0 ps
 signoff_ingress_cluster_eco_setup,f49de34,ingress_cluster,signoff,5.0,0.0,3.0,,0,161449,21001,whole sign-off of top_s6b: SIGNOFF PASS with 29 checks; port skew 28.4 ps and clock-pin slew 49.5 ps at TT; IR 1.22% and 1.27%; mutants 96.7% and 95.0%
+top_s7a,b57bb97,ingress_cluster,final,,,,,0,,,timing ECO with the two test muxes and the cfg_clk divider on SLVT and the capture branches on RVT on the routed database of f49de34; ECO extraction -2.3 ps on 1 endpoint and hold +2.1 ps; clock report core_clk 647.2 ps and skew 111.0 ps and cfg_clk 694.2 ps at SS; sign-off slack setup +4.8 ps and shift hold -2.2 ps at FF on u_config.ar_wait
+top_s7b,b57bb97,ingress_cluster,final,,,,,0,,,trial not committed: top_s7a with the divider left on RVT; ECO extraction -2.9 ps on 1 endpoint and hold +1.0 ps; cfg_clk registers 70 ps later than in top_s7a
+top_s7c,b57bb97,ingress_cluster,eco,,,,,,,,trial not committed: top_s7a with the top's scan flops stitched again in equal bands ahead of the tree; the tree builder built another tree (1058 nets below the tap against 790); ECO start -63.8 ps on 374 and hold -23.0 ps on 80; stopped
+top_s7d,b57bb97,ingress_cluster,eco,,,,,,,,trial not committed: top_s7a with the equal-band stitch once the tree is built; same tree; ECO start -78.8 ps on 992 and -46.5 ps on 257 after round 1 in the lookup engine; stopped
+top_s7e,d24fc7e,ingress_cluster,final,,,,,0,,,top_s7a with shift pads sized by their measured delay and none on the capture registers; ECO extraction -2.4 ps on 1 endpoint and hold +2.0 ps; 198 shift pads and no endpoint kept short
