@@ -34,7 +34,14 @@ RTL_CELL_MODELS = $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(CELL_MODEL
 .PHONY: sim-checks $(SIM_CHECKS)
 .SECONDEXPANSION:
 
-sim-checks: $(SIM_CHECKS)
+# Run every check, then fail naming each one that failed, so that one miss does not hide the rest
+sim-checks:
+	@failed=""; \
+	for check in $(SIM_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sim-checks: FAIL$$failed"; exit 1; fi; \
+	echo "sim-checks: PASS"
 
 # Give each threshold its own copy of the kit's cell models
 $(SIM_BUILD)/cells/models.f: | build
