@@ -493,8 +493,11 @@ R9 to R13 have layout runs now, and none of them has been through sign-off.
      - Sign the changed layout off before it is taken.
      - ``signoff run --only slack,electrical`` on the layout of ``d24fc7e``
        (run ``top_s7e``): setup +4.6 ps, hold +1.1 ps in func and +0.9 ps in
-       shift at FF, electrical passes; whole sign-off in record "Top, whole
-       sign-off with the clock path thresholds"
+       shift at FF, electrical passes. The whole sign-off of the layout
+       (run ``clean_d24fc7e``, record "Top, whole sign-off with the clock
+       path thresholds") passes slack, clocks and electrical and fails
+       gate-level simulation from one random start, on an assertion that
+       arms on a start-up reset pulse
    * - V2
      - The latest core_clk sink is 2.8 ps under the 650 ps cap, the ECO's
        ceiling on later clocks (655 ps derated) is not derived from the clock

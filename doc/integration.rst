@@ -67,10 +67,9 @@ Clocks
      - 1,280 ps
 
 The insertion below was measured by ``make signoff-clocks`` on flat timing
-of both levels with extracted parasitics: the top routed at ``1798738`` and
-finished by the timing ECO of ``f49de34`` (run ``top_s6b``) and the partition
-routed at ``c07b33a``. The rx_clk rows are the
-late clock arrival of the lane capture paths of the same session.
+of both levels with extracted parasitics, on the layouts of ``d24fc7e``
+(runs ``top_s7e`` and ``clean_d24fc7e``). The rx_clk rows are the late clock arrival of the lane
+capture paths of the same session.
 
 .. list-table::
    :header-rows: 1
@@ -81,18 +80,18 @@ late clock arrival of the lane capture paths of the same session.
      - FF
    * - ``core_clk``, insertion
      - 650 ps
-     - 670.4 ps (top flops 538.9 to 670.4, SRAMs 579.2 to 650.7, partition
-       registers 638.0 to 663.0)
-     - 464.5 ps
+     - 646.5 ps (top flops 535.5 to 646.5, SRAMs 555.4 to 626.9, partition
+       registers 614.1 to 639.1)
+     - 456.1 ps
    * - ``core_clk``, skew across both levels
      - 120 ps
-     - 131.5 ps; 91.2 ps without the 96 egress capture registers, which are
+     - 111.0 ps, counting the 96 egress capture registers, which are
        clocked early on purpose
-     - 90.1 ps
+     - 83.3 ps
    * - ``cfg_clk``, insertion (773 sinks)
      - 765 ps
-     - 793.0 ps
-     - 514.7 ps
+     - 693.9 ps
+     - 481.5 ps
    * - ``rx_clk{p}``, insertion to the capture flops
      - 380 ps
      - 214.9 ps
@@ -102,12 +101,12 @@ late clock arrival of the lane capture paths of the same session.
      - 2.7 ps
      - 3.0 ps
 
-core_clk misses its cap by 20.4 ps and cfg_clk by 28.0 ps at SS. Until the
-block is signed off, balance your clocks against its delivered timing models
-rather than against the targets.
+Every clock meets its cap. core_clk keeps 3.5 ps to its cap at SS, so a
+chip-level tree that arrives later at the ``core_clk`` pin than the
+insertion counts from (the SDC's driving cell at the port) takes it over.
 
-The egress capture registers of each port are clocked 50 to 90 ps ahead of
-the top's mean register at SS. The egress budgets at the pins do not change:
+The egress capture registers of each port are clocked 30 to 90 ps ahead of
+the mean of the core_clk sinks at SS. The egress budgets at the pins do not change:
 inputs may arrive up to 320 ps after the clock and must be held 0 ps after
 it, against the mean.
 
@@ -236,15 +235,17 @@ things that your crossbar sees (:doc:`interface`, Egress):
   ``eg{p}_rd_ready`` falls only while taken requests wait.
 
 The egress capture registers meet setup and hold in the whole sign-off of
-the layout routed at ``1798738`` and finished by the timing ECO of
-``f49de34``, which passes (record "Top, whole sign-off after the setup
-recovery").
+the layout of ``d24fc7e`` (run ``clean_d24fc7e``, record "Top, whole sign-off
+with the clock path thresholds"), with 1.1 ps of hold at FF.
 
 Resets
 ------
 
-Every reset is asserted asynchronously and released synchronously inside the
-block.
+Every reset enters a synchronizer that is asserted asynchronously and
+released synchronously. Behind the core synchronizer, ``rst_n`` reaches the
+partitions' logic through three plain registers (two at the top and one at
+each partition's pin), so it takes effect there within three core_clk cycles
+with core_clk running, which the minimum length below covers.
 
 .. list-table::
    :header-rows: 1
@@ -296,17 +297,17 @@ flops it crosses once, through a lockup latch.
      - Run
    * - flops a chain
      - 3,931 to 4,810, not balanced
-     - ``make ingress_cluster.scan`` trace, layouts of ``1798738`` and ``f49de34``
+     - scan check of ``make signoff`` (``clean_d24fc7e``), layout of ``d24fc7e``
    * - scan flops in a partition
      - 14,927 on four chains
      - hand-off views, test build
    * - scan flops of the top
      - 19,611
-     - ``make ingress_cluster.scan``, layouts of ``1798738`` and ``f49de34``
+     - scan check of ``make signoff`` (``clean_d24fc7e``), layout of ``d24fc7e``
 
 The chains are uneven because the top's own flops join the chain of the
 nearest partition, and the lookup engine sits at the centre. All 32 chains
-shift a pattern through on the final netlists of ``1798738`` and ``f49de34``.
+shift a pattern through on the final netlist of ``d24fc7e``.
 
 Power
 -----
@@ -330,23 +331,21 @@ those pins comes on top of it.
      - Run
    * - static drop, partition
      - 0.47%
-     - ``signoff_ingress_port_shift_clock``, layout of ``c07b33a``
+     - ``clean_d24fc7e``, the partition's whole run
    * - static drop, top
      - 1.22% on VDD, 1.27% on VSS
-     - ``signoff_ingress_cluster_eco_setup`` (run ``top_s6b``), layout of
-       ``f49de34``
+     - ``clean_d24fc7e``, the top's whole run, layout of ``d24fc7e``
    * - SRAM power taken for the drop analysis
      - 1.8 mW for each 256x256, 1.1 mW for each 256x128, 46.4 mW for the 32
      - the specification's, in ``signoff/ingress_cluster.limits.toml``
    * - power on the bench's workload, top, at TT
-     - 430.2 mW: 347.4 mW in macros (the eight partitions at 20.19 mW each
-       and the 32 SRAMs by their Liberty), 82.8 mW in the top's own cells
-     - ``signoff_ingress_cluster_eco_setup`` (run ``top_s6b``), layout of
-       ``f49de34``
+     - 430.1 mW: 347.4 mW in macros (the eight partitions at 20.19 mW each
+       and the 32 SRAMs by their Liberty), 82.7 mW in the top's own cells
+     - ``clean_d24fc7e``, the top's whole run, layout of ``d24fc7e``
    * - power on the bench's workload, partition
      - 20.19 mW
-     - the partition's whole run on the GDS that the top merges
-       (``build/signoff/port_s5``), layout of ``c07b33a``
+     - ``clean_d24fc7e``, the partition's whole run on the GDS that the top
+       merges
 
 Sign-off computes power on the final netlist with its parasitics, from a
 simulated workload at the 640 ps period, without glitch power. It counts
@@ -382,10 +381,9 @@ then reads each view back once and writes ``readback.rpt``:
 
 The per-lane capture-budget report at SS and FF comes from
 ``make signoff-lanes``, after ``make signoff-flat``, and is committed as
-``runs/lane_budget.rpt``. The views of the final layouts (partition routed at
-``c07b33a``, top routed at ``1798738`` and finished by the timing ECO of
-``f49de34``) were built and read back with a pass at both levels
-(``make handoff``).
+``runs/lane_budget.rpt``. The views of the layouts of ``d24fc7e`` were built
+and read back with a pass at both levels (``make handoff`` in run
+``clean_d24fc7e``).
 
 The top's sign-off and its flow do not use these views. They take the
 partition's LEF, its GDS and its slow, typical and fast Liberty from the
@@ -395,22 +393,28 @@ models leave the partitions' lane pins without a clock.
 Not signed off
 --------------
 
-Both levels pass their whole sign-off: the partition
-(``signoff_ingress_port_shift_clock``, SIGNOFF PASS on the layout of
-``c07b33a``) and the top (``signoff_ingress_cluster_eco_setup``, SIGNOFF PASS
-on the layout of ``f49de34``), and flat timing across both levels passes
-in both modes at SS and FF (``make signoff-flat``). The project's own checks
-leave these items open, each in ``signoff/pending`` and in :doc:`release`:
+On the layouts of release 1.1 (:doc:`release`) the partition passes its
+whole sign-off, and the top passes every check of its whole sign-off but the
+gate-level simulation of its final netlist. Flat timing across both levels
+passes in both modes at SS and FF (``make signoff-flat``). These items stay
+open, each in ``signoff/pending``, the design review or :doc:`release`:
 
-* core_clk insertion 670.4 ps against 650 ps and skew 131.5 ps against 120 ps
-  (91.2 ps without the early egress capture registers), and cfg_clk 793.0 ps
-  against 765 ps, at SS (``make signoff-clocks``, same layouts).
-* Flow estimates after the ECO at ``f49de34``: func setup -43.6 ps at SS on
-  global-route parasitics; 16 unconstrained endpoints in func and 2,101 in
-  shift (the partitions' lane pins).
+* Gate-level simulation of the top's final netlist from one random start
+  stops during the first reset on an assertion in port 2's queue, which arms
+  on a start-up pulse of the partition's core reset. The partition's core
+  reset reaches its logic through plain registers (two at the top, one in
+  the partition) after the synchronizer, so its assertion inside a partition
+  takes up to three core_clk cycles and a running clock.
 * Scan: the 32 chains hold 3,931 to 4,810 flops and are not balanced, and the
   step from a partition's ``scan_out`` into the top's flops has no lockup
   latch.
+* Flow estimates after the ECO: func setup -43.6 ps at SS on global-route
+  parasitics; 16 unconstrained endpoints in func and 2,101 in shift (the
+  partitions' lane pins).
+* Margins: core_clk insertion keeps 3.5 ps to its cap at SS, and sign-off's
+  hold keeps about 1 ps at FF at the egress capture registers and on the AXI
+  inputs in shift. The egress capture branches run on RVT under an SLVT tree
+  (design review row V4).
 
 What you must keep
 ------------------

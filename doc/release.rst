@@ -1,15 +1,25 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 of the ingress cluster is the design at commit ``f49de34``: the
-RTL, constraints and flow that built both final layouts. Later commits up to
-the one that brings in this note add records and documents, and one change
-to the project's own flat timing script (``f46303a``), which now counts the
-top's port budgets from the registers that the top's own session picks. It replaces
-the candidate at ``1798738``, whose top did not sign off. Both levels pass
-their whole sign-off. The release is not signed off as a whole: the
-project's own scripts leave the items below open, so ``signoff run
---release``, which fails on any open item, was not run on either level.
+Release 1.1 of the ingress cluster is the design at commit ``d24fc7e``: the
+RTL, constraints and flow that build both final layouts. It differs from
+release 1.0 (``f49de34``) in the top's timing ECO alone. The ECO now puts the
+two test clock muxes and the cfg_clk divider on SLVT and the egress capture
+branches on RVT, each in its footprint, keeps the clocks that it delays at
+or below a ceiling, and sizes its shift hold pads by their measured delay.
+Later commits up to the one that brings in this note add records and
+documents, and three changes to how make builds (stage hashes that do not
+depend on the checkout's place, every step of the top waiting for the
+partition's views, synthesis in a make of its own), which change no layout.
+
+``make signoff BUILD_CACHE=/nonexistent SIGNOFF_ARGS="-j 10 --record"`` was
+run on a clean checkout of ``d24fc7e`` with an empty ``build/`` (run
+``clean_d24fc7e``). It built both levels to GDS, ran the simulation checks
+and the equivalence of both levels, the whole sign-off of each level, the
+project's own scripts and the hand-off views. It ended with
+``signoff: FAIL`` for the top's sign-off and the simulation checks, each
+for the reason below, and every other step passed (record "Top, whole
+sign-off with the clock path thresholds").
 
 Sign-off runs
 -------------
@@ -22,30 +32,36 @@ Sign-off runs
      - Run
      - Verdict
    * - ``ingress_port``
-     - routed at ``c07b33a``
-     - ``signoff_ingress_port_shift_clock`` (``build/signoff/port_s4``), run
-       again on each GDS that a rebuild wrote (``build/signoff/port_s5``,
-       ``build/signoff/port_s6``)
-     - SIGNOFF PASS, 27 checks passed, each time
+     - built from ``d24fc7e``, with the figures of the layout of ``c07b33a``
+     - ``clean_d24fc7e``, ``build/signoff/ingress_port``
+     - SIGNOFF PASS, 26 checks passed (lock, frozen, macros, antenna,
+       rebuilt, levels, faults and record not applicable)
    * - ``ingress_cluster``
-     - routed at ``1798738``, finished by the timing ECO of ``f49de34`` (run
-       ``top_s6b``)
-     - ``signoff_ingress_cluster_eco_setup`` (``build/signoff/ingress_cluster``)
-     - SIGNOFF PASS, 29 checks passed, the partition's levels check among
-       them (record "Top, whole sign-off after the setup recovery")
+     - built from ``d24fc7e``, finished by its timing ECO (run ``top_s7e``)
+     - ``clean_d24fc7e``, ``build/signoff/ingress_cluster``
+     - SIGNOFF FAIL, 27 checks passed, gatesim failed (lock, frozen,
+       antenna, rebuilt, faults and record not applicable)
 
-The project's own checks ran on the same layouts (``make signoff-scripts``):
-flat timing across both levels, the per-lane capture budget, the SLVT share
-and utilization pass, and the clock report fails (see below). The scan shift simulation
-passes through all 32 chains of the final netlist, whose lengths are not
-balanced. The hand-off views of both levels were built from the final
-layouts and read back with PASS (record "Hand-off views, test build", last
-section).
+The top's slack check passes with setup +4.6 ps at SS and hold +1.1 ps in
+func and +0.9 ps in shift at FF, and DRC, LVS, IR drop (1.22% and 1.27%),
+mutants (96.7% and 95.0%), coverage and equivalence pass. Its gate-level
+simulation passes every test on the synthesized netlist and fails every test
+on the final netlist from the second random start (see the open items).
+
+The project's own checks ran on the same layouts in the same run
+(``make signoff-scripts``), and all pass: flat timing across both levels in
+func and shift at SS and FF, core_clk insertion 646.5 ps and skew 111.0 ps
+and cfg_clk insertion 693.9 ps at SS, the per-lane capture budget (worst
+32.6 ps), the SLVT share (21.0% of the top, 12.4% of the cluster) and
+utilization (62.9%). The scan check shifts a pattern through all 32 chains
+and fails on their balance. The hand-off views of both levels were built and
+read back with PASS.
 
 Open items
 ----------
 
-Each item stands in ``signoff/pending`` with its figure.
+Each item stands in ``signoff/pending`` with its figure, or in the design
+review.
 
 .. list-table::
    :header-rows: 1
@@ -53,27 +69,35 @@ Each item stands in ``signoff/pending`` with its figure.
    * - Item
      - Figure
      - Run
-   * - core_clk insertion and skew across both levels
-     - 670.4 ps against 650 ps at SS; skew 131.5 ps against 120 ps, 91.2 ps
-       without the egress capture registers clocked early on purpose
-     - ``make signoff-clocks``, same layouts
-   * - cfg_clk insertion
-     - 793.0 ps against 765 ps at SS
-     - same run
+   * - Gate-level simulation of the top's final netlist
+     - every test stops at 2.0 ns from the second random start, on an
+       assertion in port 2's queue that arms on a start-up reset pulse
+     - ``clean_d24fc7e``; ``signoff/pending`` row
+       ``ingress_cluster:gatesim:final/*``
    * - Scan chain balance
-     - 3,931 to 4,810 flops in the top's 32 chains
-     - ``make ingress_cluster.scan`` on ``f49de34``, where every chain
-       shifts a pattern through
+     - 3,931 to 4,810 flops in the top's 32 chains; three stitches in equal
+       bands broke timing
+     - ``make ingress_cluster.scan``; record "Top, clock path thresholds and
+       chains of equal length"
    * - Flow estimates
      - setup -43.6 ps at SS after the ECO on global-route parasitics (the
-       ECO's extraction reads -2.0 ps, sign-off +5.0 ps); 16 unconstrained
+       ECO's extraction reads -2.4 ps, sign-off passes); 16 unconstrained
        endpoints in func and 2,101 in shift
-     - ``make ingress_cluster.check`` on ``f49de34``
+     - ``make ingress_cluster.check`` on ``d24fc7e``
+   * - Global-route overflow of the top
+     - 188 tracks on 185 gcell edges, cleared by detailed routing with no
+       marker
+     - route stage of ``d24fc7e``
+   * - Capture branches on RVT under an SLVT tree
+     - hold +1.1 ps at FF at the egress capture registers
+     - design review row V4
+   * - Mutant M1
+     - the event counters' carry into byte 2 needs 65,536 drops
+     - design review row M1
 
-``make signoff`` from a clean checkout with an empty ``build/`` has not been
-run for this release; the layouts were built stage by stage from the
-committed files.
+``signoff run --release``, which fails on any open item, was not run on
+either level, since the rows above stay open.
 
 The records in ``runs/`` give the causes and the next steps, and the design
-review (rows C1 to C8, E1 to E4, F14, F15, M1 to M3) the findings behind
-them.
+review (rows C1 to C8, E1 to E4, V1 to V8, F14, F15, M1 to M3) the findings
+behind them.

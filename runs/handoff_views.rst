@@ -147,3 +147,17 @@ at ``c07b33a``. Both levels read back with PASS. The top's netlist has
 partitions, the 32 empty SRAM cells and 594,679 standard-cell instances of
 335 masters; each of its six Liberty views has 4,858 pins, and each SPEF
 leaves no loaded driver unannotated.
+
+Build from a clean checkout of ``d24fc7e``
+------------------------------------------
+
+``make signoff`` on a clean checkout of ``d24fc7e`` with an empty ``build/``
+(run ``clean_d24fc7e``) ran ``make handoff`` at its end, on the layouts that
+it had just built. Both levels read back with PASS. The top's netlist has
+161,326 instances, 19,611 scan flops and 8 partitions; its GDS holds the 8
+partitions, the 32 empty SRAM cells and 594,630 standard-cell instances of
+335 masters; each of its six Liberty views has 4,858 pins, and each SPEF
+leaves no loaded driver unannotated. The partition's netlist has 45,997
+instances and 14,927 scan flops. The read-back's slack lines come from a
+session without parasitics and only show that the constraints time the
+design.

@@ -89,3 +89,5 @@ top_s7b,b57bb97,ingress_cluster,final,,,,,0,,,trial not committed: top_s7a with 
 top_s7c,b57bb97,ingress_cluster,eco,,,,,,,,trial not committed: top_s7a with the top's scan flops stitched again in equal bands ahead of the tree; the tree builder built another tree (1058 nets below the tap against 790); ECO start -63.8 ps on 374 and hold -23.0 ps on 80; stopped
 top_s7d,b57bb97,ingress_cluster,eco,,,,,,,,trial not committed: top_s7a with the equal-band stitch once the tree is built; same tree; ECO start -78.8 ps on 992 and -46.5 ps on 257 after round 1 in the lookup engine; stopped
 top_s7e,d24fc7e,ingress_cluster,final,,,,,0,,,top_s7a with shift pads sized by their measured delay and none on the capture registers; ECO extraction -2.4 ps on 1 endpoint and hold +2.0 ps; 198 shift pads and no endpoint kept short
+clean_d24fc7e,d24fc7e,ingress_port,signoff,35.0,0.0,11.3,,0,45997,9148,make signoff on a clean checkout with an empty build: partition SIGNOFF PASS with 26 checks; same figures as its earlier runs
+clean_d24fc7e,d24fc7e,ingress_cluster,signoff,4.6,0.0,0.9,188,0,161286,20992,make signoff on a clean checkout with an empty build: top SIGNOFF FAIL on gatesim alone (final netlist from the second random start; assertion in port 2's queue at 2.0 ns during reset) with 27 checks passed; own scripts PASS (core_clk 646.5 ps and skew 111.0 ps and cfg_clk 693.9 ps at SS); scan check fails on chain balance; hand-off views read back PASS

@@ -11,22 +11,25 @@ holds the route lookup and insertion, the AXI4-Lite slave and all 32 SRAMs.
 
 ![Routed top level: the eight partitions in the north row, the route SRAMs in the middle band and the packet SRAMs along the south edge](runs/ingress_cluster_route.png)
 
-**Both levels sign off.** The partition's whole run on the layout built at
-`c07b33a` ends in SIGNOFF PASS (record `signoff_ingress_port_shift_clock`,
-run again on each GDS that a rebuild wrote, `build/signoff/port_s5` and
-`build/signoff/port_s6`). The
-top's whole run on the layout routed at `1798738` and finished by the timing
-ECO of `f49de34` (run `top_s6b`, record `signoff_ingress_cluster_eco_setup`)
-ends in SIGNOFF PASS with 29 checks, among them DRC, LVS, slack, clocks, IR
-drop, mutants, equivalence, gate-level simulation and the levels check of
-the partition. Setup is met by 5.0 ps at SS and hold by 3.0 ps (shift, FF).
-
-The release is not signed off as a whole, since the project's own scripts
-still miss three targets: core_clk insertion and skew and cfg_clk insertion
-across both levels, and the balance of the top's scan chains. Flat timing
-across both levels passes in both modes at SS and FF. Each stands in
-`signoff/pending` with its figure and cause, and the release note
-(`doc/release.rst`) lists them. `signoff run --release` was not run.
+**Release 1.1 (`d24fc7e`) meets every target of the requirements but one,
+and the top's whole sign-off fails on one check.** `make signoff` on a clean
+checkout of `d24fc7e` with an empty `build/` (run `clean_d24fc7e`, record
+`signoff_ingress_cluster_clock_thresholds`) built both levels to GDS and ran
+the whole sign-off of each. The partition ends in SIGNOFF PASS with 26
+checks. The top passes 27 checks, among them DRC, LVS, slack, clocks, IR
+drop, mutants, equivalence and the levels check of the partition, with setup
+met by 4.6 ps at SS and hold by 0.9 ps (shift, FF), and fails the gate-level
+simulation of its final netlist: from one of the three random starts, every
+test stops at 2.0 ns on an assertion in port 2's queue that arms on a
+start-up reset pulse (the record gives the cause). The project's own scripts
+pass on the same layouts: flat timing, core_clk and cfg_clk insertion and
+skew across both levels, the per-lane capture budget, SLVT share and
+utilization. The top's 32 scan chains are not balanced, so the scan check of
+`make signoff` fails, although every chain shifts a pattern through.
+Release 1.0 (`f49de34`) passed the top's whole sign-off but missed the clock
+caps. Each open item stands in `signoff/pending` or the design review with
+its figure and cause, and the release note (`doc/release.rst`) lists them.
+`signoff run --release` was not run.
 
 RTL freeze is declared at commit `29780d4`. Since then the RTL has changed
 three times, each for a recorded cause: the partition's assertions wait for
@@ -44,24 +47,24 @@ figures are the flow's own estimates. Commits and runs are named in
 
 | Target | Limit | Partition (`ingress_port`) | Top (`ingress_cluster`) |
 |---|---|---|---|
-| Period, core_clk | 640 ps | met: setup +35.0 ps, hold +11.3 ps over both modes and corners (sign-off, `signoff_ingress_port_shift_clock`, `c07b33a`) | met: setup +5.0 ps at SS; hold +5.5 ps in func and +3.0 ps in shift, at FF (sign-off, `top_s6b`, `f49de34`) |
-| Flat timing across both levels | setup and hold met | | met: func setup +1.8 / +129.2 ps, hold +27.1 / +6.4 ps; shift setup +275.0 / +419.7 ps, hold +34.0 / +7.5 ps at SS / FF, the top's port budgets counted from the registers that the top's own session picks (`make signoff-flat`, layouts of `f49de34` and `c07b33a`, record `signoff_scripts_flat_reference`) |
-| Cells | about 37,000 / 32,000 of its own | 33,717 synthesized, 45,997 routed (`signoff_ingress_port_shift_clock`) | 70,426 synthesized; 161,449 placed with the partitions and SRAMs, 28,625 of them named as hold buffers (sign-off and DEF, `top_s6b`, `f49de34`) |
+| Period, core_clk | 640 ps | met: setup +35.0 ps, hold +11.3 ps over both modes and corners (sign-off, `clean_d24fc7e`) | met: setup +4.6 ps at SS; hold +1.1 ps in func and +0.9 ps in shift, at FF (sign-off, `clean_d24fc7e`, `d24fc7e`) |
+| Flat timing across both levels | setup and hold met | | met: func setup +1.4 / +128.4 ps, hold +26.6 / +3.3 ps; shift setup +275.0 / +419.8 ps, hold +26.3 / +3.7 ps at SS / FF (`make signoff-flat`, `clean_d24fc7e`) |
+| Cells | about 37,000 / 32,000 of its own | 33,717 synthesized, 45,997 routed (`clean_d24fc7e`) | 70,426 synthesized; 161,286 placed with the partitions and SRAMs (sign-off, `clean_d24fc7e`) |
 | `DESKEW_DEPTH` | 4 to 20 | 8 (placed count nearest 37,000) | |
 | Line rate, 128-byte packets | 99.5% or more | 99.96% (bench `test=workload`, sign-off bench check) | same bench |
-| core_clk insertion and skew | 650 ps, 120 ps across both levels | 229 ps of latency (sign-off, `signoff_ingress_port_shift_clock`) | 670.4 ps, skew 131.5 ps at SS (91.2 ps without the 96 egress capture registers clocked early on purpose); 464.5 ps and 90.1 ps at FF (`make signoff-clocks`, same layouts): missed |
-| cfg_clk insertion | 765 ps or less | | 793.0 ps at SS, 514.7 ps at FF (same run): missed |
+| core_clk insertion and skew | 650 ps, 120 ps across both levels | 229 ps of latency (sign-off, `clean_d24fc7e`) | 646.5 ps, skew 111.0 ps at SS, counting the 96 egress capture registers clocked early on purpose; 456.1 ps and 83.3 ps at FF (`make signoff-clocks`, `clean_d24fc7e`): met |
+| cfg_clk insertion | 765 ps or less | | 693.9 ps at SS, 481.5 ps at FF (same run): met |
 | rx_clk insertion / skew | 380 ps / 60 ps a port | | 214.9 ps, skew 2.7 ps at SS; 135.3 ps and 3.0 ps at FF (same run): met |
-| Per-lane capture budget | 40 ps in a lane, 80 ps across a port | | worst lane 32.6 ps, worst port 32.6 ps at SS (`runs/lane_budget.rpt`, `f49de34`): met |
-| SLVT share | 32% or less | 8.7% | 21.0% of the top's own cells, 12.4% over the cluster (`make signoff-slvt`, same layouts): met |
-| Utilization | 68% / 62% | 67.9% (sign-off) | 62.9% (`make signoff-utilization`, `f49de34`): met |
+| Per-lane capture budget | 40 ps in a lane, 80 ps across a port | | worst lane 32.6 ps, worst port 32.6 ps at SS (`runs/lane_budget.rpt`, `clean_d24fc7e`): met |
+| SLVT share | 32% or less | 8.7% | 21.0% of the top's own cells, 12.4% over the cluster (`make signoff-slvt`, `clean_d24fc7e`): met |
+| Utilization | 68% / 62% | 67.9% (sign-off) | 62.9% (`make signoff-utilization`, `clean_d24fc7e`): met |
 | Die area at RTL freeze | 14,100 / 322,800 um2 | 14,086.7 um2 (sign-off goals check) | 322,737 um2 |
 | Channels between partitions | 12 um or less | | 4.32 um |
-| Static IR drop | 0.75% / 1.75% per rail | 0.47% (sign-off) | 1.22% on VDD, 1.27% on VSS (sign-off, `top_s6b`): met |
-| Routing | M1-M6 / M1-M7, no markers | 0 markers, DRC and LVS pass (sign-off) | 0 router markers; routing, DRC and LVS pass (sign-off, `top_s6b`): met |
-| Coverage | 90% lines and branches | 100% lines and branches (sign-off) | 99.9% lines, 99.5% branches (sign-off, `top_s6b`): met |
-| Mutants | 26 of 30, 14 of 20 in control | all caught (100% and 100%, sign-off) | 96.7% and 95.0% caught (sign-off, `top_s6b`): met |
-| Scan chains | lengths within 1% | 4 chains | 32 chains of 3,931 to 4,810 flops, each shifting a pattern through (`make ingress_cluster.scan`, `f49de34`): not balanced |
+| Static IR drop | 0.75% / 1.75% per rail | 0.47% (sign-off) | 1.22% on VDD, 1.27% on VSS (sign-off, `clean_d24fc7e`): met |
+| Routing | M1-M6 / M1-M7, no markers | 0 markers, DRC and LVS pass (sign-off) | 0 router markers; routing, DRC and LVS pass (sign-off, `clean_d24fc7e`): met |
+| Coverage | 90% lines and branches | 100% lines and branches (sign-off) | 99.9% lines, 99.5% branches (sign-off, `clean_d24fc7e`): met |
+| Mutants | 26 of 30, 14 of 20 in control | all caught (100% and 100%, sign-off) | 96.7% and 95.0% caught (sign-off, `clean_d24fc7e`): met |
+| Scan chains | lengths within 1% | 4 chains | 32 chains of 3,931 to 4,810 flops, each shifting a pattern through (scan check of `make signoff`, `clean_d24fc7e`): not balanced |
 
 The partition's die is 92.016 x 153.09 um (14,086.7 um2, run
 `signoff_ingress_port_shift_clock`). The top's die is 812.592 x 397.17 um
@@ -83,7 +86,7 @@ equivalence check of each level's last netlist against the RTL.
 | `make formal` | the proof of the one-bit pointer step for every `DESKEW_DEPTH` from 4 to 20 (outside CI, about four minutes) |
 | `make ingress_port.route`, `make ingress_cluster.final` | a flow stage of one level; a stage is redone only when the content of its inputs changes; the top's `eco` stage, between `route` and `final`, is its timing ECO on its own extraction |
 | `make ingress_port.scan`, `make ingress_port.xprop` | the scan shift and four-state simulations on a level's last netlist |
-| `make signoff` | every level to GDS, the project's own checks, then the `signoff` command on the partition and the top |
+| `make signoff` | every level to GDS, the simulation and equivalence checks, the `signoff` command on the partition and the top, the project's own scripts and the hand-off views; each failure is named at the end. `make signoff BUILD_CACHE=/nonexistent SIGNOFF_ARGS="-j 10 --record"` builds in an empty `build/` of the checkout and records the sign-off figures (about 3 hours 15 minutes) |
 | `make handoff` | the hand-off views of both levels under `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF in both modes, netlist, SPEF at each corner, SDC of both modes), each read back once, about five minutes |
 | `make signoff-lanes` | the per-lane capture budget at SS and FF from the flat timing of `make signoff-flat`, also copied to `runs/lane_budget.rpt` |
 
@@ -121,31 +124,38 @@ clock-pin slew script is needed.
 
 ## What is open
 
-- Clocks across both levels: core_clk insertion 670.4 ps against 650 ps and
-  skew 131.5 ps against 120 ps, and cfg_clk 793.0 ps against 765 ps, at SS.
-  The 96 egress capture registers are clocked 50 to 90 ps ahead of the mean
-  on purpose (sign-off lists them as registers clocked apart for pin timing;
-  they pass) and set the skew; without them it is 91.2 ps.
+- Gate-level simulation of the top's final netlist fails from one of the
+  three random starts: every test stops at 2.0 ns, while the resets are
+  still asserted, on the assertion `result_expected` in port 2's queue. The
+  partition's core reset passes two plain registers at the top and one in
+  the partition after the synchronizer, whose random start values can give a
+  port a low cycle and then a high one before the reset arrives, and the
+  checks of nine RTL modules arm on the first low cycle (record
+  `signoff_ingress_cluster_clock_thresholds`; read from the RTL and the log,
+  not yet shown by a trace). Equivalence of the final netlist to the
+  synthesized one passes.
 - Scan: the top's 32 chains hold 3,931 to 4,810 flops, since the top's own
   flops join the chain of the nearest partition; all shift a pattern through.
-  Chains in equal bands (612 or 613 top flops each) changed the placement,
-  after which the tree builder's registers spread by over 100 ps after
-  routing (record `top_route_capture_offset`).
+  Three stitches in equal bands (612 or 613 top flops a chain) were tried,
+  after global placement, ahead of the tree and once the tree was built, and
+  each broke the timing that the current layout meets (record
+  `top_route_clock_thresholds`).
 - Flow estimates: the flow's own timing on global-route parasitics reads func
   setup -43.6 ps at SS after the ECO, where the ECO's extraction reads
-  -2.0 ps and sign-off +5.0 ps; 2,101 partition lane pins are unclocked in
+  -2.4 ps and sign-off passes; 2,101 partition lane pins are unclocked in
   shift, since the partition's timing views are written in func mode and
   sign-off takes one view a corner.
+- Global routing of the top ends with 188 tracks of overflow on 185 gcell
+  edges (M2, M4 and M6, at most 107% of what detailed routing can fill), which
+  detailed routing clears with no marker.
+- Thin margins: core_clk insertion keeps 3.5 ps to its cap, and sign-off's
+  hold keeps about 1 ps at FF at the egress capture registers (func) and on
+  the AXI inputs (shift). The capture branches run on RVT under an SLVT tree,
+  which one 5% derate covers only as the requirements state it (design review
+  row V4).
 - One mutant that no bench run catches, the event counters' carry into byte
   2, needs 65,536 drops on one counter; the design review (row M1) gives the
   numbers. Two others are equivalent under legal use (rows M2 and M3).
-- `make signoff` from a clean checkout with an empty `build/` was not run;
-  the layouts were built stage by stage from the committed files.
-- A clone of the repository found the partition's synthesis inputs changed
-  although its files matched those that its stage hashes were written from,
-  and rebuilt it; the new GDS needed a partition run of its own before the
-  top's levels check passed again (record
-  `signoff_ingress_cluster_eco_setup`). The cause was not found.
 
 ## Documents
 
