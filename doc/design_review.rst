@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work from the requirements and the plan
 alone, and a second review later worked further cases through it. Rows R1 to
 R13 are the first review's findings and S1 to S4 the second's. Rows F1 to F3
-are faults found while the RTL and the testbench were built, and F4 to F13
-faults found since in synthesis, the netlist checks and layout. Rows M1 to M3
+are faults found while the RTL and the testbench were built, and F4 to F16
+faults found since in synthesis, the netlist checks, layout and sign-off. Rows M1 to M3
 are mutants of the sign-off mutant check that no bench run catches, with the
 reason. Rows C1 to C8 come from a review of the clock distribution plan in
 :doc:`floorplan`, made from the requirements and that plan alone, and rows E1
@@ -352,6 +352,21 @@ R9 to R13 have layout runs now, and none of them has been through sign-off.
      - partition flow: the rx tree arrives about 200 ps after the core tree
        in shift, and the Gray pointer hold holds +224.0 ps at SS and
        +128.0 ps at FF (partition alone); flat timing across both levels
+   * - F16
+     - The checks of seven RTL modules armed on the first low edge of their
+       reset. The partition's core reset passes plain registers after the
+       top's synchronizer (``port_middle_n``, ``port_reset_n`` and the
+       partition's ``core_reset_n``), whose random start values gave port 2
+       a low edge and then a high one before the reset arrived, and the
+       queue's check judged random state at 2.0 ns.
+     - moderate
+     - The checks arm once the reset has been low at four edges in a row.
+       The start-up values give at most four edges before the reset's own,
+       and the shortest reset is low at the partitions for six.
+     - gate-level simulation of the top's final netlist from the second
+       random start failed every test (run ``clean_d24fc7e``); with the fix,
+       ``signoff run --only bench,coverage,mutants,gatesim`` passes every
+       run on both netlists of the top, with mutants 96.7% and 95.0%
    * - M1
      - Mutant: ``event_counters`` carry into byte 2 stuck at 0 (the VCRC drop
        counter of port 5). No bench run reaches it.
