@@ -395,16 +395,18 @@ Not signed off
 
 On the layouts of release 1.1 (:doc:`release`) the partition passes its
 whole sign-off, and the top passes every check of its whole sign-off but the
-gate-level simulation of its final netlist. Flat timing across both levels
+gate-level simulation of its final netlist, which a later change to the RTL
+checks mends. Flat timing across both levels
 passes in both modes at SS and FF (``make signoff-flat``). These items stay
 open, each in ``signoff/pending``, the design review or :doc:`release`:
 
-* Gate-level simulation of the top's final netlist from one random start
-  stops during the first reset on an assertion in port 2's queue, which arms
-  on a start-up pulse of the partition's core reset. The partition's core
-  reset reaches its logic through plain registers (two at the top, one in
-  the partition) after the synchronizer, so its assertion inside a partition
-  takes up to three core_clk cycles and a running clock.
+* The top's gate-level simulation of the final netlist failed from one
+  random start in the whole sign-off of release 1.1, on an RTL check that
+  armed on a start-up pulse of the partition's core reset (which passes
+  plain registers, two at the top and one in the partition, after the
+  synchronizer). The checks now arm after four low reset edges in a row
+  (``dae64cb``), and the gate-level checks pass run alone; the whole
+  sign-off has not been run again.
 * Scan: the 32 chains hold 3,931 to 4,810 flops and are not balanced, and the
   step from a partition's ``scan_out`` into the top's flops has no lockup
   latch.

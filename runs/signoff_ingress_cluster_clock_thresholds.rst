@@ -116,3 +116,38 @@ The make target ended with the two failures named::
 
 The ``--record`` option wrote the top's figures of this run, whose gatesim
 check failed, to ``runs/signoff.csv``.
+
+Fix of the checks' arming
+-------------------------
+
+Commit ``dae64cb`` arms the checks of the seven modules whose ``rst_n``
+comes from the core reset (``packet_queue``, ``packet_input``,
+``packet_output``, ``buffer_manager``, ``delay_fifo``, ``pin_input_buffer``
+and ``pin_output_buffer``) once the reset has been low at four edges in a
+row. From a random start, the values ahead of the reset give a module at
+most four edges, and the shortest reset (4 core_clk cycles at the pin) is
+low at the partitions for six, after the synchronizer's two stages. The rx
+checks (``lane_aligner``) and the deskew checks, which arm on a flush, stay
+as they were. The change is in simulation code only, so the netlists and
+layouts are those of ``d24fc7e``.
+
+``signoff run --only bench,coverage,mutants,gatesim`` on the netlists of
+``d24fc7e`` with the RTL of ``dae64cb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Result
+   * - ``arm_top`` (``build/signoff/arm_top``)
+     - ``ingress_cluster``
+     - bench 24 of 24, coverage 99.9% and 99.5%, mutants 96.7% and 95.0%,
+       gate-level 24 of 24 runs (both netlists, every start); the one
+       failing item was the pending row for gatesim, which nothing failed
+       under any more, and the row is removed
+   * - ``arm_port`` (``build/signoff/arm_port``)
+     - ``ingress_port``
+     - bench 16 of 16, coverage passes, mutants 30 of 30 and 20 of 20 caught; gate-level still running when this was written
+
+The whole sign-off of both levels was not run on ``dae64cb``.

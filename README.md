@@ -11,28 +11,35 @@ holds the route lookup and insertion, the AXI4-Lite slave and all 32 SRAMs.
 
 ![Routed top level: the eight partitions in the north row, the route SRAMs in the middle band and the packet SRAMs along the south edge](runs/ingress_cluster_route.png)
 
-**Release 1.1 (`d24fc7e`) meets every target of the requirements but one,
-and the top's whole sign-off fails on one check.** `make signoff` on a clean
-checkout of `d24fc7e` with an empty `build/` (run `clean_d24fc7e`, record
+**Release 1.1 (`d24fc7e`) meets every target of the requirements but the
+scan chains' balance, and its top failed one sign-off check, which `dae64cb`
+mends.** `make signoff` on a clean checkout of `d24fc7e` with an empty
+`build/` (run `clean_d24fc7e`, record
 `signoff_ingress_cluster_clock_thresholds`) built both levels to GDS and ran
 the whole sign-off of each. The partition ends in SIGNOFF PASS with 26
 checks. The top passes 27 checks, among them DRC, LVS, slack, clocks, IR
 drop, mutants, equivalence and the levels check of the partition, with setup
-met by 4.6 ps at SS and hold by 0.9 ps (shift, FF), and fails the gate-level
-simulation of its final netlist: from one of the three random starts, every
-test stops at 2.0 ns on an assertion in port 2's queue that arms on a
-start-up reset pulse (the record gives the cause). The project's own scripts
-pass on the same layouts: flat timing, core_clk and cfg_clk insertion and
-skew across both levels, the per-lane capture budget, SLVT share and
-utilization. The top's 32 scan chains are not balanced, so the scan check of
-`make signoff` fails, although every chain shifts a pattern through.
-Release 1.0 (`f49de34`) passed the top's whole sign-off but missed the clock
-caps. Each open item stands in `signoff/pending` or the design review with
-its figure and cause, and the release note (`doc/release.rst`) lists them.
-`signoff run --release` was not run.
+met by 4.6 ps at SS and hold by 0.9 ps (shift, FF), and failed the gate-level
+simulation of its final netlist from one of three random starts, on an RTL
+check that armed on a start-up reset pulse. `dae64cb` arms the checks after
+four low reset edges in a row (design review row F16; simulation code only,
+so the netlists and layouts are those of `d24fc7e`), and `signoff run --only
+bench,coverage,mutants,gatesim` then passes on the top (run `arm_top`) and
+its bench, coverage and mutant checks pass on the partition (run `arm_port`; its gate-level check was still running when this was written). The whole sign-off has not been run again on `dae64cb`.
+
+The project's own scripts pass on the same layouts: flat timing, core_clk
+and cfg_clk insertion and skew across both levels, the per-lane capture
+budget, SLVT share and utilization. The top's 32 scan chains are not
+balanced, so the scan check of `make signoff` fails, although every chain
+shifts a pattern through. Release 1.0 (`f49de34`) passed the top's whole
+sign-off but missed the clock caps. Each open item stands in
+`signoff/pending` or the design review with its figure and cause, and the
+release note (`doc/release.rst`) lists them. `signoff run --release` was not
+run.
 
 RTL freeze is declared at commit `29780d4`. Since then the RTL has changed
-three times, each for a recorded cause: the partition's assertions wait for
+four times, each for a recorded cause: the simulation checks arm after four
+low reset edges in a row (review row F16, `clean_d24fc7e`), the partition's assertions wait for
 the first reset (gate-level runs, `top_t7`), every egress input meets a plain
 flop at its pin with a two-cycle descriptor ready latency (review row F14,
 `top_route_egress_budget`), and each partition's rx clock mux takes its test
@@ -124,16 +131,9 @@ clock-pin slew script is needed.
 
 ## What is open
 
-- Gate-level simulation of the top's final netlist fails from one of the
-  three random starts: every test stops at 2.0 ns, while the resets are
-  still asserted, on the assertion `result_expected` in port 2's queue. The
-  partition's core reset passes two plain registers at the top and one in
-  the partition after the synchronizer, whose random start values can give a
-  port a low cycle and then a high one before the reset arrives, and the
-  checks of nine RTL modules arm on the first low cycle (record
-  `signoff_ingress_cluster_clock_thresholds`; read from the RTL and the log,
-  not yet shown by a trace). Equivalence of the final netlist to the
-  synthesized one passes.
+- The whole sign-off of both levels on `dae64cb`, whose RTL checks arm
+  after four low reset edges, has not been run; its bench, coverage, mutant
+  and gate-level checks were run alone (runs `arm_top` and `arm_port`).
 - Scan: the top's 32 chains hold 3,931 to 4,810 flops, since the top's own
   flops join the chain of the nearest partition; all shift a pattern through.
   Three stitches in equal bands (612 or 613 top flops a chain) were tried,
