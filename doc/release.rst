@@ -71,7 +71,7 @@ four edges in a row (design review row F16). The change is in simulation
 code only, so the netlists and layouts stay those of ``d24fc7e``. With it,
 ``signoff run --only bench,coverage,mutants,gatesim`` passes on the top
 (run ``arm_top``: every gate-level run on both netlists, mutants 96.7% and
-95.0%) and its bench, coverage and mutant checks pass on the partition (run ``arm_port``; mutants 30 of 30 and 20 of 20 caught). The partition's gate-level check was still running when this note was written.
+95.0%) and on the partition (run ``arm_port``: every gate-level run on both netlists, mutants 30 of 30 and 20 of 20 caught).
 
 Open items
 ----------

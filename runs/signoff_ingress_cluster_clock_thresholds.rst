@@ -148,6 +148,6 @@ layouts are those of ``d24fc7e``.
        under any more, and the row is removed
    * - ``arm_port`` (``build/signoff/arm_port``)
      - ``ingress_port``
-     - bench 16 of 16, coverage passes, mutants 30 of 30 and 20 of 20 caught; gate-level still running when this was written
+     - bench 16 of 16, coverage passes, mutants 30 of 30 and 20 of 20 caught, gate-level 24 of 24 runs (both netlists, every start)
 
 The whole sign-off of both levels was not run on ``dae64cb``.

@@ -25,7 +25,7 @@ check that armed on a start-up reset pulse. `dae64cb` arms the checks after
 four low reset edges in a row (design review row F16; simulation code only,
 so the netlists and layouts are those of `d24fc7e`), and `signoff run --only
 bench,coverage,mutants,gatesim` then passes on the top (run `arm_top`) and
-its bench, coverage and mutant checks pass on the partition (run `arm_port`; its gate-level check was still running when this was written). The whole sign-off has not been run again on `dae64cb`.
+on the partition (run `arm_port`, every gate-level run on both netlists, mutants 30 of 30 and 20 of 20). The whole sign-off has not been run again on `dae64cb`.
 
 The project's own scripts pass on the same layouts: flat timing, core_clk
 and cfg_clk insertion and skew across both levels, the per-lane capture
