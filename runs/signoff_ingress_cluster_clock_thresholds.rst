@@ -128,8 +128,10 @@ row. From a random start, the values ahead of the reset give a module at
 most four edges, and the shortest reset (4 core_clk cycles at the pin) is
 low at the partitions for six, after the synchronizer's two stages. The rx
 checks (``lane_aligner``) and the deskew checks, which arm on a flush, stay
-as they were. The change is in simulation code only, so the netlists and
-layouts are those of ``d24fc7e``.
+as they were. The change is in simulation code only: a rebuild of both
+levels from ``dae64cb`` gave synthesized and final netlists equal to those
+of ``d24fc7e``, byte for byte, and the partition's DEF equal apart from its
+date.
 
 ``signoff run --only bench,coverage,mutants,gatesim`` on the netlists of
 ``d24fc7e`` with the RTL of ``dae64cb``:
