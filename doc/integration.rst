@@ -405,8 +405,9 @@ open, each in ``signoff/pending``, the design review or :doc:`release`:
   armed on a start-up pulse of the partition's core reset (which passes
   plain registers, two at the top and one in the partition, after the
   synchronizer). The checks now arm after four low reset edges in a row
-  (``dae64cb``), and the gate-level checks of both levels pass run alone;
-  the whole sign-off has not been run again.
+  (``dae64cb``), the gate-level checks of both levels pass run alone, and
+  the partition's whole sign-off passes again; the top's has not been run
+  again.
 * Scan: the 32 chains hold 3,931 to 4,810 flops and are not balanced, and the
   step from a partition's ``scan_out`` into the top's flops has no lockup
   latch.

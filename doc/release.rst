@@ -71,7 +71,7 @@ four edges in a row (design review row F16). The change is in simulation
 code only, so the netlists and layouts stay those of ``d24fc7e``. With it,
 ``signoff run --only bench,coverage,mutants,gatesim`` passes on the top
 (run ``arm_top``: every gate-level run on both netlists, mutants 96.7% and
-95.0%) and on the partition (run ``arm_port``: every gate-level run on both netlists, mutants 30 of 30 and 20 of 20 caught).
+95.0%) and on the partition (run ``arm_port``: every gate-level run on both netlists, mutants 30 of 30 and 20 of 20 caught). The partition's whole sign-off on ``dae64cb`` ends in SIGNOFF PASS with 27 checks (run ``port_dae64cb``); the top's has not been run again.
 
 Open items
 ----------
@@ -85,9 +85,10 @@ review.
    * - Item
      - Figure
      - Run
-   * - Whole sign-off of both levels on ``dae64cb``
-     - not run; the bench, coverage, mutant and gate-level checks pass alone
-     - ``arm_top``, ``arm_port``
+   * - Whole sign-off of the top on ``dae64cb``
+     - not run; its bench, coverage, mutant and gate-level checks pass alone,
+       and the partition's whole sign-off passes
+     - ``arm_top``, ``port_dae64cb``
    * - Scan chain balance
      - 3,931 to 4,810 flops in the top's 32 chains; three stitches in equal
        bands broke timing

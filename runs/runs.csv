@@ -93,3 +93,4 @@ clean_d24fc7e,d24fc7e,ingress_port,signoff,35.0,0.0,11.3,,0,45997,9148,make sign
 clean_d24fc7e,d24fc7e,ingress_cluster,signoff,4.6,0.0,0.9,188,0,161286,20992,make signoff on a clean checkout with an empty build: top SIGNOFF FAIL on gatesim alone (final netlist from the second random start; assertion in port 2's queue at 2.0 ns during reset) with 27 checks passed; own scripts PASS (core_clk 646.5 ps and skew 111.0 ps and cfg_clk 693.9 ps at SS); scan check fails on chain balance; hand-off views read back PASS
 arm_top,dae64cb,ingress_cluster,signoff,,,,,,,,signoff run --only bench coverage mutants gatesim on the netlists of d24fc7e with the RTL checks armed after four low reset edges: every gate-level run passes on both netlists; mutants 96.7% and 95.0%; the stale gatesim pending row was the only failing item and is removed
 arm_port,dae64cb,ingress_port,signoff,,,,,,,,signoff run --only bench coverage mutants gatesim with the RTL checks armed after four low reset edges: bench and coverage pass; mutants 30 of 30 and 20 of 20 caught; every gate-level run passes on both netlists
+port_dae64cb,dae64cb,ingress_port,signoff,35.0,0.0,11.3,,0,45997,9148,whole sign-off of the partition with the RTL checks armed after four low reset edges: SIGNOFF PASS with 27 checks (lock among them); same figures as before

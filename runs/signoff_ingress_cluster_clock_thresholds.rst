@@ -152,4 +152,4 @@ date.
      - ``ingress_port``
      - bench 16 of 16, coverage passes, mutants 30 of 30 and 20 of 20 caught, gate-level 24 of 24 runs (both netlists, every start)
 
-The whole sign-off of both levels was not run on ``dae64cb``.
+The partition's whole sign-off on ``dae64cb`` (``signoff run --record -j 12``, run ``port_dae64cb``) ends in SIGNOFF PASS with 27 checks, lock among them. The top's whole sign-off was not run on ``dae64cb``.

@@ -25,7 +25,7 @@ check that armed on a start-up reset pulse. `dae64cb` arms the checks after
 four low reset edges in a row (design review row F16; simulation code only,
 so the netlists and layouts are those of `d24fc7e`), and `signoff run --only
 bench,coverage,mutants,gatesim` then passes on the top (run `arm_top`) and
-on the partition (run `arm_port`, every gate-level run on both netlists, mutants 30 of 30 and 20 of 20). The whole sign-off has not been run again on `dae64cb`.
+on the partition (run `arm_port`, every gate-level run on both netlists, mutants 30 of 30 and 20 of 20). On `dae64cb` the partition's whole sign-off passes again (SIGNOFF PASS, 27 checks, run `port_dae64cb`); the top's has not been run again.
 
 The project's own scripts pass on the same layouts: flat timing, core_clk
 and cfg_clk insertion and skew across both levels, the per-lane capture
@@ -131,9 +131,10 @@ clock-pin slew script is needed.
 
 ## What is open
 
-- The whole sign-off of both levels on `dae64cb`, whose RTL checks arm
-  after four low reset edges, has not been run; its bench, coverage, mutant
-  and gate-level checks were run alone (runs `arm_top` and `arm_port`).
+- The top's whole sign-off on `dae64cb`, whose RTL checks arm after four low
+  reset edges, has not been run; its bench, coverage, mutant and gate-level
+  checks were run alone (run `arm_top`), and the partition's whole sign-off
+  on `dae64cb` passes (run `port_dae64cb`).
 - Scan: the top's 32 chains hold 3,931 to 4,810 flops, since the top's own
   flops join the chain of the nearest partition; all shift a pattern through.
   Three stitches in equal bands (612 or 613 top flops a chain) were tried,
