@@ -8,6 +8,10 @@ export WORK_HOME := $(abspath build/flow/$(LEVEL))
 include flow/$(LEVEL)/config.mk
 export FLOW_HOME SIGNOFF_HOME
 
+# The checks extract a routed database with the kit's rules and the cut resistances of sign-off's extraction
+export EXTRACTION_RULES    = $(FLOW_HOME)/platforms/$(PLATFORM)/rcx_patterns.rules
+export EXTRACTION_CUT_OHMS = V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+
 results  := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 logs     := $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 reports  := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base

@@ -50,8 +50,15 @@ puts $out "unmatched_constraints $unmatched"
 if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
 }
+# A detail-routed database is extracted with the kit's rules and the cut resistances that sign-off's
+# extraction uses; earlier stages are estimated
 if {[string match {[56]_*} $stage]} {
-    estimate_parasitics -global_routing
+    dict for {layer ohms} $::env(EXTRACTION_CUT_OHMS) {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+    write_spef $::env(CHECK_FILE).spef
+    read_spef $::env(CHECK_FILE).spef
 } else {
     estimate_parasitics -placement
 }
