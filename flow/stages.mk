@@ -153,12 +153,13 @@ $(stamps)/final.done: $(stamps)/final.hash
 	$(flow_make) do-finish do-gds
 	touch $@
 
-# Views for the top, one session a corner
+# Views for the top, one session a corner and mode
 $(stamps)/abstract.done: $(stamps)/abstract.hash
 	@echo "$(LEVEL) abstract: running"
-	$(foreach corner,$(VIEW_CORNERS),\
-		VIEW_CORNER=$(corner) VIEW_LIB_FILES="$(VIEW_LIB_FILES_$(corner))" SDC_FOR_VIEWS=1 SIGNOFF_MODE=func \
-		RESULTS_DIR=$(results) $(PNR_RUN) flow/common/abstract.tcl > $(logs)/7_abstract_$(corner).log 2>&1 &&) true
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
+		VIEW_CORNER=$(corner) VIEW_LIB_FILES="$(VIEW_LIB_FILES_$(corner))" SDC_FOR_VIEWS=1 SIGNOFF_MODE=$(mode) \
+		RESULTS_DIR=$(results) $(PNR_RUN) flow/common/abstract.tcl \
+		> $(logs)/7_abstract_$(corner)$(if $(filter-out func,$(mode)),_$(mode)).log 2>&1 &&)) true
 	touch $@
 
 # DEF, timing in each mode and a picture of a stage's database
@@ -173,7 +174,9 @@ define stage_reports
 endef
 
 # Integration checks of the last built stage, in both modes. CHECK_STAGE
-# names another stage's database (5_route, for example).
+# names another stage's database (5_route, for example). A level whose
+# blocks have views of their own for shift mode lists its libraries with
+# them in SHIFT_CHECK_LIB_FILES.
 databases := synth:1_synth floorplan:2_floorplan place:3_place cts:4_cts route:5_route final:6_final
 last_built = $(lastword $(foreach pair,$(databases),$(if $(wildcard $(stamps)/$(firstword $(subst :, ,$(pair))).done),$(lastword $(subst :, ,$(pair))))))
 CHECK_STAGE ?= $(last_built)
@@ -185,8 +188,10 @@ check:
 	@mkdir -p $(checks)
 	@echo "$(LEVEL) check: $(CHECK_STAGE)"
 	for mode in func shift; do \
-		SIGNOFF_MODE=$$mode RESULTS_DIR=$(results) STAGE=$(CHECK_STAGE) CHECK_FILE=$(checks)/$(CHECK_STAGE)_$$mode.chk \
-			$(PNR_RUN) flow/common/check_stage.tcl > $(logs)/$(CHECK_STAGE)_check_$$mode.log 2>&1 \
+		libs="$(SYNTH_LIB_FILES)"; \
+		if [ $$mode = shift ] && [ -n "$(SHIFT_CHECK_LIB_FILES)" ]; then libs="$(SHIFT_CHECK_LIB_FILES)"; fi; \
+		SYNTH_LIB_FILES="$$libs" SIGNOFF_MODE=$$mode RESULTS_DIR=$(results) STAGE=$(CHECK_STAGE) \
+			CHECK_FILE=$(checks)/$(CHECK_STAGE)_$$mode.chk $(PNR_RUN) flow/common/check_stage.tcl > $(logs)/$(CHECK_STAGE)_check_$$mode.log 2>&1 \
 			|| { tail -20 $(logs)/$(CHECK_STAGE)_check_$$mode.log; exit 1; }; \
 		cat $(checks)/$(CHECK_STAGE)_$$mode.chk; \
 	done

@@ -29,6 +29,10 @@ export PARTITION_LIB_SLOW ?= $(firstword $(wildcard $(PARTITION_RESULTS)/ingress
                                          $(PARTITION_PROVISIONAL)/ingress_port.lib)
 export PARTITION_LIB_FAST ?= $(firstword $(wildcard $(PARTITION_RESULTS)/ingress_port_fast.lib) \
                                          $(PARTITION_PROVISIONAL)/ingress_port.lib)
+# The integration checks time shift mode with the partition's shift view, where its lane pins are timed
+# against scan_clk at its core_clk pin; the functional view times them against rx_clk, which shift mode stops
+SHIFT_CHECK_LIB_FILES  = $(if $(wildcard $(PARTITION_RESULTS)/ingress_port_slow_shift.lib),\
+                           $(filter-out $(PARTITION_LIB_SLOW),$(SYNTH_LIB_FILES)) $(PARTITION_RESULTS)/ingress_port_slow_shift.lib)
 
 # SRAMs
 SRAMS                  = fakeram_256x128 fakeram7_256x256

@@ -98,6 +98,8 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,$(ASAP7_USE_VT),$(foreach group,AO INVBUF OA SEQ SIMPLE,\
                 $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))))
 export VIEW_CORNERS        = slow typical fast
+# The functional views serve the top's layout and sign-off; the shift views, the top's own checks in shift mode
+export VIEW_MODES          = func shift
 export VIEW_LIB_FILES_slow = $(call corner_libs,SS)
 export VIEW_LIB_FILES_typical = $(call corner_libs,TT)
 export VIEW_LIB_FILES_fast = $(call corner_libs,FF)
