@@ -393,27 +393,24 @@ models leave the partitions' lane pins without a clock.
 Not signed off
 --------------
 
-On the layouts of release 1.1 (:doc:`release`) the partition passes its
-whole sign-off, and the top passes every check of its whole sign-off but the
-gate-level simulation of its final netlist, which a later change to the RTL
-checks mends. Flat timing across both levels
-passes in both modes at SS and FF (``make signoff-flat``). These items stay
-open, each in ``signoff/pending``, the design review or :doc:`release`:
+On the layouts of release 1.1 (:doc:`release`), with the RTL checks of
+``dae64cb``, both levels pass their whole sign-off (runs ``port_dae64cb``
+and ``top_dae64cb``). Flat timing across both levels passes in both modes
+at SS and FF (``make signoff-flat``). These items stay open, each in
+``signoff/pending``, the design review or :doc:`release`:
 
-* The top's gate-level simulation of the final netlist failed from one
-  random start in the whole sign-off of release 1.1, on an RTL check that
-  armed on a start-up pulse of the partition's core reset (which passes
-  plain registers, two at the top and one in the partition, after the
-  synchronizer). The checks now arm after four low reset edges in a row
-  (``dae64cb``), the gate-level checks of both levels pass run alone, and
-  the partition's whole sign-off passes again; the top's has not been run
-  again.
 * Scan: the 32 chains hold 3,931 to 4,810 flops and are not balanced, and the
   step from a partition's ``scan_out`` into the top's flops has no lockup
   latch.
-* Flow estimates after the ECO: func setup -43.6 ps at SS on global-route
-  parasitics; 16 unconstrained endpoints in func and 2,101 in shift (the
-  partitions' lane pins).
+* The flow's own integration check times a routed layout on its extraction
+  and reads func setup -12.5 ps at SS after the ECO, on an egress input
+  whose budget its session counts from a derated mean arrival (sign-off's
+  slack check passes with +4.6 ps); 16 unconstrained endpoints in func and 5
+  in shift. The partition's shift-mode views
+  (``ingress_port_CORNER_shift.lib``, beside the functional
+  ``ingress_port_CORNER.lib``) time its lane pins against ``scan_clk`` at its
+  ``core_clk`` pin; the top's check reads them in shift mode, while the
+  top's layout stages and sign-off read the functional views in both modes.
 * Margins: core_clk insertion keeps 3.5 ps to its cap at SS, and sign-off's
   hold keeps about 1 ps at FF at the egress capture registers and on the AXI
   inputs in shift. The egress capture branches run on RVT under an SLVT tree

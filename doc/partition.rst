@@ -149,7 +149,11 @@ This leaves the partition 300 to 320 ps of the 640 ps period on each port
 path, so every core input must be registered before it feeds deep logic.
 Outputs drive a 4 fF load, which is about 20 um of top wire and one repeater.
 The views for the top are written with ``SDC_FOR_VIEWS=1``, which leaves out
-the driving cells.
+the driving cells, one session for each corner and mode: the functional view
+``ingress_port_CORNER.lib``, which the top's layout and sign-off read, and the
+shift view ``ingress_port_CORNER_shift.lib``, which times the lane pins
+against ``scan_clk`` at the ``core_clk`` pin and serves the top's own check
+in shift mode.
 
 Clock crossings
 ---------------

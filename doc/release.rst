@@ -71,7 +71,17 @@ four edges in a row (design review row F16). The change is in simulation
 code only, so the netlists and layouts stay those of ``d24fc7e``. With it,
 ``signoff run --only bench,coverage,mutants,gatesim`` passes on the top
 (run ``arm_top``: every gate-level run on both netlists, mutants 96.7% and
-95.0%) and on the partition (run ``arm_port``: every gate-level run on both netlists, mutants 30 of 30 and 20 of 20 caught). The partition's whole sign-off on ``dae64cb`` ends in SIGNOFF PASS with 27 checks (run ``port_dae64cb``); the top's has not been run again.
+95.0%) and on the partition (run ``arm_port``: every gate-level run on both netlists, mutants 30 of 30 and 20 of 20 caught). The partition's whole sign-off on ``dae64cb`` ends in SIGNOFF PASS with 27 checks (run ``port_dae64cb``), and the top's in SIGNOFF PASS with 29
+checks, gate-level simulation and lock among them, with the figures of
+``clean_d24fc7e`` (run ``top_dae64cb``, ``signoff run --record -j 10`` at
+``7818d84``).
+
+Two later commits change only the flow's own integration check and the
+partition's view step: ``3a7edd9`` times a routed layout on its extraction,
+and ``4fd7cdb`` writes the partition's views for shift mode as well, on
+which the top's check times shift mode. The functional views come out equal
+byte for byte, so no layout changes (record "Integration checks on the
+extraction, and partition views for shift mode").
 
 Open items
 ----------
@@ -85,20 +95,18 @@ review.
    * - Item
      - Figure
      - Run
-   * - Whole sign-off of the top on ``dae64cb``
-     - not run; its bench, coverage, mutant and gate-level checks pass alone,
-       and the partition's whole sign-off passes
-     - ``arm_top``, ``port_dae64cb``
    * - Scan chain balance
      - 3,931 to 4,810 flops in the top's 32 chains; three stitches in equal
        bands broke timing
      - ``make ingress_cluster.scan``; record "Top, clock path thresholds and
        chains of equal length"
    * - Flow estimates
-     - setup -43.6 ps at SS after the ECO on global-route parasitics (the
-       ECO's extraction reads -2.4 ps, sign-off passes); 16 unconstrained
-       endpoints in func and 2,101 in shift
-     - ``make ingress_cluster.check`` on ``d24fc7e``
+     - setup -12.5 ps at SS after the ECO on the extraction (-43.6 ps on the
+       global-route estimate before ``3a7edd9``; sign-off passes with
+       +4.6 ps); 16 unconstrained endpoints in func and 5 in shift (2,101
+       before ``4fd7cdb``)
+     - ``make ci-checks`` at ``4fd7cdb`` on the layouts of ``d24fc7e`` (run
+       ``check_s8_top``)
    * - Global-route overflow of the top
      - 188 tracks on 185 gcell edges, cleared by detailed routing with no
        marker

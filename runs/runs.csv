@@ -94,3 +94,6 @@ clean_d24fc7e,d24fc7e,ingress_cluster,signoff,4.6,0.0,0.9,188,0,161286,20992,mak
 arm_top,dae64cb,ingress_cluster,signoff,,,,,,,,signoff run --only bench coverage mutants gatesim on the netlists of d24fc7e with the RTL checks armed after four low reset edges: every gate-level run passes on both netlists; mutants 96.7% and 95.0%; the stale gatesim pending row was the only failing item and is removed
 arm_port,dae64cb,ingress_port,signoff,,,,,,,,signoff run --only bench coverage mutants gatesim with the RTL checks armed after four low reset edges: bench and coverage pass; mutants 30 of 30 and 20 of 20 caught; every gate-level run passes on both netlists
 port_dae64cb,dae64cb,ingress_port,signoff,35.0,0.0,11.3,,0,45997,9148,whole sign-off of the partition with the RTL checks armed after four low reset edges: SIGNOFF PASS with 27 checks (lock among them); same figures as before
+top_dae64cb,dae64cb,ingress_cluster,signoff,4.6,0.0,0.9,188,0,161286,20992,whole sign-off of the top at 7818d84 with the RTL checks armed after four low reset edges: SIGNOFF PASS with 29 checks (lock and gatesim among them); figures equal to clean_d24fc7e
+check_s8_port,4fd7cdb,ingress_port,check,30.1,,27.1,,0,,,integration check on the extraction of the routed layout in place of the global-route estimate; shift setup 1942.4 ps; no unconstrained endpoint; record top_route_check_extraction
+check_s8_top,4fd7cdb,ingress_cluster,check,-12.5,,31.6,,0,,,integration check on the extraction (func setup -43.6 to -12.5 ps; sign-off +4.6 ps) and shift timed on the partition's shift views (unconstrained endpoints in shift 2101 to 5; shift hold 29.2 ps); record top_route_check_extraction

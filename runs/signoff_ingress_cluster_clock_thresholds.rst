@@ -152,4 +152,26 @@ date.
      - ``ingress_port``
      - bench 16 of 16, coverage passes, mutants 30 of 30 and 20 of 20 caught, gate-level 24 of 24 runs (both netlists, every start)
 
-The partition's whole sign-off on ``dae64cb`` (``signoff run --record -j 12``, run ``port_dae64cb``) ends in SIGNOFF PASS with 27 checks, lock among them. The top's whole sign-off was not run on ``dae64cb``.
+The partition's whole sign-off on ``dae64cb`` (``signoff run --record -j 12``, run ``port_dae64cb``) ends in SIGNOFF PASS with 27 checks, lock among them.
+
+Whole sign-off of the top with the new arming
+---------------------------------------------
+
+Run ``top_dae64cb``: ``signoff run --record -j 10`` on the top at
+``7818d84`` (the RTL of ``dae64cb``, the layouts of ``d24fc7e``), 1 h 28 min.
+Every check passes, the lock among them; the figures that ``--record``
+wrote equal those of ``clean_d24fc7e`` in ``runs/signoff.csv``::
+
+   PASS  slack        42 of 42 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS ingress_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +4.6 ps at SS; hold in func +27.4, +13.0 and +1.1 ps and in shift
++20.1, +10.0 and +0.9 ps at SS, TT and FF; core_clk port skew 28.4 ps at SS
+(limit 32 ps); clock-pin slew 49.5 ps at TT; static drop 1.27%; mutants
+96.7% and 95.0%; 161,286 placed cells; 430.1 mW.

@@ -11,21 +11,22 @@ holds the route lookup and insertion, the AXI4-Lite slave and all 32 SRAMs.
 
 ![Routed top level: the eight partitions in the north row, the route SRAMs in the middle band and the packet SRAMs along the south edge](runs/ingress_cluster_route.png)
 
-**Release 1.1 (`d24fc7e`) meets every target of the requirements but the
-scan chains' balance, and its top failed one sign-off check, which `dae64cb`
-mends.** `make signoff` on a clean checkout of `d24fc7e` with an empty
-`build/` (run `clean_d24fc7e`, record
+**Both levels pass their whole sign-off on the layouts of release 1.1
+(`d24fc7e`) with the RTL of `dae64cb`; every target of the requirements is
+met but the scan chains' balance.** `make signoff` on a clean checkout of
+`d24fc7e` with an empty `build/` (run `clean_d24fc7e`, record
 `signoff_ingress_cluster_clock_thresholds`) built both levels to GDS and ran
-the whole sign-off of each. The partition ends in SIGNOFF PASS with 26
-checks. The top passes 27 checks, among them DRC, LVS, slack, clocks, IR
-drop, mutants, equivalence and the levels check of the partition, with setup
-met by 4.6 ps at SS and hold by 0.9 ps (shift, FF), and failed the gate-level
-simulation of its final netlist from one of three random starts, on an RTL
-check that armed on a start-up reset pulse. `dae64cb` arms the checks after
-four low reset edges in a row (design review row F16; simulation code only,
-so the netlists and layouts are those of `d24fc7e`), and `signoff run --only
-bench,coverage,mutants,gatesim` then passes on the top (run `arm_top`) and
-on the partition (run `arm_port`, every gate-level run on both netlists, mutants 30 of 30 and 20 of 20). On `dae64cb` the partition's whole sign-off passes again (SIGNOFF PASS, 27 checks, run `port_dae64cb`); the top's has not been run again.
+the whole sign-off of each: the partition passed with 26 checks, and the top
+passed 27 checks, among them DRC, LVS, slack, clocks, IR drop, mutants,
+equivalence and the levels check of the partition, with setup met by 4.6 ps
+at SS and hold by 0.9 ps (shift, FF), but failed the gate-level simulation
+of its final netlist from one of three random starts, on an RTL check that
+armed on a start-up reset pulse. `dae64cb` arms the checks after four low
+reset edges in a row (design review row F16; simulation code only, so the
+netlists and layouts are those of `d24fc7e`). On it the partition's whole
+sign-off ends in SIGNOFF PASS with 27 checks (run `port_dae64cb`) and the
+top's in SIGNOFF PASS with 29 checks, gate-level simulation among them (run
+`top_dae64cb`), with the same figures as `clean_d24fc7e`.
 
 The project's own scripts pass on the same layouts: flat timing, core_clk
 and cfg_clk insertion and skew across both levels, the per-lane capture
@@ -54,7 +55,7 @@ figures are the flow's own estimates. Commits and runs are named in
 
 | Target | Limit | Partition (`ingress_port`) | Top (`ingress_cluster`) |
 |---|---|---|---|
-| Period, core_clk | 640 ps | met: setup +35.0 ps, hold +11.3 ps over both modes and corners (sign-off, `clean_d24fc7e`) | met: setup +4.6 ps at SS; hold +1.1 ps in func and +0.9 ps in shift, at FF (sign-off, `clean_d24fc7e`, `d24fc7e`) |
+| Period, core_clk | 640 ps | met: setup +35.0 ps, hold +11.3 ps over both modes and corners (sign-off, `clean_d24fc7e`) | met: setup +4.6 ps at SS; hold +1.1 ps in func and +0.9 ps in shift, at FF (sign-off, `clean_d24fc7e` and `top_dae64cb`) |
 | Flat timing across both levels | setup and hold met | | met: func setup +1.4 / +128.4 ps, hold +26.6 / +3.3 ps; shift setup +275.0 / +419.8 ps, hold +26.3 / +3.7 ps at SS / FF (`make signoff-flat`, `clean_d24fc7e`) |
 | Cells | about 37,000 / 32,000 of its own | 33,717 synthesized, 45,997 routed (`clean_d24fc7e`) | 70,426 synthesized; 161,286 placed with the partitions and SRAMs (sign-off, `clean_d24fc7e`) |
 | `DESKEW_DEPTH` | 4 to 20 | 8 (placed count nearest 37,000) | |
@@ -131,21 +132,20 @@ clock-pin slew script is needed.
 
 ## What is open
 
-- The top's whole sign-off on `dae64cb`, whose RTL checks arm after four low
-  reset edges, has not been run; its bench, coverage, mutant and gate-level
-  checks were run alone (run `arm_top`), and the partition's whole sign-off
-  on `dae64cb` passes (run `port_dae64cb`).
 - Scan: the top's 32 chains hold 3,931 to 4,810 flops, since the top's own
   flops join the chain of the nearest partition; all shift a pattern through.
   Three stitches in equal bands (612 or 613 top flops a chain) were tried,
   after global placement, ahead of the tree and once the tree was built, and
   each broke the timing that the current layout meets (record
   `top_route_clock_thresholds`).
-- Flow estimates: the flow's own timing on global-route parasitics reads func
-  setup -43.6 ps at SS after the ECO, where the ECO's extraction reads
-  -2.4 ps and sign-off passes; 2,101 partition lane pins are unclocked in
-  shift, since the partition's timing views are written in func mode and
-  sign-off takes one view a corner.
+- Flow estimate: the flow's own integration check (`make ci-checks`), which
+  times a routed layout on its extraction since `3a7edd9`, reads func setup
+  -12.5 ps at SS on the top (it read -43.6 ps on the global-route estimate),
+  on an egress input whose budget the check's session counts from a derated
+  mean arrival; sign-off's slack check of the same layout passes with
+  +4.6 ps. In shift, 5 endpoints stay unclocked (unused AXI address bits and
+  the forwarded `cfg_clk_out`); the partition's lane pins are timed on its
+  shift views since `4fd7cdb` (record `top_route_check_extraction`).
 - Global routing of the top ends with 188 tracks of overflow on 185 gcell
   edges (M2, M4 and M6, at most 107% of what detailed routing can fill), which
   detailed routing clears with no marker.
