@@ -30,8 +30,9 @@ export PARTITION_LIB_SLOW ?= $(firstword $(wildcard $(PARTITION_RESULTS)/ingress
 export PARTITION_LIB_FAST ?= $(firstword $(wildcard $(PARTITION_RESULTS)/ingress_port_fast.lib) \
                                          $(PARTITION_PROVISIONAL)/ingress_port.lib)
 # The integration checks time shift mode with the partition's shift view, where its lane pins are timed
-# against scan_clk at its core_clk pin; the functional view times them against rx_clk, which shift mode stops
-SHIFT_CHECK_LIB_FILES  = $(if $(wildcard $(PARTITION_RESULTS)/ingress_port_slow_shift.lib),\
+# against scan_clk at its core_clk pin; the functional view times them against rx_clk, which shift mode stops.
+# Once the partition's own views are used, a missing shift view fails the check; the provisional views have none.
+SHIFT_CHECK_LIB_FILES  = $(if $(findstring $(PARTITION_RESULTS)/,$(PARTITION_LIB_SLOW)),\
                            $(filter-out $(PARTITION_LIB_SLOW),$(SYNTH_LIB_FILES)) $(PARTITION_RESULTS)/ingress_port_slow_shift.lib)
 
 # SRAMs
