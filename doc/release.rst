@@ -109,7 +109,8 @@ review.
        ``check_s8_top``)
    * - Global-route overflow of the top
      - 188 tracks on 185 gcell edges, cleared by detailed routing with no
-       marker
+       marker; all but 2 horizontal, 141 in the route SRAM band between x 300 and
+       550 um, 109 within 3 um of a route SRAM's pin edge
      - route stage of ``d24fc7e``
    * - Capture branches on RVT under an SLVT tree
      - hold +1.1 ps at FF at the egress capture registers

@@ -148,7 +148,11 @@ clock-pin slew script is needed.
   shift views since `4fd7cdb` (record `top_route_check_extraction`).
 - Global routing of the top ends with 188 tracks of overflow on 185 gcell
   edges (M2, M4 and M6, at most 107% of what detailed routing can fill), which
-  detailed routing clears with no marker.
+  detailed routing clears with no marker. The route stage's congestion report
+  of `d24fc7e` puts all but 2 tracks on horizontal edges, 141 tracks in the route SRAM
+  band between x 300 and 550 um and 109 within 3 um of a route SRAM's pin
+  edge. Three attempts are recorded in the row `flow_ingress_cluster_overflow`
+  of `signoff/pending`.
 - Thin margins: core_clk insertion keeps 3.5 ps to its cap, and sign-off's
   hold keeps about 1 ps at FF at the egress capture registers (func) and on
   the AXI inputs (shift). The capture branches run on RVT under an SLVT tree,
