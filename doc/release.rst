@@ -1,5 +1,61 @@
-Release 1.1
+Release 1.2
 ===========
+
+Release 1.2 of the ingress cluster is the design at commit ``4fd7cdb``. Its
+layouts are those of release 1.1 (``d24fc7e``), which it rebuilds byte for
+byte. Since 1.1 it changes the RTL's simulation checks, which now arm once
+the reset has been low at four edges in a row (``dae64cb``, design review row
+F16; no netlist changes), times the flow's own integration check of a routed
+layout on its extraction (``3a7edd9``), and writes the partition's views for
+shift mode beside the functional ones for the top's check (``4fd7cdb``; the
+functional views come out equal byte for byte).
+
+``make signoff BUILD_CACHE=/nonexistent SIGNOFF_ARGS="-j 10 --record"`` was
+run on a clean checkout of ``4fd7cdb`` with an empty ``build/`` (run
+``clean_4fd7cdb``, 2 h 31 min). It built both levels to GDS and ran the
+simulation checks, the equivalence of both levels, the whole sign-off of
+each level, the project's own scripts and the hand-off views. Both levels
+end in SIGNOFF PASS, and it ended ``signoff: FAIL sim-checks`` for the scan
+check alone, which fails on the chains' balance (row
+``scan_chain_balance``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+   * - ``ingress_port``
+     - ``clean_4fd7cdb``, ``build/signoff/ingress_port``
+     - SIGNOFF PASS, 26 checks passed (lock, frozen, macros, antenna,
+       rebuilt, levels, faults and record not applicable; lock reads the
+       specification's files beside the checkout, which a clean checkout
+       elsewhere does not have)
+   * - ``ingress_cluster``
+     - ``clean_4fd7cdb``, ``build/signoff/ingress_cluster``
+     - SIGNOFF PASS, 28 checks passed (lock, frozen, antenna, rebuilt,
+       faults and record not applicable)
+
+The figures equal those of release 1.1 below: the top's setup +4.6 ps at
+SS, hold +1.1 ps in func and +0.9 ps in shift at FF, static drop 1.27%,
+mutants 96.7% and 95.0%, 161,286 placed cells, 430.1 mW; the partition's
+setup +35.0 ps and hold +11.3 ps. In the checkout, with the specification's
+files beside it, the top's whole sign-off passes with the lock check too
+(29 checks, run ``top_dae64cb``), and so does the partition's (27 checks,
+run ``port_dae64cb``).
+
+The project's own scripts ran in the same run and all pass, with the
+figures of release 1.1: flat timing across both levels (func setup +1.41
+and +128.35 ps, hold +26.59 and +3.33 ps; shift setup +275.04 and
++419.82 ps, hold +26.27 and +3.69 ps at SS and FF), core_clk insertion
+646.5 ps and skew 111.0 ps and cfg_clk insertion 693.9 ps at SS, the
+per-lane capture budget (``runs/lane_budget.rpt``), the SLVT share (21.0%
+of the top, 12.4% of the cluster) and utilization (62.9%). The equivalence
+of both levels' final netlists to the RTL passes, and the hand-off views of
+both levels were built and read back with PASS.
+
+Release 1.1
+-----------
 
 Release 1.1 of the ingress cluster is the design at commit ``d24fc7e``: the
 RTL, constraints and flow that build both final layouts. It differs from
@@ -21,8 +77,8 @@ project's own scripts and the hand-off views. It ended with
 for the reason below, and every other step passed (record "Top, whole
 sign-off with the clock path thresholds").
 
-Sign-off runs
--------------
+Sign-off runs of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -57,8 +113,8 @@ utilization (62.9%). The scan check shifts a pattern through all 32 chains
 and fails on their balance. The hand-off views of both levels were built and
 read back with PASS.
 
-After the release
------------------
+After release 1.1
+~~~~~~~~~~~~~~~~~
 
 The top's gate-level simulation of the final netlist failed in run
 ``clean_d24fc7e`` from the second random start: every test stopped at

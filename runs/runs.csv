@@ -97,3 +97,5 @@ port_dae64cb,dae64cb,ingress_port,signoff,35.0,0.0,11.3,,0,45997,9148,whole sign
 top_dae64cb,dae64cb,ingress_cluster,signoff,4.6,0.0,0.9,188,0,161286,20992,whole sign-off of the top at 7818d84 with the RTL checks armed after four low reset edges: SIGNOFF PASS with 29 checks (lock and gatesim among them); figures equal to clean_d24fc7e
 check_s8_port,4fd7cdb,ingress_port,check,30.1,,27.1,,0,,,integration check on the extraction of the routed layout in place of the global-route estimate; shift setup 1942.4 ps; no unconstrained endpoint; record top_route_check_extraction
 check_s8_top,4fd7cdb,ingress_cluster,check,-12.5,,31.6,,0,,,integration check on the extraction (func setup -43.6 to -12.5 ps; sign-off +4.6 ps) and shift timed on the partition's shift views (unconstrained endpoints in shift 2101 to 5; shift hold 29.2 ps); record top_route_check_extraction
+clean_4fd7cdb,4fd7cdb,ingress_port,signoff,35.0,0.0,11.3,,0,45997,9148,make signoff on a clean checkout with an empty build (2 h 31 min): partition SIGNOFF PASS with 26 checks (lock not applicable outside the checkout); same figures as clean_d24fc7e
+clean_4fd7cdb,4fd7cdb,ingress_cluster,signoff,4.6,0.0,0.9,188,0,161286,20992,make signoff on a clean checkout with an empty build: top SIGNOFF PASS with 28 checks (gatesim among them; lock not applicable outside the checkout); equivalence of both levels and own scripts PASS with the figures of clean_d24fc7e; hand-off views read back PASS; ends signoff: FAIL sim-checks on the scan chains' balance alone

@@ -175,3 +175,35 @@ Setup +4.6 ps at SS; hold in func +27.4, +13.0 and +1.1 ps and in shift
 +20.1, +10.0 and +0.9 ps at SS, TT and FF; core_clk port skew 28.4 ps at SS
 (limit 32 ps); clock-pin slew 49.5 ps at TT; static drop 1.27%; mutants
 96.7% and 95.0%; 161,286 placed cells; 430.1 mW.
+
+Release 1.2 from a clean checkout
+---------------------------------
+
+Run ``clean_4fd7cdb``: ``make signoff BUILD_CACHE=/nonexistent
+SIGNOFF_ARGS="-j 10 --record"`` on a clean checkout of ``4fd7cdb`` with an
+empty ``build/``, 2 h 31 min. The flows rebuilt both levels (12 min), and
+every later step ran::
+
+   sim-checks: FAIL ingress_cluster.scan
+   equiv ingress_port: PASS
+   equiv ingress_cluster: PASS
+   SIGNOFF PASS ingress_port: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ingress_cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   flat_timing: PASS
+   clock_tree: PASS
+   lane_budget: PASS
+   slvt_share: PASS
+   utilization: PASS
+   signoff-scripts: PASS
+   readback ingress_port: PASS
+   readback ingress_cluster: PASS
+   signoff: FAIL sim-checks
+
+The scan check failed on the chains' balance alone (3,931 to 4,810 flops,
+row ``scan_chain_balance``); every chain shifted a pattern through. The
+lock check reads the specification's files beside the checkout, which the
+clean checkout under ``/var/cache`` did not have, so it was not applicable
+there. Every figure of both sign-offs and of the own scripts equals that of
+``clean_d24fc7e``; ``runs/lane_budget.rpt`` is this run's, equal to the
+earlier one but for its header.
+
