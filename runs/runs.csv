@@ -99,3 +99,4 @@ check_s8_port,4fd7cdb,ingress_port,check,30.1,,27.1,,0,,,integration check on th
 check_s8_top,4fd7cdb,ingress_cluster,check,-12.5,,31.6,,0,,,integration check on the extraction (func setup -43.6 to -12.5 ps; sign-off +4.6 ps) and shift timed on the partition's shift views (unconstrained endpoints in shift 2101 to 5; shift hold 29.2 ps); record top_route_check_extraction
 clean_4fd7cdb,4fd7cdb,ingress_port,signoff,35.0,0.0,11.3,,0,45997,9148,make signoff on a clean checkout with an empty build (2 h 31 min): partition SIGNOFF PASS with 26 checks (lock not applicable outside the checkout); same figures as clean_d24fc7e
 clean_4fd7cdb,4fd7cdb,ingress_cluster,signoff,4.6,0.0,0.9,188,0,161286,20992,make signoff on a clean checkout with an empty build: top SIGNOFF PASS with 28 checks (gatesim among them; lock not applicable outside the checkout); equivalence of both levels and own scripts PASS with the figures of clean_d24fc7e; hand-off views read back PASS; ends signoff: FAIL sim-checks on the scan chains' balance alone
+release_top,d12fbcb,ingress_cluster,signoff,4.6,0.0,0.9,188,0,161286,20992,signoff run --release on the top in the checkout (layouts of release 1.2): SIGNOFF PASS with 30 checks; the record check compares 17 figures with runs/signoff.csv and passes

@@ -207,3 +207,16 @@ there. Every figure of both sign-offs and of the own scripts equals that of
 ``clean_d24fc7e``; ``runs/lane_budget.rpt`` is this run's, equal to the
 earlier one but for its header.
 
+Release bars on the top
+-----------------------
+
+Run ``release_top``: ``signoff run --release -j 10`` on the top in the
+checkout at ``d12fbcb`` (the layouts of release 1.2), 1 h 23 min::
+
+   PASS  lock         2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS ingress_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
