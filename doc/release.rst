@@ -178,8 +178,10 @@ review.
 ``signoff run --release -j 10`` on the top in the checkout at ``d12fbcb``
 (run ``release_top``, the layouts of this release) ends in SIGNOFF PASS with
 30 checks: every check of the whole sign-off and the record check, which
-compares 17 figures with ``runs/signoff.csv``. The rows above are the
-project's own and hold no sign-off check open.
+compares 17 figures with ``runs/signoff.csv``. On the partition at
+``fa394d6`` (run ``release_port``) it ends in SIGNOFF PASS with 28 checks, the
+record check among them. The rows above are the project's own and hold no
+sign-off check open.
 
 The records in ``runs/`` give the causes and the next steps, and the design
 review (rows C1 to C8, E1 to E4, V1 to V8, F14, F15, M1 to M3) the findings

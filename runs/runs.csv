@@ -100,3 +100,4 @@ check_s8_top,4fd7cdb,ingress_cluster,check,-12.5,,31.6,,0,,,integration check on
 clean_4fd7cdb,4fd7cdb,ingress_port,signoff,35.0,0.0,11.3,,0,45997,9148,make signoff on a clean checkout with an empty build (2 h 31 min): partition SIGNOFF PASS with 26 checks (lock not applicable outside the checkout); same figures as clean_d24fc7e
 clean_4fd7cdb,4fd7cdb,ingress_cluster,signoff,4.6,0.0,0.9,188,0,161286,20992,make signoff on a clean checkout with an empty build: top SIGNOFF PASS with 28 checks (gatesim among them; lock not applicable outside the checkout); equivalence of both levels and own scripts PASS with the figures of clean_d24fc7e; hand-off views read back PASS; ends signoff: FAIL sim-checks on the scan chains' balance alone
 release_top,d12fbcb,ingress_cluster,signoff,4.6,0.0,0.9,188,0,161286,20992,signoff run --release on the top in the checkout (layouts of release 1.2): SIGNOFF PASS with 30 checks; the record check compares 17 figures with runs/signoff.csv and passes
+release_port,fa394d6,ingress_port,signoff,35.0,0.0,11.3,,0,45997,9148,signoff run --release on the partition in the checkout (layout of release 1.2): SIGNOFF PASS with 28 checks; the record check compares 17 figures with runs/signoff.csv and passes

@@ -207,8 +207,8 @@ there. Every figure of both sign-offs and of the own scripts equals that of
 ``clean_d24fc7e``; ``runs/lane_budget.rpt`` is this run's, equal to the
 earlier one but for its header.
 
-Release bars on the top
------------------------
+Release bars
+------------
 
 Run ``release_top``: ``signoff run --release -j 10`` on the top in the
 checkout at ``d12fbcb`` (the layouts of release 1.2), 1 h 23 min::
@@ -219,4 +219,11 @@ checkout at ``d12fbcb`` (the layouts of release 1.2), 1 h 23 min::
    PASS  levels       1 of 1 items passed
    PASS  record       17 of 17 items passed
    SIGNOFF PASS ingress_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Run ``release_port``: ``signoff run --release -j 12`` on the partition at
+``fa394d6``, 27 min::
+
+   PASS  gatesim      24 of 24 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS ingress_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 

@@ -38,9 +38,10 @@ the partition has views for shift mode (record
 `top_route_check_extraction`). Release 1.0 (`f49de34`) passed the top's
 whole sign-off but missed the clock caps. Each open item stands in
 `signoff/pending` or the design review with its figure and cause, and the
-release note (`doc/release.rst`) lists them. The top's `signoff run
---release` passes in the checkout (run `release_top`, SIGNOFF PASS with 30
-checks, its recorded figures compared among them).
+release note (`doc/release.rst`) lists them. `signoff run --release` passes
+on both levels in the checkout (runs `release_top`, SIGNOFF PASS with 30
+checks, and `release_port`, 28 checks; the recorded figures compared among
+them).
 
 RTL freeze is declared at commit `29780d4`. Since then the RTL has changed
 four times, each for a recorded cause: the simulation checks arm after four
