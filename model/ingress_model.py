@@ -7,7 +7,7 @@ import sys
 
 # Sizes, as in ingress_pkg
 DESKEW_DEPTH = 8
-DESKEW_SYNC_ENTRIES = 3
+DESKEW_SYNC_ENTRIES = 4
 DESKEW_ENTRIES = DESKEW_DEPTH + DESKEW_SYNC_ENTRIES
 NUM_PORTS = 8
 NUM_LANES = 4
@@ -840,8 +840,8 @@ def self_test(seed=1):
     tests.check("plain Gray count modulo 36 fails the one-bit rule",
                 not one_bit_steps([gray(i) for i in range(36)]))
     tests.check("depth 18 covers 23 ns", abs(deskew_skew_ns(18) - 23.04) < 1e-9)
-    tests.check("depth 8, as built, covers 10.24 ns in 11 entries",
-                abs(deskew_skew_ns(DESKEW_DEPTH) - 10.24) < 1e-9 and DESKEW_ENTRIES == 11)
+    tests.check("depth 8, as built, covers 10.24 ns in 12 entries",
+                abs(deskew_skew_ns(DESKEW_DEPTH) - 10.24) < 1e-9 and DESKEW_ENTRIES == 12)
     tests.check("marker interval limit at 100 ppm is 10,001 words", max_marker_interval(100) == 10001)
     tests.check("MARKER_INTERVAL fits at 200 ppm", MARKER_INTERVAL <= max_marker_interval(200))
     for skew, expect in ((0, 0), (DESKEW_DEPTH, 0), (DESKEW_DEPTH + 1, 1)):
