@@ -216,7 +216,7 @@ def check_packet(packet, truncated=False, room=True, route=None, buffer_ok=True,
         return EVENT_HEADER
     if len(packet) < 4 * pktlen + 2 or fields["vcrc"] != vcrc(packet[:4 * pktlen]):
         return EVENT_VCRC
-    if fields["lnh"] != 3 or fields["vl"] not in VALID_VLS:
+    if fields["lver"] != 0 or fields["lnh"] != 3 or fields["vl"] not in VALID_VLS:
         return EVENT_HEADER
     if fields["hop_limit"] < 2:
         return EVENT_HOP_LIMIT
@@ -236,7 +236,7 @@ def issues_lookup(packet, room=True):
     fields = parse_packet(packet)
     if fields["pktlen"] < PKTLEN_MIN or fields["pktlen"] > PKTLEN_MAX:
         return False
-    if fields["lnh"] != 3 or fields["vl"] not in VALID_VLS:
+    if fields["lver"] != 0 or fields["lnh"] != 3 or fields["vl"] not in VALID_VLS:
         return False
     return fields["hop_limit"] >= 2 and room
 
@@ -757,6 +757,9 @@ def self_test(seed=1):
     tests.check("bad VCRC drops as vcrc", check_packet(bad_crc, route=(1, 2)) == EVENT_VCRC)
     no_grh = build_packet(1, 2, 0, 0, 64, 5, lnh=2)
     tests.check("no GRH drops as header", check_packet(no_grh, route=(1, 2)) == EVENT_HEADER)
+    link_version = build_packet(1, 2, 0, 0, 64, 5, lver=1)
+    tests.check("LVer 1 drops as header", check_packet(link_version, route=(1, 2)) == EVENT_HEADER
+                and not issues_lookup(link_version))
     bad_vl = build_packet(1, 2, 0, 9, 64, 5)
     tests.check("VL 9 drops as header", check_packet(bad_vl, route=(1, 2)) == EVENT_HEADER)
     short = build_packet(1, 2, 0, 0, 64, 5, pktlen=15)
