@@ -211,11 +211,14 @@ if {!$shift} {
     set_max_delay 640 -ignore_clock_latency -from $gray_from -to $gray_to
     set_false_path -hold -from $gray_from -to $gray_to
 
-    # Bound the FIFO entries to one rx period. The reader pops an entry no
-    # earlier than four core cycles (2,560 ps) after its pointer moved. The
+    # Bound the FIFO entries to one core period. The reader loads the head
+    # entry's flags on the edge at which the last synchronizer stage shows the
+    # new pointer, two core periods after the first stage can take it, so an
+    # entry has 1,280 ps at most. Half of that is left as margin for the
+    # storage's gated clocks, whose latency the bound does not count. The
     # bound is written by clock, because synthesis gates no register that an
-    # exception names. The Gray pointer's tighter bound above still holds.
-    set_max_delay 1280 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
+    # exception names.
+    set_max_delay 640 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
     set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 
     # Bound the lane reset to one core period into its synchronizers on both

@@ -175,9 +175,10 @@ other path crosses, and no clock groups are declared.
      - Gray pointer bits arrive well within one write period of each other
    * - every other rx_clk register, which is a FIFO entry
      - core_clk registers
-     - 1,280 ps
-     - an entry is read no earlier than four core cycles after its pointer
-       moved
+     - 640 ps
+     - the head entry's flags are loaded when the last synchronizer stage
+       shows the pointer, two core periods after the first stage can take it,
+       and half of those 1,280 ps is margin for the storage's gated clocks
    * - port ``rx_rst_n``
      - ``u_rx_reset_sync`` and ``u_rx_reset_core_sync``
      - 640 ps
