@@ -163,7 +163,11 @@
       "+test=reset_rx",
       "+test=reset_cfg",
       "+test=reset_all +seed=7",
-      "+test=small_packets"
+      "+test=small_packets",
+      "+test=lid_reset",
+      "+test=reset_all +seed=23 +verilator+rand+reset+2 +verilator+seed+23",
+      "+test=skew_ppm",
+      "+test=lver"
     ]
   },
   "spec": "doc/specification.rst",
