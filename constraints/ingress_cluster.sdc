@@ -122,7 +122,6 @@ set_load 4 [all_outputs]
 if {!$shift} {
 
     set core_outside [at_mean_arrival core_clk]
-    set cfg_outside [at_mean_arrival cfg_clk]
 
     for {set port 0} {$port < 8} {incr port} {
 
@@ -154,12 +153,13 @@ if {!$shift} {
     }
 
     # AXI4-Lite
+    # The master runs on cfg_clk_out, so the budgets count from that clock at its pin.
     set axi_in [get_ports -filter "direction == input" axi_*]
     set axi_out [get_ports -filter "direction == output" axi_*]
-    set_input_delay {*}$cfg_outside -max 576 $axi_in
-    set_input_delay {*}$cfg_outside -min 0 $axi_in
-    set_output_delay {*}$cfg_outside -max 576 $axi_out
-    set_output_delay {*}$cfg_outside -min 0 $axi_out
+    set_input_delay -clock cfg_clk_out -max 576 $axi_in
+    set_input_delay -clock cfg_clk_out -min 0 $axi_in
+    set_output_delay -clock cfg_clk_out -max 576 $axi_out
+    set_output_delay -clock cfg_clk_out -min 0 $axi_out
 
     # Core reset
     # rst_n is asserted asynchronously and released through the top's synchronizer, so its delay is bounded to

@@ -76,6 +76,13 @@ set all_high [expr {max($inside_high, [dict get $high srams], [dict get $high to
 set line [format "core_clk     spread %.1f ps across both levels, latest %.1f ps" [expr {$all_high - $all_low}] $all_high]
 puts $out $line
 puts "clocks: $line"
+
+# Read cfg_clk_out at its port buffer, since the AXI4-Lite budgets count from the pin
+set driver [get_pins -of_objects [get_nets cfg_clk_out] -filter "direction == output"]
+set line [format "cfg_clk_out  pin driver %.1f to %.1f ps, cfg_flops from %.1f ps" [get_property $driver arrival_min_rise] \
+    [get_property $driver arrival_max_rise] [dict get $low cfg_flops]]
+puts $out $line
+puts "clocks: $line"
 close $out
 report_clock_latency -include_internal_latency
 report_clock_skew -include_internal_latency

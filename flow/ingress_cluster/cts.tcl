@@ -26,7 +26,9 @@ foreach iterm [$mux getITerms] {
 
 # Find the cfg_clk root, the test mux behind the cfg_clk_out port buffers
 set pin [lindex [[[$block findBTerm cfg_clk_out] getNet] getITerms] 0]
+set cfg_port_buffer {}
 while {[string match BUF* [[[$pin getInst] getMaster] getName]]} {
+    set cfg_port_buffer [$pin getInst]
     set pin [[[$pin getInst] findITerm A] getNet]
     foreach iterm [$pin getITerms] {
         if {[$iterm isOutputSignal]} { set pin $iterm }
@@ -484,6 +486,78 @@ for {set round 1} {$round <= $::env(CTS_SRAM_ROUNDS)} {incr round} {
     }
     puts [format "cts: round %d, register median %.1f ps, %d SRAM buffers lifted a level" $round $median $lifted]
 }
+
+# Drive cfg_clk_out from the cfg_clk tree at the registers' mean arrival
+# The AXI4-Lite master runs on cfg_clk_out, and the port budgets count from its pin. Hung on the root, the pin
+# took its clock a whole tree ahead of the slave's registers, so every AXI input needed that much hold delay,
+# and from the leaf nearest the port it came 107 ps after their mean, which the inputs' setup could not spare.
+# The port buffer starts at that leaf and climbs the tree, one buffer a round, while the pin stays later than
+# the registers' mean, and it keeps the level nearest the mean.
+if {$cfg_port_buffer eq {}} { error "cts: no buffer drives cfg_clk_out" }
+lassign [[$cfg_port_buffer findITerm A] getAvgXY] found port_x port_y
+set best {}
+set best_distance inf
+set cfg_sinks {}
+set queue [list [list $cfg_root 0]]
+while {[llength $queue]} {
+    lassign [lindex $queue 0] net inverted
+    set queue [lrange $queue 1 end]
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {$inst eq $cfg_port_buffer} continue
+        set master [[$inst getMaster] getName]
+        if {[regexp {^BUF} $master]} {
+            lappend queue [list [[$inst findITerm Y] getNet] $inverted]
+        } elseif {[regexp {^(CKINV|INV)} $master]} {
+            lappend queue [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+        } elseif {[string match SDF* $master]} {
+            lappend cfg_sinks $iterm
+            incr flops
+        }
+    }
+    if {!$flops || $inverted} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+}
+if {$best eq {}} { error "cts: no cfg_clk leaf drives registers" }
+estimate_parasitics -placement
+set cfg_mean [expr {[tcl::mathop::+ {*}[lmap iterm $cfg_sinks {rise_arrival $iterm}]] / [llength $cfg_sinks]}]
+set port_pin [$cfg_port_buffer findITerm Y]
+set net $best
+set chosen {}
+set chosen_error inf
+while {1} {
+    [$cfg_port_buffer findITerm A] disconnect
+    [$cfg_port_buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set arrival [rise_arrival $port_pin]
+    puts [format "cts: cfg_clk_out from %s at %.1f ps, cfg_clk registers' mean %.1f ps" [$net getName] $arrival $cfg_mean]
+    if {abs($arrival - $cfg_mean) < $chosen_error} {
+        set chosen $net
+        set chosen_error [expr {abs($arrival - $cfg_mean)}]
+    }
+    if {$arrival <= $cfg_mean} break
+    set driver {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} break
+    set above [[$driver findITerm A] getNet]
+    if {$above eq $cfg_root} break
+    set net $above
+}
+[$cfg_port_buffer findITerm A] disconnect
+[$cfg_port_buffer findITerm A] connect $chosen
+puts [format "cts: cfg_clk_out driven from %s, %.1f ps from the cfg_clk registers' mean" [$chosen getName] $chosen_error]
 
 # Balance the port registers' clocks
 source [file join [file dirname [info script]] port_clocks.tcl]
