@@ -380,7 +380,7 @@ the divider's clock pin, the worst of all clock pins, and 572 clock pins over
 
 Each ``rx_clk{p}`` enters at the centre of its partition's north edge. The
 lane capture registers hang on their own first branch, and the FIFO tree for
-the 2,904 deskew flops (four lanes of 11 entries of 66 bits at depth 8)
+the 3,168 deskew flops (four lanes of 12 entries of 66 bits at depth 8)
 follows it. The lane data is valid 300 ps either side of each rising edge, so
 at each capture flop the clock arrival minus the data arrival must stay
 between -250 and 250 ps at SS and FF, which keeps 50 ps of the window on each
@@ -423,8 +423,9 @@ the figures that decided it. Its steps, in order:
 * Egress capture padding. At each egress capture register
   (``ECO_CAPTURE_PINS``) a hold pad comes off while setup misses and hold
   keeps ``ECO_HOLD_MARGIN`` with the pad's fast delay gone, and up to
-  ``ECO_HOLD_PADS_MAX`` go on while hold misses and setup can give
-  ``ECO_HOLD_CELL_DELAY``, each counted at its own delay at both corners.
+  ``ECO_HOLD_PADS_MAX`` go on while hold misses, each the first of
+  ``ECO_HOLD_CELLS`` whose delay at SS, measured once it is in, setup can
+  give, and each counted at its own delay at both corners.
 * Shift hold. Each listed endpoint gets up to ``ECO_SHIFT_PADS_MAX`` pads,
   each the first of ``ECO_SHIFT_PAD_CELLS`` whose delay at SS, measured once
   it is in, its func setup can give.

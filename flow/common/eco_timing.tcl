@@ -57,7 +57,8 @@ foreach inst [$block getInsts] {
 # Trim or add hold padding at the egress capture registers, one cell at a time
 # Each egress input meets a plain capture flop at its pin, so its window between setup at SS and hold at FF is
 # set by the padding alone. A pad comes off while setup misses and hold keeps its margin with the pad's fast
-# delay taken away, and one goes on where hold misses and setup can give the pad's slow delay.
+# delay taken away, and one goes on where hold misses and setup can give the pad's slow delay. Each pad is the
+# first of ECO_HOLD_CELLS whose measured slow delay setup can give.
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set captures [get_pins -quiet $::env(ECO_CAPTURE_PINS)]
@@ -93,19 +94,29 @@ foreach pin $captures {
     }
     set pads 0
     while {$hold < $hold_margin && $pads < $::env(ECO_HOLD_PADS_MAX)} {
-        if {$setup < $setup_margin + $::env(ECO_HOLD_CELL_DELAY)} break
-        set cell [insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list $pin] -buffer_name hold_eco \
-            -net_name hold_eco_net]
+        set kept {}
+        foreach master $::env(ECO_HOLD_CELLS) {
+            set cell [insert_buffer -buffer_cell $master -load_pins [list $pin] -buffer_name hold_eco \
+                -net_name hold_eco_net]
+
+            # Measure the new pad at both corners, and take it off again if setup cannot give its delay
+            set in [get_pins [pin_name [$cell findITerm A]]]
+            set out [get_pins [pin_name [$cell findITerm Y]]]
+            set slow [expr {[get_property $out arrival_max_rise] - [get_property $in arrival_max_rise]}]
+            set fast [expr {[get_property $out arrival_min_rise] - [get_property $in arrival_min_rise]}]
+            if {$setup - $slow >= $setup_margin} {
+                set kept $cell
+                break
+            }
+            remove_buffers [list [$cell getName]]
+        }
         dict set touched_nets [[$iterm getNet] getName] 1
-        foreach term [$cell getITerms] {
+        if {$kept eq {}} break
+        foreach term [$kept getITerms] {
             if {[$term getNet] ne "NULL"} { dict set touched_nets [[$term getNet] getName] 1 }
         }
-
-        # Count the new pad at the delays that it takes at both corners
-        set in [get_pins [pin_name [$cell findITerm A]]]
-        set out [get_pins [pin_name [$cell findITerm Y]]]
-        set setup [expr {$setup - ([get_property $out arrival_max_rise] - [get_property $in arrival_max_rise])}]
-        set hold [expr {$hold + ([get_property $out arrival_min_rise] - [get_property $in arrival_min_rise])}]
+        set setup [expr {$setup - $slow}]
+        set hold [expr {$hold + $fast}]
         incr pads
         incr padded
     }
