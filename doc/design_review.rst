@@ -57,8 +57,10 @@ R9 to R13 have layout runs now, and none of them has been through sign-off.
        than the 23 ns tied to depth 18, and a writer honouring a full flag
        would refuse words at depth 4.
      - serious
-     - ``DESKEW_DEPTH`` counts skew words, each FIFO has three more entries,
-       the writer never refuses a word and the reader realigns on overflow.
+     - ``DESKEW_DEPTH`` counts skew words, each FIFO has four more entries
+       (three for the crossing and one for the rise between markers with the
+       clocks 200 ppm apart), the writer never refuses a word and the reader
+       realigns on overflow.
      - ``test=skew`` at ``DESKEW_DEPTH`` (8) words, no loss, and at 16 words
        on one lane, realignment counted: passes. At depth 8 the plan's
        18 words are no longer tolerated

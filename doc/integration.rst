@@ -66,6 +66,10 @@ Clocks
      - nothing; the block drives it (see below)
      - 1,280 ps
 
+``rx_clk{p}`` may stop at any time. Port ``p`` then receives nothing until
+``rx{p}_rst_n`` has been applied with the clock running again, and the other
+ports are untouched.
+
 The insertion below was measured by ``make signoff-clocks`` on flat timing
 of both levels with extracted parasitics, on the layouts of ``d24fc7e``
 (runs ``top_s7e`` and ``clean_d24fc7e``). The rx_clk rows are the late clock arrival of the lane
@@ -116,11 +120,13 @@ Forwarded cfg_clk
 cfg_clk is core_clk divided by two inside the block. The divider is a flop
 (``u_cfg_divider``) on the core tree that toggles on every rising edge of
 core_clk. Its output passes the cfg_clk test mux, which is the root of the
-cfg_clk tree, and port buffers to ``cfg_clk_out``. cfg_clk therefore rises on
-every second rising edge of core_clk, later than that edge at the core_clk
-pin by the trunk up to the divider (312.8 ps at SS and 218.6 ps at FF in
-the clock run above), the divider's clock-to-output delay, the mux and the
-port buffers. The divider is held low by the top's reset register, so
+cfg_clk tree. ``cfg_clk_out`` is driven from a leaf of that tree next to its
+port buffer, so that it reaches its pin about when cfg_clk reaches the
+slave's registers. cfg_clk_out therefore rises on every second rising edge
+of core_clk, later than that edge at the core_clk pin by the trunk up to the
+divider (312.8 ps at SS and 218.6 ps at FF in the clock run above), the
+divider's clock-to-output delay, the mux, the cfg_clk tree down to that leaf
+and the port buffers. The divider is held low by the top's reset register, so
 cfg_clk_out stops low by the second core_clk edge after ``rst_n`` is
 asserted, and it first rises at edge E4 after release (the specification's
 reset table counts the edges). The phase of cfg_clk against core_clk is thus
@@ -131,16 +137,15 @@ cfg_clk_out pin has not been measured by any run.
 The SDC creates ``cfg_clk`` on the test mux's output as core_clk divided by
 two, and ``cfg_clk_out`` on the port as a copy of it. The port has no output
 delay. In shift, ``cfg_clk_out`` carries scan_clk through the same mux. Clock
-your AXI4-Lite master from cfg_clk_out, and time it with the block's SDC and
-models, because the AXI budgets below count from cfg_clk at the block's own
-registers and not from the pin.
+your AXI4-Lite master from cfg_clk_out, because the AXI4-Lite budgets below
+count from its pin.
 
 Port budgets
 ------------
 
 The SDC (``constraints/ingress_cluster.sdc``) states each budget as the
-outside share of the period. Budgets on core_clk, cfg_clk and scan_clk count
-from that clock's arrival at the block's own registers, taken at the register
+outside share of the period. Budgets on core_clk and scan_clk count from
+that clock's arrival at the block's own registers, taken at the register
 nearest the mean arrival (the SDC's reference pin). The block's insertion is
 thus already taken out, and your registers on these paths should see the
 clock at about the same time as the block's. Every input is driven by a
@@ -164,7 +169,7 @@ by 5% either way, and the SRAM arcs by 10%.
      - core_clk at the block's registers
    * - ``axi_*``, in and out
      - 0 to 576 ps
-     - cfg_clk at the block's registers
+     - ``cfg_clk_out`` at its pin
    * - ``rst_n``, in
      - 0 ps, and at most 640 ps from the pin, no hold check
      - core_clk
@@ -242,10 +247,12 @@ Resets
 ------
 
 Every reset enters a synchronizer that is asserted asynchronously and
-released synchronously. Behind the core synchronizer, ``rst_n`` reaches the
-partitions' logic through three plain registers (two at the top and one at
-each partition's pin), so it takes effect there within three core_clk cycles
-with core_clk running, which the minimum length below covers.
+released synchronously, except that the core side of ``rx{p}_rst_n`` passes a
+three-stage data synchronizer on core_clk. Behind the core synchronizer,
+``rst_n`` reaches the partitions' logic through three plain registers (two at
+the top and one at each partition's pin), so it takes effect there within
+three core_clk cycles with core_clk running, which the minimum length below
+covers.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +427,8 @@ What you must keep
 ------------------
 
 * The PCS must send alignment markers on all four lanes at the same position,
-  at least once in every 4,096 lane words (``MARKER_INTERVAL``).
+  at least once in every 4,096 lane words (``MARKER_INTERVAL``) and at most
+  once in every ``2 x DESKEW_DEPTH + 3`` lane words (19 at depth 8).
 * The lane skew of a port must stay within ``DESKEW_DEPTH`` lane words. The
   block is built at depth 8, which tolerates 10.24 ns, not the 23 ns of the
   plan. A larger skew makes the port realign again and again.

@@ -28,8 +28,10 @@ Clocks and resets
      - AXI4-Lite interface reset, active low
    * - ``cfg_clk_out``
      - out
-     - ``cfg_clk``, ``core_clk`` divided by two; every ``axi_*`` port is timed
-       against it
+     - ``cfg_clk``, ``core_clk`` divided by two. It is driven from a leaf of
+       the cfg_clk tree next to its port buffer, so that it reaches its pin
+       about when cfg_clk reaches the slave's registers. Every ``axi_*`` port
+       is timed against it at this pin in functional mode.
    * - ``rx_clk{p}``
      - in
      - forwarded lane clock of port ``p``, 781.25 MHz +/-100 ppm, asynchronous
@@ -76,12 +78,17 @@ edge carries one lane word. The writer never refuses a word.
      - next word of the packet in progress, or idle between packets
 
 Markers are sent on all four lanes at the same position of each lane's
-stream, at least once in every 4,096 lane words (``MARKER_INTERVAL``). A
+stream, at least once in every 4,096 lane words (``MARKER_INTERVAL``) and no
+more often than once in every ``2 x DESKEW_DEPTH + 3`` lane words (19 at
+depth 8). Closer markers can be paired on more than one offset: after a
+reset or flush that ends between the lanes' copies of a marker, the port can
+align a marker apart or hunt without end. A
 packet starts on all four lanes in the same aligned word. After alignment the
 block sees one 256-bit word made of the four lanes, lane 0 in bits 63:0.
 Byte ``k`` of a word is bits ``8k+7:8k``, and byte 0 is the first byte of the
-packet on the link. Header fields are big-endian, as in the InfiniBand
-Architecture Specification, Volume 1, chapter 7 (Link layer).
+packet on the link. The header is that of the InfiniBand Architecture
+Specification, Volume 1, chapter 7 (Link layer). Its fields are big-endian,
+and LVer 0 is the only link version.
 
 Packet format
 -------------
@@ -129,8 +136,8 @@ specification gives which event counts.
 
    * - Check
      - Drop counter (event)
-   * - LNH is 3, PktLen is 16 to 1087, VL is 0 to 7 or 15, and no start
-       arrives before the packet's last word
+   * - LVer is 0, LNH is 3, PktLen is 16 to 1087, VL is 0 to 7 or 15, and
+       no start arrives before the packet's last word
      - header (3)
    * - received VCRC equals the computed VCRC
      - vcrc (1)
@@ -149,15 +156,17 @@ specification gives which event counts.
 An accepted packet leaves with DLID set to the route's next-hop LID, SLID set
 to the LID that register ``PORT_LID[port]`` gives for the route's egress port,
 hop limit decreased by one, LRH VL set to ``SL2VL[p][SL]`` and VCRC computed
-again over the rewritten bytes. Every other byte is unchanged. The buffer
-charges the packet's cells to its arrival VL and returns credit on that VL.
-The egress descriptor carries the mapped VL.
+again over the rewritten bytes. Every other byte is unchanged, the reserved
+LRH bits included. The buffer charges the packet's cells to its arrival VL
+and returns credit on that VL. The egress descriptor carries the mapped VL.
 
 Credit return
 -------------
 
 One credit is one cell of 256 bytes (eight words). A packet of ``n`` words
-takes ``ceil(n / 8)`` cells.
+takes ``ceil(n / 8)`` cells. For a packet whose PktLen is outside 16 to 1087,
+the partner charges the same ``ceil(n / 8)`` cells, ``n`` being the words up
+to the next start, at most 136.
 
 .. list-table::
    :header-rows: 1
@@ -220,10 +229,10 @@ Egress
      - egress router port from the route
    * - ``eg{p}_rd_valid``, ``eg{p}_rd_ready``
      - in, out
-     - read request, taken in a cycle in which both are 1. The port reads
-       at most one word every two cycles, and ``eg{p}_rd_ready`` falls only
-       while taken requests wait, by the rule in the specification's Egress
-       section
+     - read request, taken in a cycle in which both are 1. A request that
+       is not taken may be withdrawn or changed. The port reads at most one
+       word every two cycles, and ``eg{p}_rd_ready`` falls only while taken
+       requests wait, by the rule in the specification's Egress section
    * - ``eg{p}_rd_cell[5:0]``, ``eg{p}_rd_word[2:0]``
      - in
      - cell and word to read
@@ -255,10 +264,10 @@ read at a time: ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``,
 ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``,
 ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``, ``axi_arvalid``,
 ``axi_arready``, ``axi_araddr[11:0]``, ``axi_rvalid``, ``axi_rready``,
-``axi_rdata[31:0]``, ``axi_rresp[1:0]``. An address that maps to no register
-answers SLVERR (2), and its write changes nothing. While ``rst_n`` or
-``cfg_rst_n`` holds the interface in reset, every ready and valid is 0, as
-the specification's section on resets gives.
+``axi_rdata[31:0]``, ``axi_rresp[1:0]``. Address bits 1:0 are ignored. An
+address that maps to no register answers SLVERR (2), and its write changes
+nothing. While ``rst_n`` or ``cfg_rst_n`` holds the interface in reset, every
+ready and valid is 0, as the specification's section on resets gives.
 
 .. list-table::
    :header-rows: 1
@@ -292,8 +301,8 @@ the specification's section on resets gives.
      - ``ROUTE_RESULT``
      - RO
      - bit 0 busy; bits 3:1 outcome (1 inserted, 2 updated, 3 deleted,
-       4 absent, 5 table and stash full); bits 7:4 moves made; bit 8 the key
-       is in the stash
+       4 absent, 5 table and stash full); bits 7:4 moves made; bit 8 the
+       command found or wrote the key in the stash
    * - 0x024
      - ``ROUTE_COUNT``
      - RO
@@ -307,7 +316,9 @@ the specification's section on resets gives.
      - ``VL_RESERVE``
      - RW
      - reserved cells for VL 0 to 3, 4 to 7 and 15, 7 bits each in bytes 0
-       to 3; reset value 2; read by a port when its ``credit{p}_init`` falls
+       to 3; reset value 2. A port takes the value that reaches it when its
+       ``credit{p}_init`` falls, so write it only while the ports that use it
+       hold their rx reset.
    * - 0x100 + 4i
      - ``PORT_LID[i]``
      - RW
@@ -317,6 +328,9 @@ the specification's section on resets gives.
      - RO
      - 32-bit count of event ``e`` of port ``p``, wrapping, cleared by
        ``rst_n``
+
+Bits that the table does not list read 0 and ignore writes. Every register
+without a stated reset value resets to 0.
 
 .. list-table:: Events
    :header-rows: 1

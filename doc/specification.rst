@@ -208,12 +208,14 @@ the lane's deskew FIFO on every rising edge. The writer never refuses a word,
 because the PCS cannot be stalled, so only the write pointer crosses to
 core_clk. The four lanes of a port share one write pointer value.
 
-Each FIFO has ``DESKEW_ENTRIES = DESKEW_DEPTH + 3`` entries. ``DESKEW_DEPTH``
-entries hold the lane skew, and the three others cover the crossing: a
-written word is seen by the reader after the three-stage pointer synchronizer
-and one compare cycle (four core cycles, two lane words), and the word at the
-head waits one more slot for its pop. The skew tolerated is ``DESKEW_DEPTH``
-lane words, that is ``DESKEW_DEPTH x 1.28`` ns, for any depth from 4 to 20:
+Each FIFO has ``DESKEW_ENTRIES = DESKEW_DEPTH + 4`` entries. ``DESKEW_DEPTH``
+entries hold the lane skew, and four cover the crossing. A written word is
+seen by the reader after the three-stage pointer synchronizer and one compare
+cycle (four core cycles, two lane words), and the word at the head waits one
+more slot for its pop. These take three entries, and the fourth holds the
+rise of the count between two markers, which is derived under Marker
+spacing. The skew tolerated is ``DESKEW_DEPTH`` lane words, that is
+``DESKEW_DEPTH x 1.28`` ns, for any depth from 4 to 20:
 
 .. list-table::
    :header-rows: 1
@@ -222,16 +224,16 @@ lane words, that is ``DESKEW_DEPTH x 1.28`` ns, for any depth from 4 to 20:
      - Entries
      - Skew tolerated
    * - 4 (smallest)
-     - 7
+     - 8
      - 5.12 ns
    * - 8 (built)
-     - 11
+     - 12
      - 10.24 ns
    * - 18 (planned)
-     - 21
+     - 22
      - 23.04 ns
    * - 20 (largest)
-     - 23
+     - 24
      - 25.60 ns
 
 The RTL sets ``DESKEW_DEPTH`` to 8, the depth at which the placed partition
@@ -244,7 +246,7 @@ Both pointers step through ``2 x DESKEW_ENTRIES`` consecutive codes of the
 6-bit reflected Gray code, from binary ``32 - DESKEW_ENTRIES`` to
 ``31 + DESKEW_ENTRIES``. The reflected code is symmetric about its middle, so
 the last and first codes differ only in bit 5 and the wrap changes one bit,
-like every other step. A plain Gray count modulo 22 (depth 8) would change
+like every other step. A plain Gray count modulo 24 (depth 8) would change
 five bits at the wrap. The entry addressed is the pointer's offset from the
 first code, modulo ``DESKEW_ENTRIES``. The self-test checks the one-bit rule
 for every depth from 4 to 20.
@@ -265,14 +267,21 @@ is a misalignment.
 
 The reader flushes the four FIFOs and pulses event 7 (lane realignment) when
 an aligned lane shows a misalignment, or when a lane's count exceeds
-``DESKEW_DEPTH + 1`` (overflow). An overflow also flushes and counts while the
+``DESKEW_DEPTH + 2`` (overflow). An overflow also flushes and counts while the
 reader hunts for markers, so event 7 counts every such flush. A flush by a
 reset is not counted. After a flush the reader hunts for markers again, and
 every word that arrives while it hunts is discarded. The packet being received
 at the flush is dropped and counts in no drop event.
-A skew of ``DESKEW_DEPTH`` words or less never causes a realignment. A skew of
-``DESKEW_DEPTH + 3`` words or more always does. In between the outcome depends
-on the phase of the clocks.
+A skew of ``DESKEW_DEPTH`` words or less causes no realignment while the lanes
+keep their skew. The exception is one counted overflow when a reset or a
+flush ends between the lanes' copies of one marker, because the later lanes
+then wait at copies that have no partner. The port then aligns on the next
+marker. For the same reason a one-word slip of one lane can count twice, once
+for the misalignment and once for the overflow that follows. A skew of
+``DESKEW_DEPTH + 4`` words or more always causes a realignment, because the
+count of the earliest lane is at least the skew less one, which exceeds
+``DESKEW_DEPTH + 2``. In between the outcome depends on the phase of the
+clocks.
 
 Marker spacing
 ~~~~~~~~~~~~~~
@@ -283,13 +292,18 @@ every *M* lane words. The lane delivers *M* words in the time of *M* / (1 +
 *e*) nominal lane words, that is 2 *M* / (1 + *e*) core cycles. The reader
 needs 2 (*M* - 1) core cycles for the data words and takes the marker in an
 idle cycle, so it keeps up when *M* / (1 + *e*) >= *M* - 1, which is
-*M* <= 1 + 1 / *e*. At 100 ppm this is *M* <= 10,001 words. Within one marker
-period the count rises by less than one word before the marker drop takes it
-back, which is part of the three crossing entries.
+*M* <= 1 + 1 / *e*. At 100 ppm this is *M* <= 10,001 words.
 
 The PCS must send markers at least every ``MARKER_INTERVAL = 4096`` lane
 words. This leaves a factor of 2.4 at 100 ppm, and still meets the limit
 (5,001 words) if core_clk itself is off by 100 ppm in the other direction.
+
+Between two markers the count of a lane rises, and the marker drop takes it
+back. With the lane clock 100 ppm fast and core_clk 100 ppm slow (200 ppm in
+total), the arrival of lane words steps one core cycle against the pops about
+every 2,500 lane words. Two such steps can fall in one marker period of 4,096
+words before the marker drop takes the lag back. The fourth crossing entry
+holds the rise that they cause.
 
 Header parse and checks
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,8 +311,9 @@ Header parse and checks
 Word 0 of a packet carries the LRH and the GRH up to the hop limit, and word 1
 carries the destination prefix (bytes 32 to 39). The parse stage decides at
 word 0 whether the packet issues a lookup. It issues one when PktLen is 16 to
-1087, LNH is 3, VL is 0 to 7 or 15, the hop limit is 2 or more, and the port
-has fewer than ``LOOKUP_CREDITS`` lookups outstanding (the room check below).
+1087, LVer is 0, LNH is 3, VL is 0 to 7 or 15, the hop limit is 2 or more, and
+the port has fewer than ``LOOKUP_CREDITS`` lookups outstanding (the room check
+below). The reserved LRH bits are not checked and pass unchanged.
 The lookup request register is loaded one cycle after word 1 arrives. A packet
 that issues no lookup is not written into the delay FIFO. VCRC is checked on
 the received words of every packet with a PktLen of 16 to 1087, whether it
@@ -327,7 +342,7 @@ Every dropped packet pulses exactly one event, chosen by this priority:
        4 x PktLen - 1
    * - 3
      - header (3)
-     - LNH is not 3, or VL is 8 to 14
+     - LVer is not 0, LNH is not 3, or VL is 8 to 14
    * - 4
      - hop_limit (2)
      - hop limit on arrival is 0 or 1
@@ -440,10 +455,12 @@ On its way out of the delay FIFO an accepted packet is rewritten:
 
 Every other byte is unchanged, the padding after the VCRC included. The ICRC
 masks every field that is rewritten here (InfiniBand Architecture
-Specification, Volume 1, chapter 7), so it stays valid. ``PORT_LID`` and
-``SL2VL`` are read once per packet, when its first word leaves the delay FIFO.
-A change reaches packets whose first word leaves four core cycles or more
-after the write's response. Earlier packets may use either value.
+Specification, Volume 1, chapter 7), so it stays valid. ``SL2VL`` is read
+when the packet's first word leaves the delay FIFO, and ``PORT_LID`` in its
+lookup's response stage. A change of ``SL2VL`` reaches packets whose first
+word leaves four core cycles or more after the write's response, and a change
+of ``PORT_LID`` reaches packets whose word 0 arrives after the write's
+response. Earlier packets may use either value.
 
 Route lookup (top)
 ------------------
@@ -462,8 +479,9 @@ three gate levels. The per-chunk rotation makes the ways differ on keys that
 differ only in a few adjacent chunks. A rotation of the whole prefix before a
 10-bit fold would not, because it only permutes the index bits of keys whose
 differences stay clear of bit 63. Filled by the insertion rule below, the
-table takes 3,550 to 3,690 random or subnet-numbered keys before the stash is
-full, as an ideal random hash does (model runs, two seeds each).
+table took 3,547 to 3,692 random keys before the stash was full in the
+model's runs. Consecutively numbered prefixes fill every slot and the stash
+(4,112 keys).
 
 An entry holds prefix (bits 63:0), next-hop LID (79:64), egress port (84:80),
 valid (85) and parity (86). Bits 86:0 have even parity. A lookup hits the
@@ -653,8 +671,11 @@ arrives while it hunts for markers. A packet sent in that time would never
 return its credit. The top also holds every ``credit{p}_init`` at 1 and
 blocks ``credit{p}_valid`` until the sweep has ended.
 
-After ``rx{p}_rst_n`` or a realignment of port ``p``, ``credit{p}_init``
-rises within four core cycles of the rx reset's assertion or of the flush.
+After ``rx{p}_rst_n``, ``credit{p}_init`` rises on the fifth core_clk edge
+after the assertion, or on the sixth when the assertion meets an edge,
+because the core side takes the reset through its three-stage synchronizer
+and then through the manager's register and the output register. After a
+realignment of port ``p`` it rises one core cycle after the flush.
 The packet being received is dropped. Complete packets already in the delay
 FIFO finish as usual, and stored packets stay readable. A packet that starts
 while ``credit{p}_init`` is 1 issues no lookup, is dropped and returns no
@@ -710,7 +731,7 @@ Configuration and counters
 
 The AXI4-Lite slave and the configuration registers run on cfg_clk at the
 east end of the top. Every setting is registered into core_clk beside the
-slave and passes two further core_clk stages to the partitions. The
+slave and passes three further core_clk stages to the partitions. The
 ``PORT_LID`` table is a core_clk register file beside the lookup compare
 stage. Each port's eight events are counted in 32-bit core_clk counters that
 wrap, and ``rst_n`` clears them. A counter read returns its value at one core
@@ -720,9 +741,10 @@ included.
 The slave takes one write and one read at a time. Writes honour ``wstrb``
 byte by byte. A write to a read-only register answers SLVERR and changes
 nothing. A read of ``ROUTE_CMD`` returns 0. A ``ROUTE_CMD`` write starts a
-command only with ``wstrb[0]`` set and a value of 1 or 2, and any other value
-answers SLVERR. The command copies ``ROUTE_KEY_LO``, ``ROUTE_KEY_HI`` and
-``ROUTE_DATA`` when it starts, so you can write the next key while it runs.
+command only with a value of 1 or 2 in the bytes that ``wstrb`` writes,
+unwritten bytes counting as 0, and any other value answers SLVERR. The
+command copies ``ROUTE_KEY_LO``, ``ROUTE_KEY_HI`` and ``ROUTE_DATA`` when it
+starts, so you can write the next key while it runs.
 
 Meeting requests
 ----------------
@@ -753,9 +775,9 @@ Meeting requests
      - outcome 5, nothing changes
    * - a packet whose cells do not fit
      - dropped as no_buffer, credit returned
-   * - a read of a cell in the cycle that a read frees it
-     - both return the stored word in order; the cell is free after the
-       freeing read
+   * - reads of a cell before and after the read that frees it
+     - reads taken before the freeing read return the stored word, in order,
+       and later reads return undefined data
    * - an AXI read and write of one register accepted in one cfg cycle
      - the read returns the value before the write
    * - a ``ROUTE_CMD`` write while a command is busy
@@ -769,7 +791,9 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released synchronously in the
-domain that it clears:
+domain that it clears. The exception is the core side of ``rx{p}_rst_n``,
+which is entered through a three-stage data synchronizer on core_clk, so it
+is asserted as well as released on a core_clk edge:
 
 .. list-table::
    :header-rows: 1
@@ -785,7 +809,8 @@ domain that it clears:
        input is ``cfg_rst_n && rst_n``
    * - ``rx{p}_rst_n``
      - three-stage reset synchronizer on ``rx_clk{p}`` for the writer, and a
-       three-stage synchronizer on core_clk for the core side of port ``p``
+       three-stage data synchronizer on core_clk for the core side of port
+       ``p``
 
 No interface accepts a transfer while the logic behind it is in reset:
 ``eg{p}_rd_ready`` and every AXI ready are 0, ``eg{p}_desc_valid``,
@@ -831,8 +856,8 @@ The lengths are derived as follows.
   within three cycles (review finding R5). rx_clk need not run, because a
   still pointer is carried as well. Every other core flop, the eight-cycle
   lookup pipeline and the egress and credit handshakes clear on one core edge.
-  The cfg_clk registers are reset after release, over the first three cfg_clk
-  edges, so they add nothing. Because the release alone gives these lengths,
+  The cfg_clk registers are reset after release, over the cfg_clk edges from
+  E4 to E10, so they add nothing. Because the release alone gives these lengths,
   four cycles are more than the logic needs, and they are the length that the
   testbench applies. The clear sweep (256 cycles, all 16 banks in parallel)
   runs after release.
@@ -841,10 +866,11 @@ The lengths are derived as follows.
   holds them for three more after release. Two cycles make sure that the
   assertion meets a cfg_clk edge.
 * ``rx{p}_rst_n``: the write pointer returns to its first code on the first
-  rx_clk edge of the reset, while the core side is already flushing. The
-  core side's synchronizer sees a pulse of two rx_clk cycles (four core
-  cycles) and releases three core cycles after the pin, by which time it
-  carries the new pointer.
+  rx_clk edge of the reset. The core side's synchronizer has as many stages
+  as the pointer synchronizer, so the core side is flushing by the time it
+  sees that code. It sees a pulse of two rx_clk cycles (four core cycles) and
+  releases three core cycles after the pin, by which time it carries the new
+  pointer.
 
 State after release
 ~~~~~~~~~~~~~~~~~~~
@@ -865,9 +891,10 @@ which the reset pin is high (E1).
        then reaches its partition only after the partition has left reset.
        After E5 every deskew reader hunts for markers. cfg_clk first rises at
        E4. The interface synchronizer is released over the cfg_clk edges at
-       E4, E6 and E8, and the configuration registers are reset over the
-       same edges. The AXI readies rise at E10, so the first transfer is
-       taken at E12. ``STATUS`` bit 0 rises when the sweep ends, 256 cycles after E4. Every
+       E4, E6 and E8, and the configuration registers, which take the
+       settings reset through a cfg_clk register, are reset over the edges
+       at E6, E8 and E10. The AXI readies rise at E10, so the first transfer
+       is taken at E12. ``STATUS`` bit 0 rises when the sweep ends, 256 cycles after E4. Every
        ``credit{p}_init`` stays 1 until then and until its port is aligned.
        The table is empty, every counter is 0, ``SL2VL`` is 0, ``VL_RESERVE``
        is 2 and every cell is free.
@@ -899,7 +926,9 @@ and never predicts cell numbers. Its runs are selected with ``+test=NAME``:
        always ready. It prints ``FIGURE line_rate_pct``, the lowest port's
        packet words returned on ``eg{p}_rdata`` in the measurement window
        over that port's lane word slots without a marker in the same window.
-       Sign-off holds it to 99.5 or more, and the current RTL gives 99.96.
+       Sign-off holds it to 99.9 or more, the window's edges taking the rest,
+       and the current RTL gives 99.96. The run fails if any packet offered
+       is not delivered.
    * - ``one_prefix``
      - every port sends to one prefix while route commands run
    * - ``collide``
@@ -909,8 +938,8 @@ and never predicts cell numbers. Its runs are selected with ``+test=NAME``:
        the realignment counted
    * - ``ppm``
      - every rx clock 100 ppm fast over several marker periods. All resets
-       are then applied again with markers every 12 words, so that they
-       reach every deskew entry, and every lane clock swings between +100
+       are then applied again with markers every ``DESKEW_ENTRIES + 1``
+       words (13), so that they reach every deskew entry, and every lane clock swings between +100
        and -100 ppm across a core_clk edge. No port may realign in either
        part
    * - ``keys``
@@ -934,10 +963,27 @@ and never predicts cell numbers. Its runs are selected with ``+test=NAME``:
        1 until a marker has passed, and every port must then align without
        a realignment and carry traffic again
    * - ``reset_all +seed=7``
-     - all resets together from a random start state
+     - all resets together
+   * - ``reset_all +seed=23``, random start
+     - all resets together from a random register state, after which every
+       ``PORT_LID`` entry must read 0
    * - ``small_packets``
      - 66-byte packets back to back to one way-0 bank, a fifth of them cut
        short, with room drops
+   * - ``lid_reset``
+     - a write of ``PORT_LID[12]``, ``SL2VL``, ``VL_RESERVE``,
+       ``ROUTE_KEY_LO`` or ``ROUTE_DATA`` taken one or two core cycles before
+       ``rst_n``. Each must read its reset value after the release, and a
+       packet routed to router port 12 must leave with SLID 0
+   * - ``skew_ppm``
+     - idle lanes with exactly ``DESKEW_DEPTH`` words of skew and markers
+       every 4,096 words, every rx clock 100 ppm fast and core_clk 100 ppm
+       slow. No port may realign in 16,384 core cycles after alignment
+   * - ``lver``
+     - packets with LVer 1 to 15 on every port, alone and with hop limit,
+       VCRC and route faults. Each must drop by the priority above, issue
+       no lookup and return its credit, and the good packets between them
+       must pass
 
 Every run checks the egress pins on each falling edge of core_clk. It takes a
 descriptor in every cycle in which ``eg{p}_desc_valid`` is 1 and fails if
