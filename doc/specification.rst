@@ -981,9 +981,8 @@ and never predicts cell numbers. Its runs are selected with ``+test=NAME``:
        slow. No port may realign in 16,384 core cycles after alignment
    * - ``lver``
      - packets with LVer 1 to 15 on every port, alone and with hop limit,
-       VCRC and route faults. Each must drop by the priority above, issue
-       no lookup and return its credit, and the good packets between them
-       must pass
+       VCRC and route faults. Each must drop by the priority above and
+       return its credit, and the good packets between them must pass
 
 Every run checks the egress pins on each falling edge of core_clk. It takes a
 descriptor in every cycle in which ``eg{p}_desc_valid`` is 1 and fails if
