@@ -963,23 +963,21 @@ and never predicts cell numbers. Its runs are selected with ``+test=NAME``:
        1 until a marker has passed, and every port must then align without
        a realignment and carry traffic again
    * - ``reset_all +seed=7``
-     - all resets together
-   * - ``reset_all +seed=23``, random start
-     - all resets together from a random register state, after which every
-       ``PORT_LID`` entry must read 0
+     - all resets together from a random register state (simulator seed
+       23), after which every ``PORT_LID`` entry must read 0
    * - ``small_packets``
      - 66-byte packets back to back to one way-0 bank, a fifth of them cut
        short, with room drops
-   * - ``lid_reset``
+   * - ``reset_core``, then ``lid_reset``
      - a write of ``PORT_LID[12]``, ``SL2VL``, ``VL_RESERVE``,
        ``ROUTE_KEY_LO`` or ``ROUTE_DATA`` taken one or two core cycles before
        ``rst_n``. Each must read its reset value after the release, and a
        packet routed to router port 12 must leave with SLID 0
-   * - ``skew_ppm``
+   * - ``ppm``, then ``skew_ppm``
      - idle lanes with exactly ``DESKEW_DEPTH`` words of skew and markers
        every 4,096 words, every rx clock 100 ppm fast and core_clk 100 ppm
        slow. No port may realign in 16,384 core cycles after alignment
-   * - ``lver``
+   * - ``credit``, then ``lver``
      - packets with LVer 1 to 15 on every port, alone and with hop limit,
        VCRC and route faults. Each must drop by the priority above and
        return its credit, and the good packets between them must pass
