@@ -41,13 +41,17 @@ export SYNTH_MEMORY_MAX_BITS = 1000000
 
 # Floorplan
 # Width is the top's partition pitch: eight outlines and seven channels of
-# 10.9 um fill the 812 um core. Height follows from the synthesized area,
-# grown by scan (1.12) and by tree, hold and repair buffers (1.20), at 68%.
+# 10.9 um fill the 812 um core. The height was derived at RTL freeze from the
+# synthesized area, grown by scan (1.12) and by tree, hold and repair buffers
+# (1.20), at 68%, and that outline (14,086.7 um2) is now a sign-off goal. Later
+# RTL grows into it: derived again after the fourth deskew crossing entry, the
+# die came out 2.16 um taller (14,285 um2).
 export OUTLINE_WIDTH       = 92.016
 export OUTLINE_GROWTH      = 1.344
 export OUTLINE_UTILIZATION = 0.68
 export OUTLINE_MARGIN      = 1.08
--include $(WORK_HOME)/outline.mk
+export DIE_AREA            = 0 0 92.016 153.09
+export CORE_AREA           = 1.08 1.08 90.936 152.01
 export PLACE_SITE          = asap7sc7p5t
 # The stock floorplan repair runs before any set_dont_use and put 7,650 of the
 # barred xp cells in. Only synthesis buffers are removed there instead, and
