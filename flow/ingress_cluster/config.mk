@@ -76,7 +76,7 @@ export SYNTH_MEMORY_MAX_BITS = 1000000
 # lane and credit pins.
 export DIE_AREA            = 0 0 812.592 397.17
 export CORE_AREA           = 1.08 1.08 811.512 396.09
-# The common outline step runs at every level, but its result serves the partition only.
+# The common outline step runs at every level and reports the outline that the synthesized area would give.
 export OUTLINE_WIDTH       = 812.592
 export OUTLINE_GROWTH      = 1.344
 export OUTLINE_UTILIZATION = 0.62
@@ -167,7 +167,10 @@ export CTS_ARGS            = -keep_tree -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(COMMON_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN   = 15
-export SETUP_SLACK_MARGIN  = 0
+# Repair after the tree and after global routing aims 20 ps past its estimate. Aimed at zero, it left the
+# lookup paths 83 ps short before the ECO and 31.8 ps short at sign-off, and the ECO's extraction read them
+# 10 ps better than sign-off did.
+export SETUP_SLACK_MARGIN  = 20
 
 # Routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25
@@ -201,7 +204,9 @@ export ECO_HOLD_PADS_MAX   = 3
 # A fixed bound of 35 ps a pad at SS left u_config.ar_wait at -0.3 ps of shift hold with 28.7 ps of func setup
 # (sign-off: -2.2 ps at FF), where a pad of about 20 ps served.
 export ECO_SHIFT_HOLD_MARGIN = 5
-export ECO_SHIFT_PADS_MAX  = 4
+# Four pads left the AXI address inputs up to 28.4 ps short of shift hold with over 200 ps of func setup to
+# spare, so up to eight go on.
+export ECO_SHIFT_PADS_MAX  = 8
 export ECO_SHIFT_PAD_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 # The shift session also lists the endpoints within ECO_SHIFT_LIST_MARGIN ps of hold, which setup recovery keeps
 export ECO_SHIFT_LIST_MARGIN = 80
