@@ -891,10 +891,10 @@ which the reset pin is high (E1).
        then reaches its partition only after the partition has left reset.
        After E5 every deskew reader hunts for markers. cfg_clk first rises at
        E4. The interface synchronizer is released over the cfg_clk edges at
-       E4, E6 and E8, and the configuration registers, which take the
-       settings reset through a cfg_clk register, are reset over the edges
-       at E6, E8 and E10. The AXI readies rise at E10, so the first transfer
-       is taken at E12. ``STATUS`` bit 0 rises when the sweep ends, 256 cycles after E4. Every
+       E4, E6 and E8, and the slave's handshake and configuration
+       registers, which take the settings reset through a cfg_clk register,
+       are reset over the edges at E6, E8 and E10. The AXI readies rise at
+       E12, so the first transfer is taken at E14. ``STATUS`` bit 0 rises when the sweep ends, 256 cycles after E4. Every
        ``credit{p}_init`` stays 1 until then and until its port is aligned.
        The table is empty, every counter is 0, ``SL2VL`` is 0, ``VL_RESERVE``
        is 2 and every cell is free.
