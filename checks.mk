@@ -37,8 +37,8 @@ ci: model-test ci-function ci-flow ci-checks ci-early ci-equiv
 	@echo "ci: every step passed"
 
 ci-function: | build
-	$(SIGNOFF) run signoff/ingress_port.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_ingress_port
-	$(SIGNOFF) run signoff/ingress_cluster.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_ingress_cluster
+	$(SIGNOFF) run signoff/ingress_port.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_ingress_port
+	$(SIGNOFF) run signoff/ingress_cluster.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_ingress_cluster
 
 ci-flow: | build
 	$(MAKE) --no-print-directory ingress_port.$(ci_stage_ingress_port)
