@@ -240,7 +240,9 @@ export ECO_SWAP_SETUP      = 20
 export ECO_SWAP_HOLD       = 3
 # Registers still below ECO_SKEW_BELOW ps of setup after the rounds may take their clock through one of
 # ECO_SKEW_CELLS beside them, the slowest that their own paths allow
-export ECO_SKEW_BELOW      = 4
+# Sign-off missed setup by 5.7 and 4.1 ps at two event counter registers fed from a partition's pins, which the
+# ECO's extraction read at 11.5 ps and at 12 ps or more (run top_slack5), so registers below 20 ps are taken.
+export ECO_SKEW_BELOW      = 20
 export ECO_SKEW_CELLS      = BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 # A register clocked later for setup stays at or below ECO_CLOCK_CEILING ps at SS in the session's derated
 # arrivals, which read about 2% above the insertion that the clock report measures against its 650 ps cap
