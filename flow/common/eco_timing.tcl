@@ -731,6 +731,91 @@ if {$skewed || $launched} {
         puts [format "eco: %.1f ps at %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
     }
 }
+
+# Take a pad off each egress capture register that the extracted layout leaves short of setup, where hold keeps
+# its margin without the pad, or else put the pad on ECO_SWAP_VT
+# The padding above counts the pads on estimated wires, and once extracted a register padded there ended 1.7 ps
+# short of setup, which sign-off read as 0.6 ps.
+set trimmed_late 0
+foreach pin $captures {
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    while {$setup < $setup_margin} {
+        set driver {}
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq {} || ![string match hold* [$driver getName]] || [llength [[$iterm getNet] getITerms]] != 2} break
+        set in [get_pins [pin_name [$driver findITerm A]]]
+        set out [get_pins [pin_name [$driver findITerm Y]]]
+        set slow [expr {[get_property $out arrival_max_rise] - [get_property $in arrival_max_rise]}]
+        set fast [expr {[get_property $out arrival_min_rise] - [get_property $in arrival_min_rise]}]
+        if {$hold - $fast < $hold_margin} {
+            set master [[$driver getMaster] getName]
+            regsub {_ASAP7_75t_[A-Z]+$} $master "_ASAP7_75t_$::env(ECO_SWAP_VT)" faster
+            set faster_master [[ord::get_db] findMaster $faster]
+            if {$faster eq $master || $faster_master eq "NULL"} break
+            $driver swapMaster $faster_master
+            set slow_faster [expr {[get_property $out arrival_max_rise] - [get_property $in arrival_max_rise]}]
+            set fast_faster [expr {[get_property $out arrival_min_rise] - [get_property $in arrival_min_rise]}]
+            if {$hold - ($fast - $fast_faster) < $hold_margin} {
+                $driver swapMaster [[ord::get_db] findMaster $master]
+                break
+            }
+            dict set touched_nets [[$iterm getNet] getName] 1
+            set setup [expr {$setup + $slow - $slow_faster}]
+            set hold [expr {$hold - ($fast - $fast_faster)}]
+            puts [format "eco: %s pad %s on %s, setup %.1f ps, hold %.1f ps" [get_full_name $pin] [$driver getName] \
+                $faster $setup $hold]
+            incr trimmed_late
+            continue
+        }
+        remove_buffers [list [$driver getName]]
+        dict set touched_nets [[$iterm getNet] getName] 1
+        set setup [expr {$setup + $slow}]
+        set hold [expr {$hold - $fast}]
+        incr trimmed_late
+    }
+}
+
+# Buffer again each input port of ECO_PORT_PATTERNS whose net reaches logic directly
+# Repair restructured the logic behind axi_awvalid and took its port buffer with it.
+set port_buffers 0
+foreach pattern $::env(ECO_PORT_PATTERNS) {
+    foreach port [get_ports -quiet -filter "direction == input" $pattern] {
+        set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+        set net [$bterm getNet]
+        set loads {}
+        set bare 0
+        foreach iterm [$net getITerms] {
+            lappend loads [get_pins [pin_name $iterm]]
+            if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+        }
+        if {!$bare || ![llength $loads]} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+        set cell [insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -load_pins $loads -location [list $x $y] \
+            -buffer_name port_buffer -net_name port_buffer_net]
+        foreach term [$cell getITerms] {
+            if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} {
+                dict set touched_nets [[$term getNet] getName] 1
+            }
+        }
+        puts "eco: input [get_full_name $port] buffered again by [$cell getName]"
+        incr port_buffers
+    }
+}
+puts "eco: $trimmed_late capture pads taken off or made faster after extraction, $port_buffers input ports buffered again"
+if {$trimmed_late || $port_buffers} {
+    eco_commit
+    eco_extract
+    eco_slacks "after the last trims, extracted"
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 12 -sort_by_slack] {
+        puts [format "eco: %.1f ps at %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+}
 report_checks -path_delay max -slack_max 0 -group_path_count 12 -fields {fanout cap slew} -format full_clock_expanded
 report_check_types -max_slew -max_capacitance -violators
 

@@ -197,6 +197,9 @@ export ECO_HOLD_MARGIN     = 6
 export ECO_FILL_CELLS      = $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
                                $(cell)_ASAP7_75t_$(vt)))
 export ECO_CAPTURE_PINS    = u_channel*.u_read_pin_skid.capture_*/D u_channel*.u_desc_pin_skid.ready_capture*/D
+# Input ports that the ECO buffers again where their net reaches logic directly
+export ECO_PORT_PATTERNS   = axi_* eg*
+export ECO_PORT_BUFFER     = BUFx4f_ASAP7_75t_SL
 export ECO_HOLD_CELLS      = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL
 export ECO_HOLD_PADS_MAX   = 3
 # Endpoints short of ECO_SHIFT_HOLD_MARGIN ps of hold in shift get up to ECO_SHIFT_PADS_MAX pads, each the first
