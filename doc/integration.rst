@@ -71,8 +71,8 @@ Clocks
 ports are untouched.
 
 The insertion below was measured by ``make signoff-clocks`` on flat timing
-of both levels with extracted parasitics, on the layouts of ``d24fc7e``
-(runs ``top_s7e`` and ``clean_d24fc7e``). The rx_clk rows are the late clock arrival of the lane
+of both levels with extracted parasitics, on the layouts of ``c035a23``
+(run ``scripts_s9i``). The rx_clk rows are the late clock arrival of the lane
 capture paths of the same session.
 
 .. list-table::
@@ -84,28 +84,30 @@ capture paths of the same session.
      - FF
    * - ``core_clk``, insertion
      - 650 ps
-     - 646.5 ps (top flops 535.5 to 646.5, SRAMs 555.4 to 626.9, partition
-       registers 614.1 to 639.1)
-     - 456.1 ps
+     - 641.4 ps (top flops 520.8 to 624.8, SRAMs 528.8 to 592.0, partition
+       registers 607.5 to 641.4)
+     - 445.8 ps
    * - ``core_clk``, skew across both levels
      - 120 ps
-     - 111.0 ps, counting the 96 egress capture registers, which are
-       clocked early on purpose
-     - 83.3 ps
-   * - ``cfg_clk``, insertion (773 sinks)
+     - 120.6 ps, counting the 96 egress capture registers, which are
+       clocked early on purpose (0.6 ps over, row ``core_clk_skew`` of
+       ``signoff/pending``)
+     - 94.9 ps
+   * - ``cfg_clk``, insertion (774 sinks)
      - 765 ps
-     - 693.9 ps
-     - 481.5 ps
+     - 604.3 ps
+     - 408.9 ps
    * - ``rx_clk{p}``, insertion to the capture flops
      - 380 ps
-     - 214.9 ps
-     - 135.3 ps
+     - 226.6 ps
+     - 140.4 ps
    * - ``rx_clk{p}``, skew in a port
      - 60 ps
-     - 2.7 ps
-     - 3.0 ps
+     - 2.4 ps
+     - 2.2 ps
 
-Every clock meets its cap. core_clk keeps 3.5 ps to its cap at SS, so a
+Every clock meets its insertion cap, and the core_clk skew across both levels
+is 0.6 ps over its cap. core_clk keeps 8.6 ps to its insertion cap at SS, so a
 chip-level tree that arrives later at the ``core_clk`` pin than the
 insertion counts from (the SDC's driving cell at the port) takes it over.
 
@@ -120,19 +122,22 @@ Forwarded cfg_clk
 cfg_clk is core_clk divided by two inside the block. The divider is a flop
 (``u_cfg_divider``) on the core tree that toggles on every rising edge of
 core_clk. Its output passes the cfg_clk test mux, which is the root of the
-cfg_clk tree. ``cfg_clk_out`` is driven from a leaf of that tree next to its
-port buffer, so that it reaches its pin about when cfg_clk reaches the
-slave's registers. cfg_clk_out therefore rises on every second rising edge
+cfg_clk tree. ``cfg_clk_out``'s port buffer is driven from the level of
+that tree, above the leaf nearest it, whose arrival comes nearest the mean
+arrival of the cfg_clk registers, so that the pin follows the slave's
+registers closely. cfg_clk_out therefore rises on every second rising edge
 of core_clk, later than that edge at the core_clk pin by the trunk up to the
-divider (312.8 ps at SS and 218.6 ps at FF in the clock run above), the
-divider's clock-to-output delay, the mux, the cfg_clk tree down to that leaf
-and the port buffers. The divider is held low by the top's reset register, so
+divider (263.3 ps at SS and 186.1 ps at FF in the clock run above), the
+divider's clock-to-output delay, the mux, the cfg_clk tree down to that level
+and the port buffer. The divider is held low by the top's reset register, so
 cfg_clk_out stops low by the second core_clk edge after ``rst_n`` is
 asserted, and it first rises at edge E4 after release (the specification's
 reset table counts the edges). The phase of cfg_clk against core_clk is thus
 fixed at every release of rst_n, and the block times every path between the
-two clocks as a single-cycle path. The delay from the core_clk pin to the
-cfg_clk_out pin has not been measured by any run.
+two clocks as a single-cycle path. Sign-off's timing of the final layout
+(run ``top_s9i``) puts the rising edge at the ``cfg_clk_out`` pin 523.8 ps
+after the edge at the ``core_clk`` pin at SS, 420.9 ps at TT and 366.5 ps at
+FF (early arrivals, with the SDC's driving cell at ``core_clk``).
 
 The SDC creates ``cfg_clk`` on the test mux's output as core_clk divided by
 two, and ``cfg_clk_out`` on the port as a copy of it. The port has no output
@@ -400,28 +405,30 @@ models leave the partitions' lane pins without a clock.
 Not signed off
 --------------
 
-On the layouts of release 1.1 (:doc:`release`), with the RTL checks of
-``dae64cb``, both levels pass their whole sign-off (runs ``port_dae64cb``
-and ``top_dae64cb``). Flat timing across both levels passes in both modes
-at SS and FF (``make signoff-flat``). These items stay open, each in
-``signoff/pending``, the design review or :doc:`release`:
+On the layouts of release 1.3 (:doc:`release`), the partition passes its whole
+sign-off (run ``port_s9b``), and the top's whole run is given in the release
+note (run ``top_s9i``). Flat timing across both levels passes in both modes at SS
+and FF (``make signoff-flat``, run ``scripts_s9i``). These items stay open,
+each in ``signoff/pending``, the design review or :doc:`release`:
 
-* Scan: the 32 chains hold 3,931 to 4,810 flops and are not balanced, and the
-  step from a partition's ``scan_out`` into the top's flops has no lockup
-  latch.
+* core_clk skew across both levels is 120.6 ps at SS, 0.6 ps over its cap,
+  between the egress capture registers, clocked early on purpose, and the
+  latest partition flops.
+* Lane 0 of ports 3 to 7 spreads up to 47.3 ps at SS against the 40 ps lane
+  budget, because its start and marker flags reach their capture flops later
+  than its data bits (``runs/lane_budget.rpt``).
+* Scan: the 32 chains hold 3,998 to 4,874 flops and are not balanced, and the step
+  from a partition's ``scan_out`` into the top's flops has no lockup latch.
 * The flow's own integration check times a routed layout on its extraction
-  and reads func setup -12.5 ps at SS after the ECO, on an egress input
-  whose budget its session counts from a derated mean arrival (sign-off's
-  slack check passes with +4.6 ps); 16 unconstrained endpoints in func and 5
-  in shift. The partition's shift-mode views
-  (``ingress_port_CORNER_shift.lib``, beside the functional
-  ``ingress_port_CORNER.lib``) time its lane pins against ``scan_clk`` at its
-  ``core_clk`` pin; the top's check reads them in shift mode, while the
-  top's layout stages and sign-off read the functional views in both modes.
-* Margins: core_clk insertion keeps 3.5 ps to its cap at SS, and sign-off's
-  hold keeps about 1 ps at FF at the egress capture registers and on the AXI
-  inputs in shift. The egress capture branches run on RVT under an SLVT tree
-  (design review row V4).
+  and lists 12 unconstrained endpoints in func and 5 in shift, each named.
+  The partition's shift-mode views (``ingress_port_CORNER_shift.lib``, beside
+  the functional ``ingress_port_CORNER.lib``) time its lane pins against
+  ``scan_clk`` at its ``core_clk`` pin; the top's check reads them in shift
+  mode, while the top's layout stages and sign-off read the functional views
+  in both modes.
+* Margins: core_clk insertion keeps 8.6 ps to its cap at SS. The egress
+  capture registers keep the thinnest setup and hold margins of the top, and
+  their branches run on RVT under an SLVT tree (design review row V4).
 
 What you must keep
 ------------------

@@ -28,10 +28,9 @@ Clocks and resets
      - AXI4-Lite interface reset, active low
    * - ``cfg_clk_out``
      - out
-     - ``cfg_clk``, ``core_clk`` divided by two. It is driven from a leaf of
-       the cfg_clk tree next to its port buffer, so that it reaches its pin
-       about when cfg_clk reaches the slave's registers. Every ``axi_*`` port
-       is timed against it at this pin in functional mode.
+     - ``cfg_clk``, ``core_clk`` divided by two, driven from the cfg_clk tree
+       at about the mean arrival of the slave's registers. Every ``axi_*``
+       port is timed against it at this pin in functional mode.
    * - ``rx_clk{p}``
      - in
      - forwarded lane clock of port ``p``, 781.25 MHz +/-100 ppm, asynchronous

@@ -1,5 +1,77 @@
-Release 1.2
+Release 1.3
 ===========
+
+Release 1.3 of the ingress cluster is the design at commit c035a23. It
+repairs four faults of release 1.2 in the RTL and two in the constraints, and
+lays out both levels again:
+
+* ``PORT_LID``: the core copy of the LID write pulse stays in reset until the
+  settings reset has cleared the cfg_clk side (``e11c4f2``), so a write in
+  flight at ``rst_n``, or the power-up state, no longer lands in the LID table.
+* Deskew FIFO: a fourth crossing entry and an overflow threshold one higher
+  (``1dd37c0``), so that lane clocks 100 ppm fast against a core_clk 100 ppm
+  slow no longer realign a port at the largest tolerated skew.
+* LVer: a packet whose LVer is not 0 drops as a header drop (``bda2a4b``).
+* Skid buffers: their handshake checks are armed after four low reset edges
+  (``a14aee5``, simulation only).
+* AXI4-Lite: the ``axi_*`` budgets count from ``cfg_clk_out`` at its pin, and
+  ``cfg_clk_out`` is driven from the cfg_clk tree at about the mean arrival of
+  the slave's registers (``d2b856b``).
+* Deskew crossing bound: the FIFO entries are bounded to one core period, with
+  the reason that the reader really gives (``aa230b5``).
+
+Layout closure took three more changes: the settings reset enters cfg_clk
+through a register of its own before it reaches the slave and its
+configuration registers (``d75289a``, ``46b18e3``; the AXI readies rise at E12
+after ``rst_n``), the partition keeps its outline of RTL freeze (``761ea44``),
+and the top's repair and ECO aim past their estimates (``0302948``,
+``32080c2``, ``6ef5f99``, ``c035a23``). The bench checks each repair in its
+twelve runs, and each new check fails on the RTL of release 1.2
+(``776f78e``, ``6fce5aa``). CI runs coverage, and its flow check holds each
+listed miss to its figure (``1b684af``). The records are
+``runs/port_outline_freeze.rst`` and ``runs/top_route_axi_reset_repair.rst``.
+
+Sign-off of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+   * - ``ingress_port``
+     - ``port_s9b``, ``signoff run -j 8 --record`` in the checkout
+     - SIGNOFF PASS, 27 checks passed (frozen, macros, antenna, rebuilt,
+       levels, faults and record not applicable); setup +23.7 ps at SS, hold
+       +12.0 ps at FF, IR drop 0.55%, coverage and mutants 100%, 47,092
+       placed cells, 19.8 mW
+   * - ``ingress_cluster``
+     - ``top_s9i``, ``signoff run -j 10 --record`` in the checkout
+     - 22 checks passed and none failed when this note was written (lock, size, design, structure, bench, placement, coverage, crossings, grid, equiv, parasitics, electrical, slack, corners, gatesim, rtl, lvs, mutants, macros, power, ir, routing); drc, clocks, sdc, constrained, exceptions, levels, goals and record were still running
+
+The top's slack check passes in both modes at SS, TT and FF: setup +3.1 ps at
+SS, hold +4.4, +2.1 and +3.4 ps in func and +4.5, +2.1 and +2.9 ps in shift at
+SS, TT and FF. Its AXI4-Lite ports meet setup and hold against
+``cfg_clk_out``, which reaches its pin 523.8 ps after ``core_clk`` at SS and
+366.5 ps at FF. IR drop is 1.06% on VDD and 1.25% on VSS.
+
+The project's own scripts ran on the same layouts (run ``scripts_s9i``).
+Flat timing across both levels passes (func setup +4.79 and +135.18 ps, hold
++10.63 and +9.76 ps; shift setup +275.92 and +416.70 ps, hold +8.31 and
++6.87 ps at SS and FF), as do the SLVT share (19.6% of the top, 12.0% of the
+cluster) and utilization (68.3% and 63.0%). The clock script fails on the
+core_clk skew across both levels, 120.6 ps against 120 ps (insertion
+641.4 ps, cfg_clk 604.3 ps, rx_clk 226.6 ps with 2.4 ps of skew), and the
+lane script on lane 0 of ports 3 to 7 (46.6 to 47.3 ps against 40 ps). The
+equivalence of both levels' final netlists to the RTL passes, the hand-off
+views of both levels are built and read back with PASS, and the scan check
+fails on the chains' balance alone (3,998 to 4,874 flops). No
+``make signoff`` from a clean checkout and no ``signoff run --release`` were
+made for this release.
+
+Release 1.2
+-----------
 
 Release 1.2 of the ingress cluster is the design at commit ``4fd7cdb``. Its
 layouts are those of release 1.1 (``d24fc7e``), which it rebuilds byte for
@@ -152,37 +224,37 @@ review.
      - Figure
      - Run
    * - Scan chain balance
-     - 3,931 to 4,810 flops in the top's 32 chains; three stitches in equal
-       bands broke timing
+     - 3,998 to 4,874 flops in the top's 32 chains; three stitches in equal bands
+       broke timing
      - ``make ingress_cluster.scan``; record "Top, clock path thresholds and
        chains of equal length"
-   * - Flow estimates
-     - setup -12.5 ps at SS after the ECO on the extraction (-43.6 ps on the
-       global-route estimate before ``3a7edd9``; sign-off passes with
-       +4.6 ps); 16 unconstrained endpoints in func and 5 in shift (2,101
-       before ``4fd7cdb``)
-     - ``make ci-checks`` at ``4fd7cdb`` on the layouts of ``d24fc7e`` (run
-       ``check_s8_top``)
+   * - Unconstrained endpoints of the flow check
+     - 12 in func and 5 in shift, each named in its row (``cfg_clk_out``, the
+       AXI address bits 1:0 and the cfg_clk scan inputs behind the top's
+       lockup latches)
+     - ``make ci-checks`` on the layouts of ``c035a23`` (run ``check_s9_top``)
    * - Global-route overflow of the top
-     - 188 tracks on 185 gcell edges, cleared by detailed routing with no
-       marker; all but 2 horizontal, 141 in the route SRAM band between x 300 and
-       550 um, 109 within 3 um of a route SRAM's pin edge
-     - route stage of ``d24fc7e``
+     - 210 tracks on 204 gcell edges, cleared by detailed routing with no
+       marker; at ``d24fc7e`` 188 tracks, located in the route SRAM band
+     - route stage of ``c035a23``
    * - Capture branches on RVT under an SLVT tree
-     - hold +1.1 ps at FF at the egress capture registers
+     - the egress capture registers keep the thinnest margins of the top
      - design review row V4
    * - Mutant M1
      - the event counters' carry into byte 2 needs 65,536 drops
      - design review row M1
 
-``signoff run --release -j 10`` on the top in the checkout at ``d12fbcb``
-(run ``release_top``, the layouts of this release) ends in SIGNOFF PASS with
-30 checks: every check of the whole sign-off and the record check, which
-compares 17 figures with ``runs/signoff.csv``. On the partition at
-``fa394d6`` (run ``release_port``) it ends in SIGNOFF PASS with 28 checks, the
-record check among them. The rows above are the project's own and hold no
-sign-off check open.
-
-The records in ``runs/`` give the causes and the next steps, and the design
-review (rows C1 to C8, E1 to E4, V1 to V8, F14, F15, M1 to M3) the findings
-behind them.
+The bench has these known gaps. ``skew_ppm`` tests idle lanes with fast lane
+clocks against a slow core_clk only, and at the mended FIFO a skew of
+``DESKEW_DEPTH + 1`` words realigns at 200 ppm, as the specification allows.
+``lid_reset`` writes one data pattern one and two core cycles before
+``rst_n``. The random start uses one simulator seed, so it finds a power-up
+fault only where that seed sets it up, and ``lid_reset`` is the run that
+always catches the LID fault. ``lver`` does not combine LVer with a PktLen out
+of range, a cut packet or VL 8 to 15, and whether a dropped packet issued a
+lookup is not seen at the pins. The least marker spacing
+(``2 x DESKEW_DEPTH + 3``) was measured at 0 ppm only, in trials that are not
+bench runs. Two statements were settled by reading the RTL and not by a run:
+a one-word slip of one lane can count two realignments, and a lookup that
+shares another's result may return it 7 cycles after its request, one less
+than the interface page states.

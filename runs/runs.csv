@@ -101,3 +101,15 @@ clean_4fd7cdb,4fd7cdb,ingress_port,signoff,35.0,0.0,11.3,,0,45997,9148,make sign
 clean_4fd7cdb,4fd7cdb,ingress_cluster,signoff,4.6,0.0,0.9,188,0,161286,20992,make signoff on a clean checkout with an empty build: top SIGNOFF PASS with 28 checks (gatesim among them; lock not applicable outside the checkout); equivalence of both levels and own scripts PASS with the figures of clean_d24fc7e; hand-off views read back PASS; ends signoff: FAIL sim-checks on the scan chains' balance alone
 release_top,d12fbcb,ingress_cluster,signoff,4.6,0.0,0.9,188,0,161286,20992,signoff run --release on the top in the checkout (layouts of release 1.2): SIGNOFF PASS with 30 checks; the record check compares 17 figures with runs/signoff.csv and passes
 release_port,fa394d6,ingress_port,signoff,35.0,0.0,11.3,,0,45997,9148,signoff run --release on the partition in the checkout (layout of release 1.2): SIGNOFF PASS with 28 checks; the record check compares 17 figures with runs/signoff.csv and passes
+port_s9a,aa230b5,ingress_port,signoff,18.1,0.0,12.0,,0,,,partition at the RTL repairs (fourth deskew crossing entry and LVer check) with its outline derived again from synthesis (92.016 x 155.25 um): whole sign-off fails goals alone (die_area_um2 14285 over 14100); record port_outline_freeze
+port_s9b,761ea44,ingress_port,signoff,23.7,0.0,12.0,,0,47092,9309,outline of RTL freeze kept: whole sign-off SIGNOFF PASS with 27 checks (lock among them) after a first run that failed design on two bench references inside the design; record port_outline_freeze
+top_s9a,d2b856b,ingress_cluster,route,-47.9,-6748.8,19.6,,0,,,cfg_clk_out from the cfg_clk leaf nearest its port buffer: its pin driver 107 ps after the cfg_clk registers' mean (821.9 against 714.5 ps at SS); ECO left the AXI inputs unpadded for shift hold; record top_route_axi_reset_repair
+top_s9b,d2b856b,ingress_cluster,signoff,-19.8,,-61.2,,0,,,cfg_clk_out port buffer climbing the tree to the registers' mean; signoff --only slack (run top_slack1): setup missed on the settings reset into SL2VL and hold on 25 egress capture registers and 40 AXI inputs in shift; record top_route_axi_reset_repair
+top_s9c,32080c2,ingress_cluster,eco,-38.9,,,,,,,settings reset taken into cfg_clk and faster capture pads on a partition 2.16 um taller than at RTL freeze: ECO ends at -38.9 ps on the lookup compare; not signed off
+top_s9d,761ea44,ingress_cluster,signoff,-31.8,-900.5,-6.2,208,0,,,partition at its outline of RTL freeze and up to eight shift pads; signoff --only slack (run top_slack3): 76 lookup endpoints miss setup; record top_route_axi_reset_repair
+top_s9e,0302948,ingress_cluster,signoff,-5.4,-18.9,-66.7,,0,,,SETUP_SLACK_MARGIN 20 on the placement of top_s9d: ECO ends at -7.7 ps on 10 ends; signoff --only slack (run top_slack4): 5 egress capture setups and the AXI inputs' shift hold (interface reset still on the core_clk chain) miss; record top_route_axi_reset_repair
+top_s9f,46b18e3,ingress_cluster,signoff,-5.7,-9.8,0.9,,0,,,handshake registers reset from the cfg_clk copy of the settings reset: every hold met; signoff --only slack (run top_slack5): two event counter registers fed from partition 0 miss setup by 5.7 and 4.1 ps; record top_route_axi_reset_repair
+check_s9_port,c035a23,ingress_port,check,19.6,,30.2,,0,,,integration check of the routed partition on its extraction; no unconstrained endpoint
+check_s9_top,c035a23,ingress_cluster,check,3.0,,5.9,,0,,,integration check of the top of top_s9i on its extraction: func setup +3.0 ps (top_s9f read -3.2 ps on egress input eg0_rd_valid; that row of signoff/pending is gone); 12 unconstrained endpoints in func and 5 in shift; each listed in signoff/pending and held to its figure by check_flow.py
+top_s9h,6ef5f99,ingress_cluster,signoff,-0.6,-0.6,,210,0,,,ECO clocks later registers below 20 ps of setup (event counters fed from partition 0 among them): whole sign-off stopped after two failures (setup -0.56 ps at the egress capture register u_channel0 capture_valid; axi_awvalid without a port buffer); record top_route_axi_reset_repair
+scripts_s9i,c035a23,ingress_cluster,signoff,4.8,0.0,6.9,,,,,project's own scripts on the final layouts: flat timing SLVT share and utilization pass; clock script fails on core_clk skew 120.6 ps against 120 ps; lane script fails on lane 0 of ports 3 to 7 (46.6 to 47.3 ps against 40 ps); equivalence of both levels and hand-off read-back pass; scan check fails on chain balance (3998 to 4874 flops)

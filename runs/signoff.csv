@@ -16,16 +16,16 @@ ingress_cluster,timed_endpoints,103779
 ingress_cluster,wire_length_um,1.90067e+06
 ingress_port,bench_line_rate_pct,99.96
 ingress_port,bench_one_prefix_line_rate_pct,99.98
-ingress_port,cell_area_um2,9148.41
+ingress_port,cell_area_um2,9309.4
 ingress_port,core_area_um2,13562
 ingress_port,die_area_um2,14086.7
 ingress_port,excepted_endpoints,572
 ingress_port,exceptions,14
-ingress_port,hold_slack_ns,0.011276
-ingress_port,max_delays_ns,1.92
+ingress_port,hold_slack_ns,0.012003
+ingress_port,max_delays_ns,0.64
 ingress_port,period_ns,0.64
-ingress_port,power_mw,20.1893
-ingress_port,setup_slack_ns,0.035006
-ingress_port,synth_cells,33717
-ingress_port,timed_endpoints,64868
-ingress_port,wire_length_um,266040
+ingress_port,power_mw,19.7604
+ingress_port,setup_slack_ns,0.023685
+ingress_port,synth_cells,33879
+ingress_port,timed_endpoints,66000
+ingress_port,wire_length_um,266084

@@ -11,40 +11,37 @@ holds the route lookup and insertion, the AXI4-Lite slave and all 32 SRAMs.
 
 ![Routed top level: the eight partitions in the north row, the route SRAMs in the middle band and the packet SRAMs along the south edge](runs/ingress_cluster_route.png)
 
-**Release 1.2 (`4fd7cdb`) passes the whole sign-off of both levels from a
-clean checkout, and meets every target of the requirements but the scan
-chains' balance.** `make signoff BUILD_CACHE=/nonexistent SIGNOFF_ARGS="-j 10
---record"` on a clean checkout of `4fd7cdb` with an empty `build/` (run
-`clean_4fd7cdb`, 2 h 31 min, record `signoff_ingress_cluster_clock_thresholds`)
-built both levels to GDS and ran every step: the partition ends in SIGNOFF
-PASS with 26 checks and the top in SIGNOFF PASS with 28 checks, among them
-DRC, LVS, slack, clocks, IR drop, gate-level simulation, mutants, equivalence
-and the levels check of the partition, with setup met by 4.6 ps at SS and
-hold by 0.9 ps (shift, FF). The lock check, which reads the specification's
-files beside the checkout, is not applicable in a clean checkout elsewhere;
-in the repository's own checkout both whole sign-offs pass with it (runs
-`port_dae64cb`, 27 checks, and `top_dae64cb`, 29 checks). The project's own
-scripts pass in the same run: flat timing, core_clk and cfg_clk insertion
-and skew across both levels, the per-lane capture budget, SLVT share and
-utilization; the equivalence of both levels and the hand-off views pass too.
-The run ends `signoff: FAIL sim-checks` for one reason: the top's 32 scan
-chains are not balanced, although every chain shifts a pattern through.
+**Release 1.3 (`c035a23`) repairs the faults found in release 1.2 and lays out both levels
+again. The partition passes its whole sign-off; the top's whole sign-off
+had passed 22 checks and failed none when this was written, with DRC, clocks, sdc, constrained, exceptions, levels, goals and record still running; two targets of the project's own scripts are missed on the new
+layouts (core_clk skew 120.6 ps against 120 ps, and lane 0's capture spread
+up to 47.3 ps against 40 ps), and the scan chains stay unbalanced.** The
+partition's whole run in the checkout (`signoff run -j 8 --record`, run
+`port_s9b`) ends in SIGNOFF PASS with 27 checks: setup +23.7 ps and hold
++12.0 ps, IR drop 0.55%, coverage and mutants 100%. On the top (run
+`top_s9i`), slack passes at every corner and mode with setup +3.1 ps at SS
+and hold +2.1 ps (TT, func and shift), and electrical, LVS, routing, IR drop
+(1.06% on VDD, 1.25% on VSS), power, gate-level simulation, mutants, RTL and
+equivalence checks pass. The equivalence of both levels' final netlists, flat
+timing across both levels, the SLVT share, utilization and the hand-off views
+pass (run `scripts_s9i`).
 
-Release 1.2 has the layouts of release 1.1 (`d24fc7e`), rebuilt byte for
-byte; since then the RTL's simulation checks arm after four low reset edges
-(`dae64cb`, which mended the gate-level failure of run `clean_d24fc7e`), the
-flow's own integration check times a routed layout on its extraction, and
-the partition has views for shift mode (record
-`top_route_check_extraction`). Release 1.0 (`f49de34`) passed the top's
-whole sign-off but missed the clock caps. Each open item stands in
-`signoff/pending` or the design review with its figure and cause, and the
-release note (`doc/release.rst`) lists them. `signoff run --release` passes
-on both levels in the checkout (runs `release_top`, SIGNOFF PASS with 30
-checks, and `release_port`, 28 checks; the recorded figures compared among
-them).
+Release 1.3 repairs four faults of release 1.2 in the RTL (a `PORT_LID` write
+in flight at `rst_n` that survived the reset, deskew FIFO overflows with the
+lane and core clocks 200 ppm apart at the largest tolerated skew, packets with
+a nonzero LVer that were forwarded, and the skid buffers' missing handshake
+checks) and two in the constraints (AXI4-Lite budgets now count from
+`cfg_clk_out` at its pin, and the deskew crossing bound has its true reason),
+and lays out both levels again. The release note (`doc/release.rst`) lists
+the commits, and each open item stands in `signoff/pending` or the design
+review with its figure and cause. Release 1.2 (`4fd7cdb`) passed the whole
+sign-off of both levels.
 
 RTL freeze is declared at commit `29780d4`. Since then the RTL has changed
-four times, each for a recorded cause: the simulation checks arm after four
+for recorded causes: the repairs of release 1.3 (`e11c4f2`, `1dd37c0`,
+`bda2a4b`, `a14aee5`), the settings reset taken into cfg_clk ahead of the
+slave (`d75289a`, `46b18e3`, record `top_route_axi_reset_repair`), and before
+that the simulation checks arm after four
 low reset edges in a row (review row F16, `clean_d24fc7e`), the partition's assertions wait for
 the first reset (gate-level runs, `top_t7`), every egress input meets a plain
 flop at its pin with a two-cycle descriptor ready latency (review row F14,
@@ -56,38 +53,36 @@ clock from its own `core_clk` pin (review row F15, flat shift hold).
 Figures at SS (0.63 V, 100 C) unless marked. "Sign-off" figures come from the
 `signoff` command on the routed layout with extracted parasitics; "flow"
 figures are the flow's own estimates. Commits and runs are named in
-`runs/runs.csv` and `runs/signoff.csv`. The run `clean_4fd7cdb` gave the
-same figures as `clean_d24fc7e` at every row below.
+`runs/runs.csv` and `runs/signoff.csv`; the layouts are those of `c035a23`.
 
 | Target | Limit | Partition (`ingress_port`) | Top (`ingress_cluster`) |
 |---|---|---|---|
-| Period, core_clk | 640 ps | met: setup +35.0 ps, hold +11.3 ps over both modes and corners (sign-off, `clean_d24fc7e`) | met: setup +4.6 ps at SS; hold +1.1 ps in func and +0.9 ps in shift, at FF (sign-off, `clean_d24fc7e` and `top_dae64cb`) |
-| Flat timing across both levels | setup and hold met | | met: func setup +1.4 / +128.4 ps, hold +26.6 / +3.3 ps; shift setup +275.0 / +419.8 ps, hold +26.3 / +3.7 ps at SS / FF (`make signoff-flat`, `clean_d24fc7e`) |
-| Cells | about 37,000 / 32,000 of its own | 33,717 synthesized, 45,997 routed (`clean_d24fc7e`) | 70,426 synthesized; 161,286 placed with the partitions and SRAMs (sign-off, `clean_d24fc7e`) |
-| `DESKEW_DEPTH` | 4 to 20 | 8 (placed count nearest 37,000) | |
-| Line rate, 128-byte packets | 99.5% or more | 99.96% (bench `test=workload`, sign-off bench check) | same bench |
-| core_clk insertion and skew | 650 ps, 120 ps across both levels | 229 ps of latency (sign-off, `clean_d24fc7e`) | 646.5 ps, skew 111.0 ps at SS, counting the 96 egress capture registers clocked early on purpose; 456.1 ps and 83.3 ps at FF (`make signoff-clocks`, `clean_d24fc7e`): met |
-| cfg_clk insertion | 765 ps or less | | 693.9 ps at SS, 481.5 ps at FF (same run): met |
-| rx_clk insertion / skew | 380 ps / 60 ps a port | | 214.9 ps, skew 2.7 ps at SS; 135.3 ps and 3.0 ps at FF (same run): met |
-| Per-lane capture budget | 40 ps in a lane, 80 ps across a port | | worst lane 32.6 ps, worst port 32.6 ps at SS (`runs/lane_budget.rpt`, `clean_d24fc7e`): met |
-| SLVT share | 32% or less | 8.7% | 21.0% of the top's own cells, 12.4% over the cluster (`make signoff-slvt`, `clean_d24fc7e`): met |
-| Utilization | 68% / 62% | 67.9% (sign-off) | 62.9% (`make signoff-utilization`, `clean_d24fc7e`): met |
-| Die area at RTL freeze | 14,100 / 322,800 um2 | 14,086.7 um2 (sign-off goals check) | 322,737 um2 |
+| Period, core_clk | 640 ps | met: setup +23.7 ps, hold +12.0 ps over both modes and corners (sign-off, `port_s9b`) | met: setup +3.1 ps at SS; hold +2.1 ps at TT in func and in shift (sign-off, `top_s9i`) |
+| Flat timing across both levels | setup and hold met | | met: func setup +4.8 / +135.2 ps, hold +10.6 / +9.8 ps; shift setup +275.9 / +416.7 ps, hold +8.3 / +6.9 ps at SS / FF (`make signoff-flat`, `scripts_s9i`) |
+| Cells | about 37,000 / 32,000 of its own | 33,879 synthesized, 47,092 placed (sign-off, `port_s9b`) | 165,025 own cells placed with the partitions' 47,092 each (`make signoff-slvt`, `scripts_s9i`) |
+| `DESKEW_DEPTH` | 4 to 20 | 8 (placed count nearest 37,000 in the record "Port partition, cells against deskew depth") | |
+| Line rate, 128-byte packets | line rate: every packet offered is delivered; figure 99.9% or more, the measuring window's edges aside | every packet delivered, figure 99.96% (bench run `workload`, which fails on any packet lost; sign-off bench check) | same bench |
+| core_clk insertion and skew | 650 ps, 120 ps across both levels | 238.6 ps of latency (sign-off, `port_s9b`) | insertion 641.4 ps: met; skew 120.6 ps at SS, counting the 96 egress capture registers clocked early on purpose: missed by 0.6 ps (`make signoff-clocks`, `scripts_s9i`; row `core_clk_skew`) |
+| cfg_clk insertion | 765 ps or less | | 604.3 ps at SS (same run): met |
+| rx_clk insertion / skew | 380 ps / 60 ps a port | | 226.6 ps, skew 2.4 ps at SS (same run): met |
+| Per-lane capture budget | 40 ps in a lane, 80 ps across a port | | lane 0 of ports 3 to 7 spreads 46.6 to 47.3 ps at SS: missed; every other lane 38.2 ps or less, every port 47.6 ps or less (`runs/lane_budget.rpt`, `scripts_s9i`; row `lane_capture_budget`) |
+| SLVT share | 32% or less | 8.6% | 19.6% of the top's own cells, 12.0% over the cluster (`make signoff-slvt`, `scripts_s9i`): met |
+| Utilization | 68% / 62%, within 2 points | 68.3% (`make signoff-utilization`, `scripts_s9i`) | 63.0% (same run): met |
+| Die area at RTL freeze | 14,100 / 322,800 um2 | 14,086.7 um2 (sign-off goals check) | 322,737 um2 (812.592 x 397.17 um) |
 | Channels between partitions | 12 um or less | | 4.32 um |
-| Static IR drop | 0.75% / 1.75% per rail | 0.47% (sign-off) | 1.22% on VDD, 1.27% on VSS (sign-off, `clean_d24fc7e`): met |
-| Routing | M1-M6 / M1-M7, no markers | 0 markers, DRC and LVS pass (sign-off) | 0 router markers; routing, DRC and LVS pass (sign-off, `clean_d24fc7e`): met |
-| Coverage | 90% lines and branches | 100% lines and branches (sign-off) | 99.9% lines, 99.5% branches (sign-off, `clean_d24fc7e`): met |
-| Mutants | 26 of 30, 14 of 20 in control | all caught (100% and 100%, sign-off) | 96.7% and 95.0% caught (sign-off, `clean_d24fc7e`): met |
-| Scan chains | lengths within 1% | 4 chains | 32 chains of 3,931 to 4,810 flops, each shifting a pattern through (scan check of `make signoff`, `clean_d24fc7e`): not balanced |
+| Static IR drop | 0.75% / 1.75% per rail | 0.55% (sign-off) | 1.06% on VDD, 1.25% on VSS (sign-off, `top_s9i`): met |
+| Routing | M1-M6 / M1-M7, no markers | 0 markers, DRC and LVS pass (sign-off) | routing and LVS pass (sign-off, `top_s9i`); DRC was still running when this was written |
+| Coverage | 90% lines and branches | 100% lines and branches (sign-off) | coverage check passes (sign-off, `top_s9i`) |
+| Mutants | 26 of 30, 14 of 20 in control | 100% and 100% caught (sign-off) | mutants check passes (sign-off, `top_s9i`) |
+| Scan chains | lengths within 1% | 4 chains | 32 chains of 3,998 to 4,874 flops, each shifting a pattern through (`make ingress_cluster.scan`, `scripts_s9i`): not balanced |
 
-The partition's die is 92.016 x 153.09 um (14,086.7 um2, run
-`signoff_ingress_port_shift_clock`). The top's die is 812.592 x 397.17 um
+The partition's die is 92.016 x 153.09 um (14,086.7 um2, run `port_s9b`). The top's die is 812.592 x 397.17 um
 (322,737 um2, 2.05:1), with 4.32 um channels between the partitions.
 
 ## Using the repository
 
-The test command is `make ci`. It runs the model's self-test, the bench and
-its mutants through sign-off on both levels, the flow at full size on both
+The test command is `make ci`. It runs the model's self-test, the bench, its
+coverage and its mutants through sign-off on both levels, the flow at full size on both
 levels through detailed routing, the stage and floorplan checks on each
 level's last layout, early sign-off on each placed layout, and the
 equivalence check of each level's last netlist against the RTL.
@@ -95,7 +90,7 @@ equivalence check of each level's last netlist against the RTL.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command above |
-| `make bench` | the twelve testbench runs in the simulator, about one minute |
+| `make bench` | the twelve testbench runs in the simulator, about two minutes; `DESKEW_DEPTH=N bash tb/run_bench.sh` builds and runs them at another deskew depth |
 | `make model` | the two Murphi models of route insertion (outside CI, about five minutes each) |
 | `make formal` | the proof of the one-bit pointer step for every `DESKEW_DEPTH` from 4 to 20 (outside CI, about four minutes) |
 | `make ingress_port.route`, `make ingress_cluster.final` | a flow stage of one level; a stage is redone only when the content of its inputs changes; the top's `eco` stage, between `route` and `final`, is its timing ECO on its own extraction |
@@ -138,35 +133,32 @@ clock-pin slew script is needed.
 
 ## What is open
 
-- Scan: the top's 32 chains hold 3,931 to 4,810 flops, since the top's own
-  flops join the chain of the nearest partition; all shift a pattern through.
-  Three stitches in equal bands (612 or 613 top flops a chain) were tried,
-  after global placement, ahead of the tree and once the tree was built, and
-  each broke the timing that the current layout meets (record
-  `top_route_clock_thresholds`).
-- Flow estimate: the flow's own integration check (`make ci-checks`), which
-  times a routed layout on its extraction since `3a7edd9`, reads func setup
-  -12.5 ps at SS on the top (it read -43.6 ps on the global-route estimate),
-  on an egress input whose budget the check's session counts from a derated
-  mean arrival; sign-off's slack check of the same layout passes with
-  +4.6 ps. In shift, 5 endpoints stay unclocked (unused AXI address bits and
-  the forwarded `cfg_clk_out`); the partition's lane pins are timed on its
-  shift views since `4fd7cdb` (record `top_route_check_extraction`).
-- Global routing of the top ends with 188 tracks of overflow on 185 gcell
-  edges (M2, M4 and M6, at most 107% of what detailed routing can fill), which
-  detailed routing clears with no marker. The route stage's congestion report
-  of `d24fc7e` puts all but 2 tracks on horizontal edges, 141 tracks in the route SRAM
-  band between x 300 and 550 um and 109 within 3 um of a route SRAM's pin
-  edge. Three attempts are recorded in the row `flow_ingress_cluster_overflow`
-  of `signoff/pending`.
-- Thin margins: core_clk insertion keeps 3.5 ps to its cap, and sign-off's
-  hold keeps about 1 ps at FF at the egress capture registers (func) and on
-  the AXI inputs (shift). The capture branches run on RVT under an SLVT tree,
-  which one 5% derate covers only as the requirements state it (design review
-  row V4).
+- core_clk skew across both levels is 120.6 ps at SS against 120 ps, between
+  the egress capture registers, clocked about 75 ps ahead of the tree's mean
+  on purpose, and the latest partition flops (`make signoff-clocks`, run
+  `scripts_s9i`, row `core_clk_skew`).
+- Lane 0 of ports 3 to 7 spreads up to 47.3 ps at SS against the 40 ps lane
+  budget: its start and marker flags reach their capture flops up to 102 ps
+  from the pins, against at most 86 ps for the data bits
+  (`runs/lane_budget.rpt`, row `lane_capture_budget`).
+- Scan: the top's 32 chains hold 3,998 to 4,874 flops, since the top's own flops
+  join the chain of the nearest partition; all shift a pattern through.
+  Three stitches in equal bands were tried in earlier layouts and each broke
+  timing (record `top_route_clock_thresholds`).
+- Global routing of the top ends with 210 tracks of overflow on 204 gcell
+  edges, which detailed routing clears with no marker (row
+  `flow_ingress_cluster_overflow`).
+- The flow's own integration check lists 12 unconstrained endpoints in func
+  and 5 in shift, each named in `signoff/pending` (`cfg_clk_out`, the AXI
+  address bits 1:0 and the cfg_clk scan inputs behind the top's lockup
+  latches).
+- Margins: the egress capture registers keep the thinnest setup and hold
+  margins of the top, and their branches run on RVT under an SLVT tree
+  (design review row V4).
 - One mutant that no bench run catches, the event counters' carry into byte
   2, needs 65,536 drops on one counter; the design review (row M1) gives the
   numbers. Two others are equivalent under legal use (rows M2 and M3).
+- The bench's known gaps are listed in the release note.
 
 ## Documents
 
