@@ -48,7 +48,7 @@ Sign-off of release 1.3
        placed cells, 19.8 mW
    * - ``ingress_cluster``
      - ``top_s9i``, ``signoff run -j 10 --record`` in the checkout
-     - 22 checks passed and none failed when this note was written (lock, size, design, structure, bench, placement, coverage, crossings, grid, equiv, parasitics, electrical, slack, corners, gatesim, rtl, lvs, mutants, macros, power, ir, routing); drc, clocks, sdc, constrained, exceptions, levels, goals and record were still running
+     - 23 checks passed and none failed when this note was written (lock, size, design, structure, bench, placement, coverage, crossings, grid, equiv, parasitics, electrical, slack, corners, gatesim, rtl, lvs, mutants, macros, power, ir, routing, drc); clocks, sdc, constrained, exceptions, levels, goals and record were still running, their timing audits at SS in both modes over 70 minutes in
 
 The top's slack check passes in both modes at SS, TT and FF: setup +3.1 ps at
 SS, hold +4.4, +2.1 and +3.4 ps in func and +4.5, +2.1 and +2.9 ps in shift at

@@ -121,9 +121,9 @@ Result
 
 Whole sign-off of ``top_s9i`` (``signoff run -j 10 --record`` in the
 checkout): slack passes at every mode and corner with setup +3.1 ps at SS
-and hold +2.1 ps at TT (func and shift), and electrical, LVS, routing, IR
-drop (1.06% and 1.25%), power, gate-level simulation, mutants, RTL and
-equivalence pass; the release note gives the verdict. The project's own
+and hold +2.1 ps at TT (func and shift), and electrical, LVS, routing, DRC,
+IR drop (1.06% and 1.25%), power, gate-level simulation, mutants, RTL and
+equivalence pass; the release note gives the state of the run. The project's own
 scripts on the same layouts (run ``scripts_s9i``) pass flat timing, SLVT
 share and utilization, and miss two targets that the earlier layouts met:
 

@@ -13,7 +13,7 @@ holds the route lookup and insertion, the AXI4-Lite slave and all 32 SRAMs.
 
 **Release 1.3 (`c035a23`) repairs the faults found in release 1.2 and lays out both levels
 again. The partition passes its whole sign-off; the top's whole sign-off
-had passed 22 checks and failed none when this was written, with DRC, clocks, sdc, constrained, exceptions, levels, goals and record still running; two targets of the project's own scripts are missed on the new
+had passed 23 checks and failed none when this was written, with clocks, sdc, constrained, exceptions, levels, goals and record still running; two targets of the project's own scripts are missed on the new
 layouts (core_clk skew 120.6 ps against 120 ps, and lane 0's capture spread
 up to 47.3 ps against 40 ps), and the scan chains stay unbalanced.** The
 partition's whole run in the checkout (`signoff run -j 8 --record`, run
@@ -21,8 +21,8 @@ partition's whole run in the checkout (`signoff run -j 8 --record`, run
 +12.0 ps, IR drop 0.55%, coverage and mutants 100%. On the top (run
 `top_s9i`), slack passes at every corner and mode with setup +3.1 ps at SS
 and hold +2.1 ps (TT, func and shift), and electrical, LVS, routing, IR drop
-(1.06% on VDD, 1.25% on VSS), power, gate-level simulation, mutants, RTL and
-equivalence checks pass. The equivalence of both levels' final netlists, flat
+(1.06% on VDD, 1.25% on VSS), DRC, power, gate-level simulation, mutants,
+RTL and equivalence checks pass. The equivalence of both levels' final netlists, flat
 timing across both levels, the SLVT share, utilization and the hand-off views
 pass (run `scripts_s9i`).
 
@@ -71,7 +71,7 @@ figures are the flow's own estimates. Commits and runs are named in
 | Die area at RTL freeze | 14,100 / 322,800 um2 | 14,086.7 um2 (sign-off goals check) | 322,737 um2 (812.592 x 397.17 um) |
 | Channels between partitions | 12 um or less | | 4.32 um |
 | Static IR drop | 0.75% / 1.75% per rail | 0.55% (sign-off) | 1.06% on VDD, 1.25% on VSS (sign-off, `top_s9i`): met |
-| Routing | M1-M6 / M1-M7, no markers | 0 markers, DRC and LVS pass (sign-off) | routing and LVS pass (sign-off, `top_s9i`); DRC was still running when this was written |
+| Routing | M1-M6 / M1-M7, no markers | 0 markers, DRC and LVS pass (sign-off) | routing, DRC and LVS pass (sign-off, `top_s9i`): met |
 | Coverage | 90% lines and branches | 100% lines and branches (sign-off) | coverage check passes (sign-off, `top_s9i`) |
 | Mutants | 26 of 30, 14 of 20 in control | 100% and 100% caught (sign-off) | mutants check passes (sign-off, `top_s9i`) |
 | Scan chains | lengths within 1% | 4 chains | 32 chains of 3,998 to 4,874 flops, each shifting a pattern through (`make ingress_cluster.scan`, `scripts_s9i`): not balanced |
