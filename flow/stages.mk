@@ -42,7 +42,7 @@ settings_abstract  = ABSTRACT_% VIEW_%
 files_synth     = $(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk flow/common/outline.tcl
 files_floorplan = tools/tools.mk flow/common/scan_swap.tcl flow/common/pins.tcl $(WORK_HOME)/outline.mk
 files_place     = flow/common/report_stage.tcl flow/common/picture.tcl flow/common/write_def.tcl
-files_cts       = $(wildcard flow/$(LEVEL)/port_clocks.tcl flow/$(LEVEL)/reset_lines.tcl)
+files_cts       = $(wildcard flow/$(LEVEL)/port_clocks.tcl flow/$(LEVEL)/reset_lines.tcl flow/$(LEVEL)/lane_ports.tcl)
 files_route     =
 files_eco       = flow/common/eco_clock.tcl flow/common/eco_timing.tcl flow/common/eco_shift_hold.tcl \
                   flow/common/report_stage.tcl $(SDC_FILE)

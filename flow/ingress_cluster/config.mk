@@ -152,13 +152,20 @@ export CTS_PORT_LOADS      = 8
 # buffer of their own per port, led by a head buffer from the tree net within CTS_CAPTURE_RADIUS um that comes
 # nearest. A feed's estimate is its arrival, CTS_CAPTURE_PS_PER_UM for each um to the registers and
 # CTS_CAPTURE_STAGE ps, which the second round replaces by what the first measured.
-export CTS_CAPTURE_OFFSET  = 75
+# At 75 ps the capture registers of two ports came first of all core_clk sinks at SS (520.8 ps, against the
+# route SRAMs at 528.8 ps and the latest partition flops at 641.4 ps), and the skew across both levels read
+# 120.6 ps against 120 ps (run scripts_s9i); at 60 ps they come after the SRAMs, and the ECO's hold pads make up
+# the difference at FF.
+export CTS_CAPTURE_OFFSET  = 60
 export CTS_CAPTURE_RADIUS  = 200
 export CTS_CAPTURE_PS_PER_UM = 0.15
 export CTS_CAPTURE_HEAD    = BUFx12f_ASAP7_75t_SL
 export CTS_CAPTURE_BUFFER  = BUFx6f_ASAP7_75t_SL
 export CTS_CAPTURE_STAGE   = 45
 export CTS_CAPTURE_ROUNDS  = 2
+# Lane start and marker ports drive their partition pins through one CTS_LANE_FLAG_BUFFER each
+export CTS_LANE_FLAG_PORTS  = rx*_lane_start* rx*_lane_marker*
+export CTS_LANE_FLAG_BUFFER = BUFx3_ASAP7_75t_SL
 # Reset pins reach their synchronizers through lines of strong buffers, one every RESET_LINE_SPACING um
 export RESET_LINE_PORTS    = rst_n cfg_rst_n
 export RESET_LINE_BUFFER   = BUFx12f_ASAP7_75t_R

@@ -565,6 +565,9 @@ source [file join [file dirname [info script]] port_clocks.tcl]
 # Lead the reset pins to their synchronizers
 source [file join [file dirname [info script]] reset_lines.tcl]
 
+# Drive the lane flags' partition pins through buffers of one kind
+source [file join [file dirname [info script]] lane_ports.tcl]
+
 # Keep repair off the scan line's nets
 # In func the scan line carries a constant, and slew repair after global routing put five buffers on it, which
 # took scan_clk to the cfg_clk registers 230 ps later in shift.
