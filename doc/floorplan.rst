@@ -357,11 +357,15 @@ about 77 ps of data delay at FF to meet hold, and that delay takes about
 port's capture registers (the read buffer's capture flops and the descriptor
 ready capture flop) hang on a ``CTS_CAPTURE_BUFFER`` of their own, led by a
 ``CTS_CAPTURE_HEAD`` from the tree net within ``CTS_CAPTURE_RADIUS`` of them
-whose arrival comes nearest ``CTS_CAPTURE_OFFSET`` (75 ps) before the mean at
-SS by the flow's estimate. The head buffer stands beside the feed's driver, so
-that the branch's wire does not load the feed's own registers. Clocked 50 to
-90 ps early, an input needs up to two pads, and the timing ECO sets their
-number. Sign-off exempts these registers from the port skew check
+whose arrival comes nearest ``CTS_CAPTURE_OFFSET`` (60 ps) before the mean at
+SS by the flow's estimate. At 75 ps the capture registers of two ports were
+the earliest core_clk sinks of both levels, and the skew across both levels
+read 120.6 ps against its cap of 120 ps (run ``scripts_s9i``); at 60 ps it
+reads 110.4 ps (run ``scripts_s10a``). The head buffer stands beside the feed's driver, so
+that the branch's wire does not load the feed's own registers. Clocked 41 to
+82 ps ahead of the mean of all core_clk sinks of both levels at SS (run
+``scripts_s10a``), an input needs a few pads (136 on the 96 registers of
+run ``top_s10a``), and the timing ECO sets their number. Sign-off exempts these registers from the port skew check
 (``[[timing.offset]]`` in ``signoff/ingress_cluster.toml``). The budgets at
 the pins do not change.
 
@@ -416,7 +420,7 @@ the figures that decided it. Its steps, in order:
   each in its footprint, so that no cell moves and no wire changes. The
   muxes bring every core_clk sink about 23 ps earlier, and the divider and
   the cfg_clk mux bring cfg_clk about 76 ps earlier again. The capture
-  registers, which the tree clocks about 75 ps ahead of its mean, come 20
+  registers, which the tree clocks about 60 ps ahead of its mean, come 20
   to 33 ps later against the rest of the tree at SS (about 7 ps at FF),
   which keeps the skew across both levels within its cap (record "Top,
   clock path thresholds and chains of equal length").

@@ -71,8 +71,8 @@ Clocks
 ports are untouched.
 
 The insertion below was measured by ``make signoff-clocks`` on flat timing
-of both levels with extracted parasitics, on the layouts of ``c035a23``
-(run ``scripts_s9i``). The rx_clk rows are the late clock arrival of the lane
+of both levels with extracted parasitics, on the layouts of ``7764fb2``
+(run ``scripts_s10a``). The rx_clk rows are the late clock arrival of the lane
 capture paths of the same session.
 
 .. list-table::
@@ -84,19 +84,18 @@ capture paths of the same session.
      - FF
    * - ``core_clk``, insertion
      - 650 ps
-     - 641.4 ps (top flops 520.8 to 624.8, SRAMs 528.8 to 592.0, partition
-       registers 607.5 to 641.4)
-     - 445.8 ps
+     - 643.5 ps (top flops 540.5 to 630.5, SRAMs 533.0 to 596.4, partition
+       registers 606.9 to 643.5)
+     - 447.7 ps
    * - ``core_clk``, skew across both levels
      - 120 ps
-     - 120.6 ps, counting the 96 egress capture registers, which are
-       clocked early on purpose (0.6 ps over, row ``core_clk_skew`` of
-       ``signoff/pending``)
-     - 94.9 ps
+     - 110.4 ps, counting the 96 egress capture registers, which are
+       clocked early on purpose
+     - 84.2 ps
    * - ``cfg_clk``, insertion (774 sinks)
      - 765 ps
-     - 604.3 ps
-     - 408.9 ps
+     - 605.6 ps
+     - 411.3 ps
    * - ``rx_clk{p}``, insertion to the capture flops
      - 380 ps
      - 226.6 ps
@@ -107,11 +106,11 @@ capture paths of the same session.
      - 2.2 ps
 
 Every clock meets its insertion cap, and the core_clk skew across both levels
-is 0.6 ps over its cap. core_clk keeps 8.6 ps to its insertion cap at SS, so a
+meets its cap. core_clk keeps 6.5 ps to its insertion cap at SS, so a
 chip-level tree that arrives later at the ``core_clk`` pin than the
 insertion counts from (the SDC's driving cell at the port) takes it over.
 
-The egress capture registers of each port are clocked 30 to 90 ps ahead of
+The egress capture registers of each port are clocked 41 to 82 ps ahead of
 the mean of the core_clk sinks at SS. The egress budgets at the pins do not change:
 inputs may arrive up to 320 ps after the clock and must be held 0 ps after
 it, against the mean.
@@ -127,7 +126,7 @@ that tree, above the leaf nearest it, whose arrival comes nearest the mean
 arrival of the cfg_clk registers, so that the pin follows the slave's
 registers closely. cfg_clk_out therefore rises on every second rising edge
 of core_clk, later than that edge at the core_clk pin by the trunk up to the
-divider (263.3 ps at SS and 186.1 ps at FF in the clock run above), the
+divider (264.3 ps at SS and 186.9 ps at FF in the clock run above), the
 divider's clock-to-output delay, the mux, the cfg_clk tree down to that level
 and the port buffer. The divider is held low by the top's reset register, so
 cfg_clk_out stops low by the second core_clk edge after ``rst_n`` is
@@ -135,8 +134,8 @@ asserted, and it first rises at edge E4 after release (the specification's
 reset table counts the edges). The phase of cfg_clk against core_clk is thus
 fixed at every release of rst_n, and the block times every path between the
 two clocks as a single-cycle path. Sign-off's timing of the final layout
-(run ``top_s9i``) puts the rising edge at the ``cfg_clk_out`` pin 523.8 ps
-after the edge at the ``core_clk`` pin at SS, 420.9 ps at TT and 366.5 ps at
+(run ``top_slack6``) puts the rising edge at the ``cfg_clk_out`` pin 528.5 ps
+after the edge at the ``core_clk`` pin at SS, 424.8 ps at TT and 369.9 ps at
 FF (early arrivals, with the SDC's driving cell at ``core_clk``).
 
 The SDC creates ``cfg_clk`` on the test mux's output as core_clk divided by
@@ -405,28 +404,31 @@ models leave the partitions' lane pins without a clock.
 Not signed off
 --------------
 
-On the layouts of release 1.3 (:doc:`release`), the partition passes its whole
-sign-off (run ``port_s9b``), and the top's whole run is given in the release
-note (run ``top_s9i``). Flat timing across both levels passes in both modes at SS
-and FF (``make signoff-flat``, run ``scripts_s9i``). These items stay open,
-each in ``signoff/pending``, the design review or :doc:`release`:
+On the layouts of release 1.4 (:doc:`release`), the partition passes its whole
+sign-off (run ``port_s9b``), and the top's whole sign-off fails on its clocks
+check alone (run ``top_s10a``). Flat timing across both levels passes in both
+modes at SS and FF, and so do the clock and lane scripts (run
+``scripts_s10a``). These items stay open, each in ``signoff/pending``, the
+design review or :doc:`release`:
 
-* core_clk skew across both levels is 120.6 ps at SS, 0.6 ps over its cap,
-  between the egress capture registers, clocked early on purpose, and the
-  latest partition flops.
-* Lane 0 of ports 3 to 7 spreads up to 47.3 ps at SS against the 40 ps lane
-  budget, because its start and marker flags reach their capture flops later
-  than its data bits (``runs/lane_budget.rpt``).
+* Port skew at the top's core_clk port registers: 33.7 ps at TT and 38.3 ps
+  at FF against 32 ps (27.8 ps at SS). The late registers are the gated
+  egress output registers of channel 0, whose clock gates hang behind two
+  leaf buffers. The budgets of the ``eg0_*`` outputs count from the mean of
+  the port registers, and at FF these registers launch up to 38.3 ps after
+  it, 6.3 ps beyond what sign-off allows.
 * Scan: the 32 chains hold 3,998 to 4,874 flops and are not balanced, and the step
   from a partition's ``scan_out`` into the top's flops has no lockup latch.
 * The flow's own integration check times a routed layout on its extraction
-  and lists 12 unconstrained endpoints in func and 5 in shift, each named.
+  and lists 12 unconstrained endpoints in func and 5 in shift, each named,
+  and reads func setup -1.4 ps at an egress capture register that sign-off
+  reads met.
   The partition's shift-mode views (``ingress_port_CORNER_shift.lib``, beside
   the functional ``ingress_port_CORNER.lib``) time its lane pins against
   ``scan_clk`` at its ``core_clk`` pin; the top's check reads them in shift
   mode, while the top's layout stages and sign-off read the functional views
   in both modes.
-* Margins: core_clk insertion keeps 8.6 ps to its cap at SS. The egress
+* Margins: core_clk insertion keeps 6.5 ps to its cap at SS. The egress
   capture registers keep the thinnest setup and hold margins of the top, and
   their branches run on RVT under an SLVT tree (design review row V4).
 

@@ -1,5 +1,73 @@
-Release 1.3
+Release 1.4
 ===========
+
+Release 1.4 of the ingress cluster is the design at commit 7764fb2. Its RTL,
+constraints and partition are those of release 1.3; the top is laid out again
+from its tree stage to meet two targets of the project's own scripts that
+the layouts of release 1.3 missed:
+
+* Lane capture budget: every lane start and marker port of the top drives its
+  partition pin through one BUFx3 in SLVT, which later repair leaves alone.
+  Placement repair had left these port buffers on ports 3 to 7 at HB1xp67,
+  and lane 0 of those ports spread up to 47.3 ps against 40 ps; every lane
+  now spreads 26.7 ps or less and every port 27.4 ps or less at SS.
+* core_clk skew across both levels: the egress capture registers are clocked
+  60 ps ahead of the tree's mean in place of 75 ps. At 75 ps they were the
+  earliest core_clk sinks and the skew read 120.6 ps against 120 ps; it now
+  reads 110.4 ps, with insertion 643.5 ps against 650 ps.
+
+The record is ``runs/top_route_lane_flags_capture_offset.rst``.
+
+Sign-off of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+   * - ``ingress_port``
+     - ``port_s9b`` (release 1.3; the partition is unchanged), ``signoff run
+       -j 8 --record`` in the checkout
+     - SIGNOFF PASS, 27 checks passed; setup +23.7 ps at SS, hold +12.0 ps
+       at FF, IR drop 0.55%, coverage and mutants 100%, 47,092 placed cells
+   * - ``ingress_cluster``
+     - ``top_s10a``, ``signoff run -j 10 --record`` in the checkout
+     - SIGNOFF FAIL on clocks alone, 28 checks passed (frozen, antenna,
+       rebuilt, faults and record not applicable): port skew of the
+       core_clk port registers 27.8 ps at SS, 33.7 ps at TT and 38.3 ps at FF
+       against 32 ps (36 and 64 of 2,352 registers over at TT and FF)
+
+The top's slack check passes in both modes at SS, TT and FF: setup +2.78 ps
+at SS, hold +13.0, +9.8 and +2.5 ps in func and +13.0, +9.7 and +1.3 ps in
+shift at SS, TT and FF. Its AXI4-Lite ports meet setup and hold against
+``cfg_clk_out``, which reaches its pin 528.5 ps after ``core_clk`` at SS and
+369.9 ps at FF. IR drop is 1.01% on VDD and 1.17% on VSS, power 425.6 mW on
+the workload at TT, mutants 29 of 30 and 19 of 20, coverage 99.9% of lines
+and 99.5% of branches, and levels reads the partition's run as PASS. The
+failing registers are the gated egress output registers of channel 0, whose
+clock gates hang behind two leaf buffers; the timing ECO judges port
+registers on their SS arrival alone and cannot move a register that hangs on
+a clock gate. A trial that moved the gates up the tree overloaded the leaf
+above them and was not kept (record above). The item stands in
+``signoff/pending``.
+
+The project's own scripts ran on the same layouts (run ``scripts_s10a``).
+Flat timing across both levels passes (func setup +2.19 and +129.08 ps, hold
++11.92 and +5.87 ps; shift setup +274.96 and +418.09 ps, hold +15.39 and
++3.71 ps at SS and FF), as do the clock script (core_clk insertion 643.5 ps,
+skew 110.4 ps; cfg_clk 605.6 ps; rx_clk 226.6 ps with 2.4 ps of skew), the
+lane script, the SLVT share (20.2% of the top, 12.2% of the cluster) and
+utilization (68.3% and 63.0%). The equivalence of the top's final netlist to
+the RTL passes (the partition's netlist is that of release 1.3, whose
+equivalence passed), the hand-off views of both levels are built and read
+back with PASS, xprop passes, and the scan check fails on the chains'
+balance alone (3,998 to 4,874 flops). No ``make signoff`` from a clean
+checkout and no ``signoff run --release`` were made for this release.
+
+Release 1.3
+-----------
 
 Release 1.3 of the ingress cluster is the design at commit c035a23. It
 repairs four faults of release 1.2 in the RTL and two in the constraints, and
@@ -223,6 +291,13 @@ review.
    * - Item
      - Figure
      - Run
+   * - Port skew of the top's core_clk port registers at TT and FF
+     - 33.7 ps at TT and 38.3 ps at FF against 32 ps, at the gated egress
+       output registers of channel 0
+     - sign-off of the layouts of ``7764fb2`` (run ``top_s10a``)
+   * - Flow check setup at an egress capture register
+     - -1.4 ps on the flow's own extraction, met in sign-off
+     - ``make ci-checks`` on the layouts of ``7764fb2`` (run ``check_s10_top``)
    * - Scan chain balance
      - 3,998 to 4,874 flops in the top's 32 chains; three stitches in equal bands
        broke timing
@@ -232,11 +307,11 @@ review.
      - 12 in func and 5 in shift, each named in its row (``cfg_clk_out``, the
        AXI address bits 1:0 and the cfg_clk scan inputs behind the top's
        lockup latches)
-     - ``make ci-checks`` on the layouts of ``c035a23`` (run ``check_s9_top``)
+     - ``make ci-checks`` on the layouts of ``7764fb2`` (run ``check_s10_top``)
    * - Global-route overflow of the top
-     - 210 tracks on 204 gcell edges, cleared by detailed routing with no
+     - 190 tracks on 183 gcell edges, cleared by detailed routing with no
        marker; at ``d24fc7e`` 188 tracks, located in the route SRAM band
-     - route stage of ``c035a23``
+     - route stage of ``7764fb2``
    * - Capture branches on RVT under an SLVT tree
      - the egress capture registers keep the thinnest margins of the top
      - design review row V4

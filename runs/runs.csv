@@ -113,3 +113,9 @@ check_s9_port,c035a23,ingress_port,check,19.6,,30.2,,0,,,integration check of th
 check_s9_top,c035a23,ingress_cluster,check,3.0,,5.9,,0,,,integration check of the top of top_s9i on its extraction: func setup +3.0 ps (top_s9f read -3.2 ps on egress input eg0_rd_valid; that row of signoff/pending is gone); 12 unconstrained endpoints in func and 5 in shift; each listed in signoff/pending and held to its figure by check_flow.py
 top_s9h,6ef5f99,ingress_cluster,signoff,-0.6,-0.6,,210,0,,,ECO clocks later registers below 20 ps of setup (event counters fed from partition 0 among them): whole sign-off stopped after two failures (setup -0.56 ps at the egress capture register u_channel0 capture_valid; axi_awvalid without a port buffer); record top_route_axi_reset_repair
 scripts_s9i,c035a23,ingress_cluster,signoff,4.8,0.0,6.9,,,,,project's own scripts on the final layouts: flat timing SLVT share and utilization pass; clock script fails on core_clk skew 120.6 ps against 120 ps; lane script fails on lane 0 of ports 3 to 7 (46.6 to 47.3 ps against 40 ps); equivalence of both levels and hand-off read-back pass; scan check fails on chain balance (3998 to 4874 flops)
+top_s9i,c035a23,ingress_cluster,signoff,3.1,0.0,2.1,210,0,,,whole sign-off of the layouts of c035a23 (signoff run -j 10 --record in the checkout): 23 checks passed and none failed when the session stopped with clocks sdc constrained exceptions levels goals and record still running; no verdict; record top_route_axi_reset_repair
+top_s10a,7764fb2,ingress_cluster,signoff,2.8,0.0,1.3,190,0,,21138,lane flag port buffers BUFx3 SLVT and capture offset 60 ps; top laid out again from the tree stage; ECO ends at setup +1.0 ps hold +2.9 ps; whole sign-off (signoff run -j 10 --record in the checkout): SIGNOFF FAIL on clocks alone (port_skew at TT 33.7 ps and FF 38.3 ps against 32 ps on gated egress output registers behind clock gates that the ECO could not move); 28 checks passed; record top_route_lane_flags_capture_offset
+top_slack6,7764fb2,ingress_cluster,signoff,2.8,0.0,1.3,,,,,signoff run --only slack electrical on the layouts of top_s10a: PASS; setup +2.78 ps at SS; hold +1.27 ps (shift FF)
+scripts_s10a,7764fb2,ingress_cluster,signoff,2.2,0.0,3.7,,,,,project's own scripts on the layouts of top_s10a: flat timing clocks lanes SLVT share and utilization pass; core_clk skew 110.4 ps insertion 643.5 ps; every lane 26.7 ps or less and every port 27.4 ps or less; equivalence of the top and hand-off read-back pass; scan check fails on chain balance alone (3998 to 4874 flops); xprop passes
+check_s10_top,7764fb2,ingress_cluster,check,-1.4,,12.0,190,0,,,integration check of the routed top of top_s10a on its own extraction: func setup -1.4 ps at egress capture register u_channel0 capture_data[5] which sign-off reads met; listed as row flow_ingress_cluster_setup; 12 unconstrained endpoints in func and 5 in shift as listed
+top_s10b,7764fb2,ingress_cluster,eco,0.8,,2.9,190,,,,trial not kept: the ECO moved the clock gates of late port registers up the tree and took registers from 22 ps at SS (145 moves); the leaf above the channel 0 gates took 27 loads and a gate behind it came 49.4 ps after the port registers mean at FF; the ECO was run again on the committed scripts; record top_route_lane_flags_capture_offset
