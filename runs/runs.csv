@@ -119,3 +119,4 @@ top_slack6,7764fb2,ingress_cluster,signoff,2.8,0.0,1.3,,,,,signoff run --only sl
 scripts_s10a,7764fb2,ingress_cluster,signoff,2.2,0.0,3.7,,,,,project's own scripts on the layouts of top_s10a: flat timing clocks lanes SLVT share and utilization pass; core_clk skew 110.4 ps insertion 643.5 ps; every lane 26.7 ps or less and every port 27.4 ps or less; equivalence of the top and hand-off read-back pass; scan check fails on chain balance alone (3998 to 4874 flops); xprop passes
 check_s10_top,7764fb2,ingress_cluster,check,-1.4,,12.0,190,0,,,integration check of the routed top of top_s10a on its own extraction: func setup -1.4 ps at egress capture register u_channel0 capture_data[5] which sign-off reads met; listed as row flow_ingress_cluster_setup; 12 unconstrained endpoints in func and 5 in shift as listed
 top_s10b,7764fb2,ingress_cluster,eco,0.8,,2.9,190,,,,trial not kept: the ECO moved the clock gates of late port registers up the tree and took registers from 22 ps at SS (145 moves); the leaf above the channel 0 gates took 27 loads and a gate behind it came 49.4 ps after the port registers mean at FF; the ECO was run again on the committed scripts; record top_route_lane_flags_capture_offset
+top_s10c,59024f8,ingress_cluster,eco,0.8,,2.9,190,,,,trial not kept: the late clock gates under each leaf took a sibling buffer of their own under the leaf parent (ECO_PORT_LATE 26; three leaves ten gates); latest port register 38.0 ps after the mean at FF on the ECO extraction against 36.4 ps for top_s10a; record top_route_lane_flags_capture_offset

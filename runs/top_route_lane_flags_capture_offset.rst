@@ -111,5 +111,22 @@ hold +2.9 ps, and left the channel 0 gates on ``clkbuf_leaf_8`` with 27
 loads and 127.5 fF, so that a gate left behind it came 49.4 ps after the
 mean at FF (a session of the final layout at FF on the flow's extraction).
 The ECO was then run again on the committed scripts, and rebuilt the DEF
-of ``top_s10a`` byte for byte (the GDS differs in its time stamps). The
-item stands in ``signoff/pending``.
+of ``top_s10a`` byte for byte (the GDS differs in its time stamps).
+
+Two more trials, on copies of the layout, were not kept either (figures from
+sessions at FF on the ECO's extraction, where the layout of ``top_s10a``
+reads its latest port register 36.4 ps after the mean):
+
+* The late clock gates under each leaf took a sibling buffer of their own
+  under the leaf's parent (``ECO_PORT_LATE`` 26; three leaves, ten gates).
+  All seven loads of ``clkbuf_leaf_121`` were late gates, so the sibling
+  took them all, and the latest register read 38.0 ps.
+* Sizing up every buffer and clock gate on the clock paths of the registers
+  over 30 ps (BUFx24 and ICGx8DC in place of BUFx12f, BUFx16f and the ICGs,
+  in a session on sign-off's extraction) read 44.3 ps at FF against 37.5 ps
+  before, since the larger inputs slowed the stages ahead of them.
+
+The lateness lies in ``clkbuf_leaf_8``'s wire, ahead of the gates' own
+leaves, so a mend has to build that branch again: in the tree stage, with
+the port registers' arrivals judged at FF as well as at SS. The item stands
+in ``signoff/pending``.
