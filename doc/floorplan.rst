@@ -434,14 +434,27 @@ the figures that decided it. Its steps, in order:
   each the first of ``ECO_SHIFT_PAD_CELLS`` whose delay at SS, measured once
   it is in, its func setup can give.
 * Late port registers. The port budgets count from the mean clock arrival at
-  the port registers of each clock. A port register clocked more than
-  ``ECO_PORT_LATE`` ps after that mean (in the session's derated arrivals)
-  takes its clock from the net ahead of its leaf buffer where that brings it
-  nearer the mean. The egress capture registers, early on purpose, count in
-  neither the mean nor the moves.
+  the port registers of each clock, at every corner. A port register clocked
+  more than ``ECO_PORT_LATE`` ps after that mean at SS (in the session's
+  derated arrivals) or at FF (its early arrival's distance from the early
+  mean times ``ECO_PORT_FAST_SCALE``, the SDC's late derate over its early
+  one) takes its clock from the net ahead of its leaf buffer where that
+  brings it nearer the mean at both corners. A register that a clock gate
+  drives stays on its gate; the buffer that drives the gate takes its clock
+  one stage higher instead, where that brings the port registers below the
+  gate nearer the mean at both corners. A wire-heavy branch speeds up less
+  from SS to FF than the mean, so the gated egress output registers of
+  channel 0 were later against the mean at FF than at SS. The egress capture
+  registers, early on purpose, count in neither the mean nor the moves.
 * Clock-pin slew. A register clock pin above ``ECO_CLOCK_SLEW`` ps of slew at
   SS gets an ``ECO_CLOCK_BUFFER`` beside it. This serves the cfg_clk divider,
   which hangs on a trunk stage through a long branch.
+* Hold behind moved clocks. A register clocked one stage higher launches
+  earlier, and each end of its outputs takes that lead off its shift hold
+  (as listed by the shift session) and is timed again in func. Where either
+  falls below its margin (``ECO_HOLD_MARGIN`` in func,
+  ``ECO_SHIFT_HOLD_MARGIN`` in shift), the end takes pads as in the shift
+  hold step.
 * Setup recovery, up to ``ECO_SETUP_ROUNDS`` rounds, each legalized, routed
   and extracted again. On each path that misses ``ECO_SETUP_MARGIN``, a
   buffer comes off where it drives one load, its driver drives it alone (or

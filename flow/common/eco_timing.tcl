@@ -179,11 +179,17 @@ if {[info exists ::env(ECO_SHIFT_HOLD_MARGIN)]} {
 }
 eco_slacks "after the capture padding (wires of changed nets not yet extracted)"
 
-# Clock the late port registers from one stage higher
-# Port budgets count from the mean clock arrival at the port registers of each clock. A register that its leaf
-# clocks more than ECO_PORT_LATE ps after that mean takes its clock from the net ahead of its leaf buffer, which
-# the tree's own buffer drives, when that brings it nearer the mean. The capture registers, clocked early on
-# purpose, count in neither the mean nor the moves.
+# Clock the late port registers from one stage higher, judged at both corners
+# Port budgets count from the mean clock arrival at the port registers of each clock, at every corner. A register
+# clocked more than ECO_PORT_LATE ps after that mean at SS, or at FF, takes its clock from the net ahead of its
+# leaf buffer, which the tree's own buffer drives, when that brings it nearer the mean at both corners. The fast
+# corner's figure is the early arrival's distance from its mean times ECO_PORT_FAST_SCALE, the SDC's late derate
+# over its early one, since the session holds the fast corner's early arrivals alone. A wire-heavy branch speeds
+# up less from SS to FF than the mean: gated egress output registers 27.8 ps after the mean at SS came 38.3 ps
+# after it at FF. A register that a clock gate drives cannot leave its gate, so the buffer that drives the gate
+# takes its clock one stage higher instead, where that brings the port registers below it nearer the mean at both
+# corners; moving the gates alone onto the net above loaded that net's leaf with 27 pins and made them later.
+# The capture registers, clocked early on purpose, count in neither the mean nor the moves.
 proc eco_register_clock {pin} {
     set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
     if {$iterm eq "NULL"} { return {} }
@@ -191,6 +197,58 @@ proc eco_register_clock {pin} {
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { return {} }
     return [list $inst $clock]
+}
+proc eco_net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return [$term getInst] }
+    }
+    return {}
+}
+# The distance of a pin's clock arrival from its clock's mean at SS and at FF
+proc eco_port_late {iterm domain} {
+    global means_slow means_fast
+    set pin [get_pins [pin_name $iterm]]
+    return [list [expr {[get_property $pin arrival_max_rise] - [dict get $means_slow $domain]}] \
+        [expr {([get_property $pin arrival_min_rise] - [dict get $means_fast $domain]) * $::env(ECO_PORT_FAST_SCALE)}]]
+}
+proc eco_port_worst {late} {
+    return [expr {max(abs([lindex $late 0]), abs([lindex $late 1]))}]
+}
+# The gain at SS and at FF of clocking a pin from the net ahead of a buffer in place of the buffer's own net
+proc eco_port_gain {iterm buffer} {
+    set here [get_pins [pin_name $iterm]]
+    set ahead [get_pins [pin_name [$buffer findITerm A]]]
+    return [list [expr {[get_property $here arrival_max_rise] - [get_property $ahead arrival_max_rise]}] \
+        [expr {([get_property $here arrival_min_rise] - [get_property $ahead arrival_min_rise]) * \
+            $::env(ECO_PORT_FAST_SCALE)}]]
+}
+# The registers that a clock net reaches through buffers, inverters and clock gates
+proc eco_clock_sinks {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set inst [$term getInst]
+            if {[regexp {^(BUF|CKINV|INV|HB|ICG)} [[$inst getMaster] getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+                }
+            } elseif {[[$term getMTerm] getName] eq "CLK"} {
+                lappend found [$inst getName]
+            }
+        }
+    }
+    return $found
+}
+# The fast clock arrival of each register before its clock moved, for the hold padding of its outputs' ends below
+set moved_clocks {}
+proc eco_note_clock {inst} {
+    global moved_clocks
+    if {[dict exists $moved_clocks [$inst getName]]} return
+    dict set moved_clocks [$inst getName] [get_property [get_pins [pin_name [$inst findITerm CLK]]] arrival_min_rise]
 }
 set port_registers {}
 set capture_insts {}
@@ -209,43 +267,107 @@ foreach pin [concat [get_fanin -to [all_outputs] -startpoints_only -flat] \
     dict set port_registers [$inst getName] [list $inst $clock [get_full_name [lindex $domains 0]]]
 }
 set arrivals {}
+set fast_arrivals {}
 dict for {name item} $port_registers {
     lassign $item inst clock domain
     dict lappend arrivals $domain [get_property [get_pins [pin_name $clock]] arrival_max_rise]
+    dict lappend fast_arrivals $domain [get_property [get_pins [pin_name $clock]] arrival_min_rise]
 }
 set moved 0
+set lifted 0
+set means_slow {}
+set means_fast {}
 dict for {domain values} $arrivals {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    puts [format "eco: %d port registers of %s, clocked %.1f to %.1f ps at SS, mean %.1f ps" [llength $values] \
-        $domain [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
-    dict set means $domain $mean
+    set fast [dict get $fast_arrivals $domain]
+    set mean_fast [expr {[tcl::mathop::+ {*}$fast] / [llength $fast]}]
+    puts [format "eco: %d port registers of %s, clocked %.1f to %.1f ps at SS, mean %.1f ps; %.1f to %.1f ps at FF\
+        (early), mean %.1f ps" [llength $values] $domain [tcl::mathfunc::min {*}$values] \
+        [tcl::mathfunc::max {*}$values] $mean [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast] $mean_fast]
+    dict set means_slow $domain $mean
+    dict set means_fast $domain $mean_fast
 }
+set handled {}
 dict for {name item} $port_registers {
     lassign $item inst clock domain
-    set mean [dict get $means $domain]
-    set arrival [get_property [get_pins [pin_name $clock]] arrival_max_rise]
-    if {$arrival - $mean <= $::env(ECO_PORT_LATE)} continue
+    if {[dict exists $handled $name]} continue
+    set distance [eco_port_late $clock $domain]
+    if {max([lindex $distance 0], [lindex $distance 1]) <= $::env(ECO_PORT_LATE)} continue
     set leaf [$clock getNet]
-    set buffer {}
-    foreach term [$leaf getITerms] {
-        if {[$term isOutputSignal]} { set buffer [$term getInst] }
-    }
-    if {$buffer eq {} || ![regexp {^BUF} [[$buffer getMaster] getName]]} {
-        puts "eco: $name clocked [format %.1f [expr {$arrival - $mean}]] ps after the mean, behind no leaf buffer"
+    set buffer [eco_net_driver $leaf]
+    set text [format "%s clocked %.1f ps (SS) and %.1f ps (FF) after the %s mean" $name {*}$distance $domain]
+    if {$buffer ne {} && [regexp {^BUF} [[$buffer getMaster] getName]]} {
+        set gain [eco_port_gain $clock $buffer]
+        set after [list [expr {[lindex $distance 0] - [lindex $gain 0]}] [expr {[lindex $distance 1] - [lindex $gain 1]}]]
+        if {[eco_port_worst $after] >= [eco_port_worst $distance]} continue
+        set parent [[$buffer findITerm A] getNet]
+        eco_note_clock $inst
+        $clock disconnect
+        $clock connect $parent
+        dict set touched_nets [$leaf getName] 1
+        dict set touched_nets [$parent getName] 1
+        puts [format "eco: %s, moved from %s to %s (%.1f ps and %.1f ps ahead of it there)" $text \
+            [$leaf getName] [$parent getName] {*}$gain]
+        incr moved
         continue
     }
-    set parent [[$buffer findITerm A] getNet]
-    set earlier [get_property [get_pins [pin_name [$buffer findITerm A]]] arrival_max_rise]
-    if {abs($earlier - $mean) >= $arrival - $mean} continue
-    $clock disconnect
-    $clock connect $parent
-    dict set touched_nets [$leaf getName] 1
-    dict set touched_nets [$parent getName] 1
-    puts [format "eco: %s clocked %.1f ps after the %s mean, moved from %s to %s (%.1f ps ahead of it there)" \
-        $name [expr {$arrival - $mean}] $domain [$leaf getName] [$parent getName] [expr {$arrival - $earlier}]]
-    incr moved
+    if {$buffer eq {} || ![regexp {^ICG} [[$buffer getMaster] getName]]} {
+        puts "eco: $text, behind no leaf buffer or clock gate"
+        continue
+    }
+
+    # Behind a clock gate: lift the buffer that drives the gate above its own driver
+    set gate $buffer
+    set gate_net [[$gate findITerm CLK] getNet]
+    set buffer [eco_net_driver $gate_net]
+    if {$buffer eq {} || ![regexp {^BUF} [[$buffer getMaster] getName]]} {
+        puts "eco: $text, behind gate [$gate getName], which no buffer drives"
+        continue
+    }
+    set above [eco_net_driver [[$buffer findITerm A] getNet]]
+    if {$above eq {} || ![regexp {^BUF} [[$above getMaster] getName]]} {
+        puts "eco: $text, behind gate [$gate getName] and buffer [$buffer getName], which no buffer drives"
+        continue
+    }
+    set gain [eco_port_gain [$buffer findITerm A] $above]
+    set below {}
+    foreach sink [eco_clock_sinks $gate_net] {
+        if {[dict exists $port_registers $sink]} { lappend below $sink }
+    }
+    set worst_before 0
+    set worst_after 0
+    foreach sink $below {
+        lassign [dict get $port_registers $sink] sink_inst sink_clock sink_domain
+        set sink_late [eco_port_late $sink_clock $sink_domain]
+        set worst_before [expr {max($worst_before, [eco_port_worst $sink_late])}]
+        set worst_after [expr {max($worst_after, [eco_port_worst [list [expr {[lindex $sink_late 0] - [lindex $gain 0]}] \
+            [expr {[lindex $sink_late 1] - [lindex $gain 1]}]]])}]
+        dict set handled $sink 1
+    }
+    if {$worst_after >= $worst_before} {
+        puts [format "eco: %s, behind gate %s; lifting %s would leave %.1f ps against %.1f ps" $text [$gate getName] \
+            [$buffer getName] $worst_after $worst_before]
+        continue
+    }
+    set from [[$buffer findITerm A] getNet]
+    set to [[$above findITerm A] getNet]
+    foreach sink [eco_clock_sinks $gate_net] {
+        eco_note_clock [[ord::get_db_block] findInst $sink]
+    }
+    # The tree stage holds its buffers from repair; the hold is lifted for the move alone
+    set held_buffer [$buffer isDoNotTouch]
+    $buffer setDoNotTouch 0
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $to
+    $buffer setDoNotTouch $held_buffer
+    dict set touched_nets [$from getName] 1
+    dict set touched_nets [$to getName] 1
+    puts [format "eco: %s, behind gate %s; its buffer %s moved from %s to %s (%.1f ps and %.1f ps ahead of it there),\
+        %d port registers below it at %.1f ps from the mean at worst, from %.1f ps" $text [$gate getName] \
+        [$buffer getName] [$from getName] [$to getName] {*}$gain [llength $below] $worst_after $worst_before]
+    incr lifted
 }
-puts "eco: $moved late port registers clocked one stage higher"
+puts "eco: $moved late port registers clocked one stage higher, $lifted buffers ahead of clock gates lifted a stage"
 
 # Give each register clock pin whose slew exceeds ECO_CLOCK_SLEW ps at SS a buffer of its own beside it
 # A long branch of the trunk to one register leaves its clock pin a slow edge, which the clock buffer restores.
@@ -590,6 +712,79 @@ proc eco_commit {} {
     }
     set touched_nets {}
 }
+
+# Pad the ends that the moved clocks leave short of hold
+# A register clocked one stage higher launches earlier, by up to 30 ps at FF, and the short paths from it, scan
+# paths among them, lose that much hold: three scan inputs behind moved egress output registers ended 3.2 ps short
+# at FF in func and in shift at sign-off. Each end of a moved register's outputs takes the largest lead among its
+# moved launch registers off its shift hold, and where that or its func hold (measured with the moved clocks)
+# falls below its margin, it takes pads of ECO_SHIFT_PAD_CELLS, each the first whose slow delay func setup can
+# give, up to ECO_SHIFT_PADS_MAX. The egress capture registers keep their own padding.
+set end_leads {}
+dict for {name before} $moved_clocks {
+    set inst [$block findInst $name]
+    set lead [expr {$before - [get_property [get_pins [pin_name [$inst findITerm CLK]]] arrival_min_rise]}]
+    if {$lead <= 0} continue
+    lassign [eco_register_pins $inst] inputs outputs
+    foreach out $outputs {
+        foreach end [get_fanout -from $out -endpoints_only -flat] {
+            set key [get_full_name $end]
+            if {![dict exists $end_leads $key] || [dict get $end_leads $key] < $lead} { dict set end_leads $key $lead }
+        }
+    }
+}
+set moved_padded 0
+set moved_kept 0
+dict for {key lead} $end_leads {
+    # Output ports keep their budgets' margins and take no pads here
+    set pin [get_pins -quiet $key]
+    if {$pin eq {} || [lsearch -exact $captures $pin] >= 0} continue
+    set shift 1e9
+    if {[dict exists $shift_slack $key]} {
+        set shift [expr {[dict get $shift_slack $key] - $lead}]
+        dict set shift_slack $key $shift
+    }
+    set func [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    set pads 0
+    while {($func < $hold_margin || $shift < $::env(ECO_SHIFT_HOLD_MARGIN)) && $pads < $::env(ECO_SHIFT_PADS_MAX)} {
+        set kept {}
+        foreach pad_cell $::env(ECO_SHIFT_PAD_CELLS) {
+            set cell [insert_buffer -buffer_cell $pad_cell -load_pins [list $pin] -buffer_name hold_moved \
+                -net_name hold_moved_net]
+            set in [get_pins [pin_name [$cell findITerm A]]]
+            set out [get_pins [pin_name [$cell findITerm Y]]]
+            set slow [expr {[get_property $out arrival_max_rise] - [get_property $in arrival_max_rise]}]
+            set fast [expr {[get_property $out arrival_min_rise] - [get_property $in arrival_min_rise]}]
+            if {$setup - $slow >= $setup_margin} {
+                set kept $cell
+                break
+            }
+            remove_buffers [list [$cell getName]]
+        }
+        if {$kept eq {}} break
+        foreach term [$kept getITerms] {
+            if {[$term getNet] ne "NULL"} { dict set touched_nets [[$term getNet] getName] 1 }
+        }
+        set setup [get_property $pin slack_max]
+        set func [get_property $pin slack_min]
+        if {$shift < 1e9} {
+            set shift [expr {$shift + $fast}]
+            dict set shift_slack $key $shift
+        }
+        incr pads
+        incr moved_padded
+    }
+    if {$func < $hold_margin || $shift < $::env(ECO_SHIFT_HOLD_MARGIN)} {
+        puts [format "eco: %s, behind a moved clock (%.1f ps earlier at FF), keeps a hold of %.1f ps in func and\
+            %.1f ps in shift with %d pads, setup %.1f ps" $key $lead $func $shift $pads $setup]
+        incr moved_kept
+    } elseif {$pads} {
+        puts [format "eco: %s, behind a moved clock (%.1f ps earlier at FF), %d pads, hold %.1f ps in func and\
+            %.1f ps in shift, setup %.1f ps" $key $lead $pads $func $shift $setup]
+    }
+}
+puts "eco: [dict size $end_leads] ends behind moved clocks, $moved_padded pads put on for hold, $moved_kept ends kept"
 
 # Rounds: recover setup on the current extraction, route, and extract again
 set rounds $::env(ECO_SETUP_ROUNDS)

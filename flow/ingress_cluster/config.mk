@@ -220,9 +220,12 @@ export ECO_SHIFT_PADS_MAX  = 8
 export ECO_SHIFT_PAD_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 # The shift session also lists the endpoints within ECO_SHIFT_LIST_MARGIN ps of hold, which setup recovery keeps
 export ECO_SHIFT_LIST_MARGIN = 80
-# Port registers clocked more than ECO_PORT_LATE ps after their clock's mean at SS (in the session's derated
-# arrivals, about 7% above sign-off's) take their clock one stage higher; sign-off allows 32 ps
-export ECO_PORT_LATE       = 28
+# Port registers clocked more than ECO_PORT_LATE ps after their clock's mean at SS or FF (in the session's
+# derated arrivals, about 7% above sign-off's at SS) take their clock one stage higher; sign-off allows 32 ps.
+# The fast corner's distance is its early arrival's times ECO_PORT_FAST_SCALE, the SDC's late derate over its
+# early one (1.05 / 0.95).
+export ECO_PORT_LATE       = 27
+export ECO_PORT_FAST_SCALE = 1.105
 # Register clock pins above ECO_CLOCK_SLEW ps of slew at SS get an ECO_CLOCK_BUFFER beside them (sign-off allows
 # 60 ps at TT; the clock gates' pins reach about 78 ps at SS and pass at TT)
 export ECO_CLOCK_SLEW      = 90
