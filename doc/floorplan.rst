@@ -437,15 +437,20 @@ the figures that decided it. Its steps, in order:
   the port registers of each clock, at every corner. A port register clocked
   more than ``ECO_PORT_LATE`` ps after that mean at SS (in the session's
   derated arrivals) or at FF (its early arrival's distance from the early
-  mean times ``ECO_PORT_FAST_SCALE``, the SDC's late derate over its early
-  one) takes its clock from the net ahead of its leaf buffer where that
-  brings it nearer the mean at both corners. A register that a clock gate
-  drives stays on its gate; the buffer that drives the gate takes its clock
-  one stage higher instead, where that brings the port registers below the
-  gate nearer the mean at both corners. A wire-heavy branch speeds up less
-  from SS to FF than the mean, so the gated egress output registers of
-  channel 0 were later against the mean at FF than at SS. The egress capture
-  registers, early on purpose, count in neither the mean nor the moves.
+  mean times ``ECO_PORT_FAST_SCALE``, fitted to sign-off's fast-corner
+  arrivals on the layout of run ``top_s11a``) takes its clock from the net
+  ahead of its leaf buffer, together with the other port registers of that
+  leaf, where that brings them nearer the mean at both corners; a leaf buffer
+  left without loads is taken off. A register that a clock gate drives stays
+  on its gate; the buffer that drives the gate takes its clock one stage
+  higher instead, where that brings the port registers below the gate nearer
+  the mean at both corners. The step runs ``ECO_PORT_PASSES`` times, each
+  pass routed and extracted before the next, since the moves load the nets
+  ahead of them and make their neighbours later. A wire-heavy branch speeds
+  up less from SS to FF than the mean, so the gated egress output registers
+  of channel 0 were later against the mean at FF than at SS. The egress
+  capture registers, early on purpose, count in neither the mean nor the
+  moves.
 * Clock-pin slew. A register clock pin above ``ECO_CLOCK_SLEW`` ps of slew at
   SS gets an ``ECO_CLOCK_BUFFER`` beside it. This serves the cfg_clk divider,
   which hangs on a trunk stage through a long branch.

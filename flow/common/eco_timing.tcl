@@ -179,6 +179,61 @@ if {[info exists ::env(ECO_SHIFT_HOLD_MARGIN)]} {
 }
 eco_slacks "after the capture padding (wires of changed nets not yet extracted)"
 
+# Legalize the new and resized cells alone, route what changed, and note the cells again for the next round
+proc eco_commit {} {
+    global masters touched_nets
+    set block [ord::get_db_block]
+    set changed {}
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+    puts "eco: [llength $changed] new or resized cells"
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+
+    # Take the wires off every net of a changed cell and every touched net, so that the router draws them again
+    set rewired_nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set rewired_nets [$net getName] 1
+        }
+    }
+    foreach name [dict keys $touched_nets] {
+        dict set rewired_nets $name 1
+    }
+    set rewired 0
+    foreach name [dict keys $rewired_nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rewired
+        }
+    }
+    puts "eco: wires of $rewired nets taken off"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    set touched_nets {}
+}
+
 # Clock the late port registers from one stage higher, judged at both corners
 # Port budgets count from the mean clock arrival at the port registers of each clock, at every corner. A register
 # clocked more than ECO_PORT_LATE ps after that mean at SS, or at FF, takes its clock from the net ahead of its
@@ -250,11 +305,14 @@ proc eco_note_clock {inst} {
     if {[dict exists $moved_clocks [$inst getName]]} return
     dict set moved_clocks [$inst getName] [get_property [get_pins [pin_name [$inst findITerm CLK]]] arrival_min_rise]
 }
-set port_registers {}
 set capture_insts {}
 foreach pin $captures {
     dict set capture_insts [[[[ord::get_db_block] findITerm [get_full_name $pin]] getInst] getName] 1
 }
+set moved_total 0
+set lifted_total 0
+for {set pass 1} {$pass <= $::env(ECO_PORT_PASSES)} {incr pass} {
+set port_registers {}
 foreach pin [concat [get_fanin -to [all_outputs] -startpoints_only -flat] \
         [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]] {
     set found [eco_register_clock $pin]
@@ -297,18 +355,54 @@ dict for {name item} $port_registers {
     set buffer [eco_net_driver $leaf]
     set text [format "%s clocked %.1f ps (SS) and %.1f ps (FF) after the %s mean" $name {*}$distance $domain]
     if {$buffer ne {} && [regexp {^BUF} [[$buffer getMaster] getName]]} {
+        # The port registers on the leaf move together: those left behind came later once the net ahead carried
+        # the others, up to 39 ps after the mean at FF in sign-off against 31 ps for those moved
         set gain [eco_port_gain $clock $buffer]
-        set after [list [expr {[lindex $distance 0] - [lindex $gain 0]}] [expr {[lindex $distance 1] - [lindex $gain 1]}]]
-        if {[eco_port_worst $after] >= [eco_port_worst $distance]} continue
+        set group {}
+        foreach term [$leaf getITerms] {
+            if {[$term isOutputSignal]} continue
+            set sink [[$term getInst] getName]
+            if {[dict exists $port_registers $sink] && ![dict exists $handled $sink]} { lappend group $sink }
+        }
+        set worst_before 0
+        set worst_after 0
+        foreach sink $group {
+            lassign [dict get $port_registers $sink] sink_inst sink_clock sink_domain
+            set sink_late [eco_port_late $sink_clock $sink_domain]
+            set worst_before [expr {max($worst_before, [eco_port_worst $sink_late])}]
+            set worst_after [expr {max($worst_after, [eco_port_worst [list [expr {[lindex $sink_late 0] - [lindex $gain 0]}] \
+                [expr {[lindex $sink_late 1] - [lindex $gain 1]}]]])}]
+        }
+        if {$worst_after >= $worst_before} continue
         set parent [[$buffer findITerm A] getNet]
-        eco_note_clock $inst
-        $clock disconnect
-        $clock connect $parent
+        foreach sink $group {
+            lassign [dict get $port_registers $sink] sink_inst sink_clock sink_domain
+            eco_note_clock $sink_inst
+            $sink_clock disconnect
+            $sink_clock connect $parent
+            dict set handled $sink 1
+        }
         dict set touched_nets [$leaf getName] 1
         dict set touched_nets [$parent getName] 1
-        puts [format "eco: %s, moved from %s to %s (%.1f ps and %.1f ps ahead of it there)" $text \
-            [$leaf getName] [$parent getName] {*}$gain]
-        incr moved
+        incr moved [llength $group]
+        # A leaf buffer left without loads goes, with its net
+        set loads 0
+        foreach term [$leaf getITerms] {
+            if {![$term isOutputSignal]} { incr loads }
+        }
+        set removed ""
+        if {$loads == 0} {
+            set removed ", and its buffer [$buffer getName] taken off"
+            dict unset touched_nets [$leaf getName]
+            $buffer setDoNotTouch 0
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm Y] disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $leaf
+        }
+        puts [format "eco: %s, moved with %d port registers of its leaf to %s (%.1f ps and %.1f ps ahead of it there),\
+            %.1f ps from the mean at worst, from %.1f ps%s" $text [llength $group] [$parent getName] {*}$gain \
+            $worst_after $worst_before $removed]
         continue
     }
     if {$buffer eq {} || ![regexp {^ICG} [[$buffer getMaster] getName]]} {
@@ -367,7 +461,18 @@ dict for {name item} $port_registers {
         [$buffer getName] [$from getName] [$to getName] {*}$gain [llength $below] $worst_after $worst_before]
     incr lifted
 }
-puts "eco: $moved late port registers clocked one stage higher, $lifted buffers ahead of clock gates lifted a stage"
+puts "eco: pass $pass, $moved late port registers clocked one stage higher, $lifted buffers ahead of clock gates\
+    lifted a stage"
+incr moved_total $moved
+incr lifted_total $lifted
+if {$moved + $lifted == 0} break
+# Route and extract the moves, so that the next pass reads the wires and loads that they brought
+if {$pass < $::env(ECO_PORT_PASSES)} {
+    eco_commit
+    eco_extract
+    eco_slacks "after pass $pass of the late port registers, extracted"
+}
+}
 
 # Give each register clock pin whose slew exceeds ECO_CLOCK_SLEW ps at SS a buffer of its own beside it
 # A long branch of the trunk to one register leaves its clock pin a slow edge, which the clock buffer restores.
@@ -656,61 +761,6 @@ proc eco_recover_setup {round} {
     puts "eco: round $round, [llength $failing] ends short of setup, $removed buffers taken off, $swapped gates\
         swapped, $left left short"
     return [list [llength $failing] [expr {$removed + $swapped}]]
-}
-
-# Legalize the new and resized cells alone, route what changed, and note the cells again for the next round
-proc eco_commit {} {
-    global masters touched_nets
-    set block [ord::get_db_block]
-    set changed {}
-    set held {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-            lappend changed $inst
-        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus FIRM
-            lappend held $inst
-        }
-    }
-    puts "eco: [llength $changed] new or resized cells"
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    global_connect
-
-    # Take the wires off every net of a changed cell and every touched net, so that the router draws them again
-    set rewired_nets {}
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            dict set rewired_nets [$net getName] 1
-        }
-    }
-    foreach name [dict keys $touched_nets] {
-        dict set rewired_nets $name 1
-    }
-    set rewired 0
-    foreach name [dict keys $rewired_nets] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rewired
-        }
-    }
-    puts "eco: wires of $rewired nets taken off"
-    global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-    set masters {}
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    set touched_nets {}
 }
 
 # Pad the ends that the moved clocks leave short of hold

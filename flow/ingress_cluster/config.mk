@@ -221,11 +221,16 @@ export ECO_SHIFT_PAD_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t
 # The shift session also lists the endpoints within ECO_SHIFT_LIST_MARGIN ps of hold, which setup recovery keeps
 export ECO_SHIFT_LIST_MARGIN = 80
 # Port registers clocked more than ECO_PORT_LATE ps after their clock's mean at SS or FF (in the session's
-# derated arrivals, about 7% above sign-off's at SS) take their clock one stage higher; sign-off allows 32 ps.
-# The fast corner's distance is its early arrival's times ECO_PORT_FAST_SCALE, the SDC's late derate over its
-# early one (1.05 / 0.95).
-export ECO_PORT_LATE       = 27
-export ECO_PORT_FAST_SCALE = 1.105
+# derated arrivals, whose distances from the mean run about 16% above sign-off's at SS) take their clock one stage
+# higher; sign-off allows 32 ps.
+# The fast corner's distance is its early arrival's times ECO_PORT_FAST_SCALE: over the 2,160 core_clk port
+# registers of the final layout of run top_s11a, sign-off's distance from the mean at FF was 1.155 times the
+# session's early one (and at SS 0.86 times its late one), and sign-off's mean at FF lay about 4 ps earlier, so
+# 25 ps here is about 29 ps at sign-off. The step runs ECO_PORT_PASSES times, each pass routed and extracted
+# before the next, since moves load the nets ahead of them and make their neighbours later.
+export ECO_PORT_LATE       = 25
+export ECO_PORT_FAST_SCALE = 1.155
+export ECO_PORT_PASSES     = 2
 # Register clock pins above ECO_CLOCK_SLEW ps of slew at SS get an ECO_CLOCK_BUFFER beside them (sign-off allows
 # 60 ps at TT; the clock gates' pins reach about 78 ps at SS and pass at TT)
 export ECO_CLOCK_SLEW      = 90
