@@ -478,6 +478,12 @@ the figures that decided it. Its steps, in order:
   ``ECO_CLOCK_CEILING`` (655 ps at SS in the session's derated arrivals,
   about 642 ps in the clock report's), or else the register that launches
   its path takes its clock one stage higher where its own paths allow.
+* Last capture trims. On the extracted layout, an egress capture register
+  still short of setup loses the pad at its pin where hold keeps its margin
+  without it, or else the nearest pad up its chain of single pads that is
+  not yet on ``ECO_SWAP_VT`` takes that master, under the same hold test.
+* Port buffers. Each input port of ``ECO_PORT_PATTERNS`` whose net reaches
+  logic directly is buffered again with ``ECO_PORT_BUFFER``.
 
 Three further moves were tried in trials of this stage and left out, each for
 what it did (record "Top, setup recovery in the timing ECO"): taking off

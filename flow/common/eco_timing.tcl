@@ -997,10 +997,28 @@ foreach pin $captures {
         set slow [expr {[get_property $out arrival_max_rise] - [get_property $in arrival_max_rise]}]
         set fast [expr {[get_property $out arrival_min_rise] - [get_property $in arrival_min_rise]}]
         if {$hold - $fast < $hold_margin} {
-            set master [[$driver getMaster] getName]
-            regsub {_ASAP7_75t_[A-Z]+$} $master "_ASAP7_75t_$::env(ECO_SWAP_VT)" faster
-            set faster_master [[ord::get_db] findMaster $faster]
-            if {$faster eq $master || $faster_master eq "NULL"} break
+            # The pad to swap is the nearest one up the chain of single pads that is not yet on ECO_SWAP_VT: the
+            # pad at the pin often is, and the register then kept a miss of 1.8 ps at sign-off
+            set faster_master "NULL"
+            set pad $driver
+            while {$pad ne {}} {
+                set master [[$pad getMaster] getName]
+                regsub {_ASAP7_75t_[A-Z]+$} $master "_ASAP7_75t_$::env(ECO_SWAP_VT)" faster
+                if {$faster ne $master} {
+                    set faster_master [[ord::get_db] findMaster $faster]
+                    break
+                }
+                set up [eco_net_driver [[$pad findITerm A] getNet]]
+                if {$up eq {} || ![string match hold* [$up getName]] || \
+                        [llength [[[$up findITerm Y] getNet] getITerms]] != 2} { set up {} }
+                set pad $up
+            }
+            if {$faster_master eq "NULL"} break
+            set driver $pad
+            set in [get_pins [pin_name [$driver findITerm A]]]
+            set out [get_pins [pin_name [$driver findITerm Y]]]
+            set slow [expr {[get_property $out arrival_max_rise] - [get_property $in arrival_max_rise]}]
+            set fast [expr {[get_property $out arrival_min_rise] - [get_property $in arrival_min_rise]}]
             $driver swapMaster $faster_master
             set slow_faster [expr {[get_property $out arrival_max_rise] - [get_property $in arrival_max_rise]}]
             set fast_faster [expr {[get_property $out arrival_min_rise] - [get_property $in arrival_min_rise]}]
@@ -1008,7 +1026,7 @@ foreach pin $captures {
                 $driver swapMaster [[ord::get_db] findMaster $master]
                 break
             }
-            dict set touched_nets [[$iterm getNet] getName] 1
+            dict set touched_nets [[[$driver findITerm Y] getNet] getName] 1
             set setup [expr {$setup + $slow - $slow_faster}]
             set hold [expr {$hold - ($fast - $fast_faster)}]
             puts [format "eco: %s pad %s on %s, setup %.1f ps, hold %.1f ps" [get_full_name $pin] [$driver getName] \
