@@ -12,8 +12,8 @@ reason. Rows C1 to C8 come from a review of the clock distribution plan in
 to E4 from a review, made the same way, of the early clock of the egress
 capture registers and of the trees held from repair. Rows V1 to V8 come from
 a review, made the same way, of the clock path thresholds that the timing ECO
-sets. Every finding held. The specification carries each fix, and F9, V3 and
-V4 have none yet. Bench runs are named by their ``+test`` argument. Layout and timing runs are named by their run record.
+sets. Every finding held. The specification carries each fix, and F9, V4 and
+the slow clock pin step of V3 have none yet. Bench runs are named by their ``+test`` argument. Layout and timing runs are named by their run record.
 R9 to R13 have layout runs now, and none of them has been through sign-off.
 
 .. list-table::
@@ -533,10 +533,15 @@ R9 to R13 have layout runs now, and none of them has been through sign-off.
        higher, a buffer at a slow clock pin) with no hold test, and the
        shift hold is not read again after them.
      - moderate
-     - Not in the ECO of this release. Sign-off reads hold in func and in
-       shift at SS, TT and FF on the final layout.
-     - sign-off slack (``top_s7e``): hold +1.1 ps in func and +0.9 ps in
-       shift at FF; scan shift simulation through every chain
+     - The late port register step now has one: every end of a moved
+       register's outputs takes the register's lead at FF off its listed
+       shift hold and is timed again in func, and takes pads where either
+       falls below its margin. The slow clock pin step still has none; it
+       added no buffer on the layouts of ``67ca0ab``.
+     - ECO log of ``top_s11c``: 392 ends behind moved clocks, 5 padded; a
+       first run without the padding left three scan inputs behind moved
+       registers at -3.2 ps of hold at FF in sign-off. Sign-off reads hold
+       in func and in shift at SS, TT and FF on the final layout.
    * - V4
      - The capture branches on RVT and the rest of the tree on SLVT vary
        apart across the die more than one 5% derate covers (RVT spreads about

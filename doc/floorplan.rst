@@ -361,7 +361,7 @@ whose arrival comes nearest ``CTS_CAPTURE_OFFSET`` (60 ps) before the mean at
 SS by the flow's estimate. At 75 ps the capture registers of two ports were
 the earliest core_clk sinks of both levels, and the skew across both levels
 read 120.6 ps against its cap of 120 ps (run ``scripts_s9i``); at 60 ps it
-reads 110.4 ps (run ``scripts_s10a``). The head buffer stands beside the feed's driver, so
+reads 110.4 ps (runs ``scripts_s10a`` and ``scripts_s11b``). The head buffer stands beside the feed's driver, so
 that the branch's wire does not load the feed's own registers. Clocked 41 to
 82 ps ahead of the mean of all core_clk sinks of both levels at SS (run
 ``scripts_s10a``), an input needs a few pads (136 on the 96 registers of

@@ -71,8 +71,8 @@ Clocks
 ports are untouched.
 
 The insertion below was measured by ``make signoff-clocks`` on flat timing
-of both levels with extracted parasitics, on the layouts of ``7764fb2``
-(run ``scripts_s10a``). The rx_clk rows are the late clock arrival of the lane
+of both levels with extracted parasitics, on the layouts of ``67ca0ab``
+(run ``scripts_s11b``). The rx_clk rows are the late clock arrival of the lane
 capture paths of the same session.
 
 .. list-table::
@@ -84,17 +84,17 @@ capture paths of the same session.
      - FF
    * - ``core_clk``, insertion
      - 650 ps
-     - 643.5 ps (top flops 540.5 to 630.5, SRAMs 533.0 to 596.4, partition
+     - 643.5 ps (top flops 540.3 to 630.5, SRAMs 533.0 to 596.4, partition
        registers 606.9 to 643.5)
-     - 447.7 ps
+     - 452.7 ps
    * - ``core_clk``, skew across both levels
      - 120 ps
      - 110.4 ps, counting the 96 egress capture registers, which are
        clocked early on purpose
-     - 84.2 ps
+     - 89.2 ps
    * - ``cfg_clk``, insertion (774 sinks)
      - 765 ps
-     - 605.6 ps
+     - 605.7 ps
      - 411.3 ps
    * - ``rx_clk{p}``, insertion to the capture flops
      - 380 ps
@@ -404,24 +404,21 @@ models leave the partitions' lane pins without a clock.
 Not signed off
 --------------
 
-On the layouts of release 1.4 (:doc:`release`), the partition passes its whole
-sign-off (run ``port_s9b``), and the top's whole sign-off fails on its clocks
-check alone (run ``top_s10a``). Flat timing across both levels passes in both
-modes at SS and FF, and so do the clock and lane scripts (run
-``scripts_s10a``). These items stay open, each in ``signoff/pending``, the
-design review or :doc:`release`:
+On the layouts of release 1.5 (:doc:`release`), the partition passes its whole
+sign-off (run ``port_s11a``). The top's whole sign-off (run ``top_s11c``)
+passes 28 checks and meets every limit of its clocks check, port skew
+included (31.1 ps at FF against 32 ps), and fails that check on one item
+alone: the pending row for port skew, under which nothing failed any more.
+The row is taken out, and no whole run has been made since. Flat timing
+across both levels passes in both modes at SS and FF, and so do the clock
+and lane scripts (run ``scripts_s11b``). These items stay open, each in
+``signoff/pending``, the design review or :doc:`release`:
 
-* Port skew at the top's core_clk port registers: 33.7 ps at TT and 38.3 ps
-  at FF against 32 ps (27.8 ps at SS). The late registers are the gated
-  egress output registers of channel 0, whose clock gates hang behind two
-  leaf buffers. The budgets of the ``eg0_*`` outputs count from the mean of
-  the port registers, and at FF these registers launch up to 38.3 ps after
-  it, 6.3 ps beyond what sign-off allows.
 * Scan: the 32 chains hold 3,998 to 4,874 flops and are not balanced, and the step
   from a partition's ``scan_out`` into the top's flops has no lockup latch.
 * The flow's own integration check times a routed layout on its extraction
   and lists 12 unconstrained endpoints in func and 5 in shift, each named,
-  and reads func setup -1.4 ps at an egress capture register that sign-off
+  and reads func setup -0.8 ps at an egress output port that sign-off
   reads met.
   The partition's shift-mode views (``ingress_port_CORNER_shift.lib``, beside
   the functional ``ingress_port_CORNER.lib``) time its lane pins against

@@ -1,5 +1,82 @@
-Release 1.4
+Release 1.5
 ===========
+
+Release 1.5 of the ingress cluster is the design at commit 67ca0ab. Its RTL,
+constraints and partition are those of release 1.3 (the partition laid out
+again from an empty build folder, with the same figures); the top is laid
+out again through its timing ECO, which release 1.4 left failing its port
+skew at TT and FF:
+
+* Late port registers are judged at SS and at FF, the fast corner's figure
+  scaled by a factor fitted to sign-off's fast-corner arrivals (1.155), with
+  a threshold of 25 ps (``c836399``, ``565b525``).
+* The port registers of a late leaf move up the tree together, a leaf
+  buffer left without loads is taken off, and a late register behind a
+  clock gate lifts the buffer ahead of the gate one stage (``c836399``,
+  ``565b525``).
+* The step runs twice, the first pass routed and extracted before the
+  second measures again (``565b525``).
+* The ends of every moved register's outputs are timed again in func and
+  their listed shift hold takes the move's lead; ends short of either
+  margin take pads (``c836399``).
+* The last capture trim swaps the nearest pad up a capture register's chain
+  that is not yet on SLVT (``67ca0ab``).
+
+The record is ``runs/top_route_port_skew_fast_corner.rst``.
+
+Sign-off of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+   * - ``ingress_port``
+     - ``port_s11a``, ``signoff run -j 8 --record`` in the checkout
+     - SIGNOFF PASS, 27 checks passed; setup +23.7 ps at SS, hold +12.0 ps
+       at FF, IR drop 0.55%, coverage 100%, mutants 29 of 30 and 20 of 20,
+       47,092 placed cells
+   * - ``ingress_cluster``
+     - ``top_s11c``, ``signoff run -j 10 --record`` in the checkout
+     - SIGNOFF FAIL on one item, 28 checks passed (frozen, antenna,
+       rebuilt, faults and record not applicable): the clocks check's
+       pending row for port skew, under which nothing failed; every limit
+       of the clocks check is met
+
+Port skew of the top's core_clk port registers is 23.6 ps at SS, 26.1 ps at
+TT and 31.1 ps at FF against 32 ps, with no register over. The clocks check
+failed its item ``pending/port_skew/func/*/core_clk`` alone, since
+``signoff/pending`` still listed the miss of release 1.4; the row is now
+taken out, and no whole run of the top has been made since, so the top is
+not signed off in this release. Slack passes in both modes at SS, TT and FF:
+setup +4.56 ps at SS, hold +13.0, +9.7 and +0.67 ps in func and +13.0,
++10.9 and +0.98 ps in shift at SS, TT and FF. IR drop is 1.01% on VDD and
+1.17% on VSS, power 425.6 mW on the workload at TT, mutants 29 of 30 and 19
+of 20, coverage 99.9% of lines and 99.5% of branches, and levels reads the
+partition's run ``port_s11a`` as PASS. An earlier whole run of the top on
+the layouts of ``c836399`` (run ``top_s11a``) had failed levels, since the
+partition's GDS was new to sign-off, and port skew at every corner (33.1,
+36.2 and 39.3 ps); the record gives both mends.
+
+The project's own scripts ran on the same layouts (run ``scripts_s11b``).
+Flat timing across both levels passes (func setup +6.97 and +125.61 ps, hold
++11.92 and +2.43 ps; shift setup +274.96 and +418.09 ps, hold +15.87 and
++1.23 ps at SS and FF), as do the clock script (core_clk insertion 643.5 ps,
+skew 110.4 ps; cfg_clk 605.7 ps; rx_clk up to 226.6 ps with 2.4 ps of
+skew), the lane script, the SLVT share (20.2% of the top, 12.2% of the
+cluster) and utilization (68.3% and 63.0%). The equivalence of the top's
+final netlist to the RTL passes, the hand-off views of both levels are built
+and read back with PASS, xprop passes, and the scan check fails on the
+chains' balance alone (3,998 to 4,874 flops). The partition's sign-off drew
+a mutant that no bench run tells apart from the design (the ``no_buffer``
+drop event stuck at 0 in ``rtl/stat_events.sv``); it has no better test
+yet. No ``make signoff`` from a clean checkout and no ``signoff run
+--release`` were made for this release.
+
+Release 1.4
+-----------
 
 Release 1.4 of the ingress cluster is the design at commit 7764fb2. Its RTL,
 constraints and partition are those of release 1.3; the top is laid out again

@@ -120,3 +120,16 @@ scripts_s10a,7764fb2,ingress_cluster,signoff,2.2,0.0,3.7,,,,,project's own scrip
 check_s10_top,7764fb2,ingress_cluster,check,-1.4,,12.0,190,0,,,integration check of the routed top of top_s10a on its own extraction: func setup -1.4 ps at egress capture register u_channel0 capture_data[5] which sign-off reads met; listed as row flow_ingress_cluster_setup; 12 unconstrained endpoints in func and 5 in shift as listed
 top_s10b,7764fb2,ingress_cluster,eco,0.8,,2.9,190,,,,trial not kept: the ECO moved the clock gates of late port registers up the tree and took registers from 22 ps at SS (145 moves); the leaf above the channel 0 gates took 27 loads and a gate behind it came 49.4 ps after the port registers mean at FF; the ECO was run again on the committed scripts; record top_route_lane_flags_capture_offset
 top_s10c,59024f8,ingress_cluster,eco,0.8,,2.9,190,,,,trial not kept: the late clock gates under each leaf took a sibling buffer of their own under the leaf parent (ECO_PORT_LATE 26; three leaves ten gates); latest port register 38.0 ps after the mean at FF on the ECO extraction against 36.4 ps for top_s10a; record top_route_lane_flags_capture_offset
+top_s11x,c836399,ingress_cluster,eco,-2.1,,-2.4,,,,,first run of the late port register step judged at SS and FF (the ECO of c836399 without its padding of ends behind moved clocks): 73 registers moved and the buffers ahead of two clock gates lifted; hold -2.4 ps on three ends on the ECO extraction; not kept; record top_route_port_skew_fast_corner
+top_slack7,c836399,ingress_cluster,signoff,,,-3.2,,,,,signoff run --only slack electrical clocks on the layouts of top_s11x: electrical PASS; slack FAIL on hold at FF in func and shift (-3.16 ps at u_channel0 u_desc_skid spare[15]/SI from spare[8]; three ends -7.6 ps in all); stopped before clocks ended; record top_route_port_skew_fast_corner
+top_slack8,c836399,ingress_cluster,signoff,1.0,0.0,0.3,,,,,signoff run --only slack electrical clocks on the layouts of top_s11a: slack and electrical PASS; setup +1.04 ps at SS; hold +2.4 ps (func FF) and +0.26 ps (shift FF); stopped before clocks ended so that the whole sign-off could start
+top_s11a,c836399,ingress_cluster,signoff,1.0,0.0,0.3,214,0,165846,21138,both levels laid out again from an empty build folder at c836399; ECO ends at setup -2.1 ps hold +1.2 ps; whole sign-off (signoff run -j 10 --record): SIGNOFF FAIL with 27 checks passed; levels fails (the partition GDS is new and no partition run had judged it) and clocks is open (port_skew 33.1 ps at SS 36.2 ps at TT and 39.3 ps at FF against 32 ps in channel 0); record top_route_port_skew_fast_corner
+check_s11a,c836399,ingress_cluster,check,-1.4,,6.5,214,0,,,make ci-checks on the layouts of top_s11a: both levels pass; the top's own extraction reads func setup -1.4 ps at output port eg4_rdata[138] from u_channel4 eg_rdata[138] which sign-off reads met; listed as row flow_ingress_cluster_setup; 12 unconstrained endpoints in func and 5 in shift as listed
+scripts_s11a,c836399,ingress_cluster,signoff,1.1,0.0,1.6,,,165846,,project's own scripts on the layouts of top_s11a: make signoff-scripts PASS; flat func setup +1.12 ps hold +2.32 ps (FF); shift hold +1.63 ps (FF); core_clk skew 110.4 ps insertion 643.5 ps; every lane 26.7 ps or less; SLVT 20.2% of the top and 12.2% of the cluster; utilization 68.3% and 63.0%; equivalence of the top PASS; scan check fails on chain balance alone (3998 to 4874 flops); xprop PASS; hand-off views read back PASS
+top_slack9,565b525,ingress_cluster,signoff,-1.8,-1.8,0.7,,,,,signoff run --only slack electrical on the layouts of top_s11b: electrical PASS; slack FAIL on setup -1.79 ps at SS at u_channel1 u_desc_pin_skid ready_capture from eg1_desc_ready (hold +14.5 ps at FF there); record top_route_port_skew_fast_corner
+top_s11b,565b525,ingress_cluster,eco,-2.2,,1.2,214,,,,ECO and final again on the routed database of top_s11a: port registers of a leaf moved together (115 in 19 leaves; 18 leaf buffers taken off) with the fast scale fitted to sign-off (1.155) and a second pass after routing; session estimate of the latest port register 30.9 ps at FF; record top_route_port_skew_fast_corner
+port_s11a,c836399,ingress_port,signoff,23.7,0.0,12.0,,0,47092,9309,whole sign-off of the partition laid out again at c836399 (signoff run -j 8 --record): SIGNOFF PASS with 27 checks; IR drop 0.55%; lines and branches 100%; mutants 29 of 30 (survivor: no_buffer drop event stuck at 0) and 20 of 20; record top_route_port_skew_fast_corner
+top_slack10,67ca0ab,ingress_cluster,signoff,4.6,0.0,0.7,,,,,signoff run --only slack electrical on the layouts of top_s11c: PASS; setup +4.56 ps at SS; hold +0.67 ps at FF
+scripts_s11b,67ca0ab,ingress_cluster,signoff,7.0,0.0,1.2,,,165830,,project's own scripts on the layouts of top_s11c: make signoff-scripts PASS; flat func setup +6.97 ps hold +2.43 ps (FF); shift hold +1.23 ps (FF); core_clk skew 110.4 ps insertion 643.5 ps; every lane 26.7 ps or less; SLVT 20.2% of the top and 12.2% of the cluster; utilization 68.3% and 63.0%; equivalence of the top PASS; scan check fails on chain balance alone (3998 to 4874 flops); xprop PASS
+check_s11_top,67ca0ab,ingress_cluster,check,-0.8,,7.2,214,0,,,make ci-checks on the layouts of top_s11c: both levels pass; the top's own extraction reads func setup -0.8 ps at output port eg4_rdata[138] from u_channel4 eg_rdata[138] which sign-off reads met (row flow_ingress_cluster_setup); shift hold +0.1 ps; 12 unconstrained endpoints in func and 5 in shift as listed
+top_s11c,67ca0ab,ingress_cluster,signoff,4.6,0.0,0.7,214,0,165830,21134,ECO and final again with the last capture trim swapping the nearest pad up the chain not yet on SLVT (11 pads; ECO ends at setup +3.7 ps hold +1.2 ps); whole sign-off (signoff run -j 10 --record): SIGNOFF FAIL on one item with 28 checks passed; clocks meets every limit (port_skew 23.6 ps at SS 26.1 ps at TT and 31.1 ps at FF against 32 ps) and fails only its pending row for port skew which nothing failed under; the row is taken out and no whole run has been made since; record top_route_port_skew_fast_corner
