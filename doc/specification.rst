@@ -955,8 +955,11 @@ and never predicts cell numbers. Its runs are selected with ``+test=NAME``:
    * - ``reset_core``, ``reset_rx``, ``reset_cfg``
      - each reset alone, at its minimum length and in mid-traffic, then
        traffic or register accesses as soon as the interfaces are ready;
-       after the lane reset, packets while credit_init is still 1; every
-       read-write register read back and written byte by byte
+       after the lane reset, packets while credit_init is still 1, then a
+       fixed set of such packets, each of which must add exactly one to the
+       COUNT of the event that the drop priority gives (no_buffer for a good
+       packet or a missing route); every read-write register read back and
+       written byte by byte
    * - ``reset_core``, second part
      - all resets applied again with ``DESKEW_DEPTH`` words of lane skew,
        then ``rst_n`` alone at three write pointer positions. ``credit{p}_init`` must stay

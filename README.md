@@ -168,9 +168,10 @@ clock-pin slew script is needed.
   2, needs 65,536 drops on one counter; the design review (row M1) gives the
   numbers. Two others are equivalent under legal use (rows M2 and M3).
 - The partition's sign-off (`port_s11a`) drew a mutant that no bench run
-  catches: the `no_buffer` drop event (`end_events[5]` in
-  `rtl/stat_events.sv`) stuck at 0, which no bench run tells apart from the
-  design. It has no better test yet.
+  caught: the `no_buffer` drop event (`end_events[5]` in
+  `rtl/stat_events.sv`) stuck at 0. The `reset_rx` run has since gained a
+  fixed set of packets sent while `credit_init` is 1, and a copy of the RTL
+  with that mutant fails it. No sign-off run has confirmed this yet.
 - The bench's known gaps are listed in the release note.
 
 ## Documents
