@@ -79,13 +79,13 @@
       "+test=one_prefix",
       "+test=collide",
       "+test=skew",
-      "+test=ppm",
+      "+test=ppm +then=skew_ppm",
       "+test=keys",
-      "+test=credit",
-      "+test=reset_core",
+      "+test=credit +then=lver",
+      "+test=reset_core +then=lid_reset",
       "+test=reset_rx",
       "+test=reset_cfg",
-      "+test=reset_all +seed=7",
+      "+test=reset_all +seed=7 +verilator+rand+reset+2 +verilator+seed+23",
       "+test=small_packets"
     ]
   },
