@@ -401,18 +401,15 @@ partition's LEF, its GDS and its slow, typical and fast Liberty from the
 partition's own flow results, which are written in func mode. In shift, those
 models leave the partitions' lane pins without a clock.
 
-Not signed off
+Sign-off state
 --------------
 
-On the layouts of release 1.5 (:doc:`release`), the partition passes its whole
-sign-off (run ``port_s11a``). The top's whole sign-off (run ``top_s11c``)
-passes 28 checks and meets every limit of its clocks check, port skew
-included (31.1 ps at FF against 32 ps), and fails that check on one item
-alone: the pending row for port skew, under which nothing failed any more.
-The row is taken out, and no whole run has been made since. Flat timing
-across both levels passes in both modes at SS and FF, and so do the clock
-and lane scripts (run ``scripts_s11b``). These items stay open, each in
-``signoff/pending``, the design review or :doc:`release`:
+On the layouts of release 1.5 (:doc:`release`), both levels pass their whole
+sign-off (runs ``port_s12a`` and ``top_s12a``), port skew included (31.1 ps
+at FF against 32 ps). Flat timing across both levels passes in both modes at
+SS and FF, and so do the clock and lane scripts (run ``scripts_s11b``).
+These items stay open, each in ``signoff/pending``, the design review or
+:doc:`release`:
 
 * Scan: the 32 chains hold 3,998 to 4,874 flops and are not balanced, and the step
   from a partition's ``scan_out`` into the top's flops has no lockup latch.
@@ -425,9 +422,10 @@ and lane scripts (run ``scripts_s11b``). These items stay open, each in
   ``scan_clk`` at its ``core_clk`` pin; the top's check reads them in shift
   mode, while the top's layout stages and sign-off read the functional views
   in both modes.
-* Margins: core_clk insertion keeps 6.5 ps to its cap at SS. The egress
-  capture registers keep the thinnest setup and hold margins of the top, and
-  their branches run on RVT under an SLVT tree (design review row V4).
+* Margins: core_clk insertion keeps 6.5 ps to its cap at SS, and port skew
+  keeps 0.9 ps to its limit at FF. The egress capture registers keep the
+  thinnest setup and hold margins of the top, and their branches run on RVT
+  under an SLVT tree (design review row V4).
 
 What you must keep
 ------------------

@@ -1,7 +1,8 @@
 Release 1.5
 ===========
 
-Release 1.5 of the ingress cluster is the design at commit 67ca0ab. Its RTL,
+Release 1.5 of the ingress cluster is the design at commit 67ca0ab, signed
+off with the bench and sign-off configuration of commit 8e73f2a. Its RTL,
 constraints and partition are those of release 1.3 (the partition laid out
 again from an empty build folder, with the same figures); the top is laid
 out again through its timing ECO, which release 1.4 left failing its port
@@ -22,7 +23,16 @@ skew at TT and FF:
 * The last capture trim swaps the nearest pad up a capture register's chain
   that is not yet on SLVT (``67ca0ab``).
 
-The record is ``runs/top_route_port_skew_fast_corner.rst``.
+The bench and the partition's sign-off change with it:
+
+* ``reset_rx`` sends a fixed set of packets while ``credit_init`` is 1 and
+  requires each drop event's count to rise by exactly what the drop
+  priority gives (``05722d2``).
+* The partition's sign-off runs the bench with the same second phases and
+  random start as the top's (``8e73f2a``).
+
+The records are ``runs/top_route_port_skew_fast_corner.rst`` and
+``runs/signoff_bench_credit_init_drops.rst``.
 
 Sign-off of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -34,31 +44,24 @@ Sign-off of release 1.5
      - Run
      - Verdict
    * - ``ingress_port``
-     - ``port_s11a``, ``signoff run -j 8 --record`` in the checkout
+     - ``port_s12a``, ``signoff run -j 12 --record`` in the checkout
      - SIGNOFF PASS, 27 checks passed; setup +23.7 ps at SS, hold +12.0 ps
-       at FF, IR drop 0.55%, coverage 100%, mutants 29 of 30 and 20 of 20,
+       at FF, IR drop 0.55%, coverage 100%, mutants 30 of 30 and 20 of 20,
        47,092 placed cells
    * - ``ingress_cluster``
-     - ``top_s11c``, ``signoff run -j 10 --record`` in the checkout
-     - SIGNOFF FAIL on one item, 28 checks passed (frozen, antenna,
-       rebuilt, faults and record not applicable): the clocks check's
-       pending row for port skew, under which nothing failed; every limit
-       of the clocks check is met
+     - ``top_s12a``, ``signoff run -j 12 --record`` in the checkout
+     - SIGNOFF PASS, 29 checks passed (frozen, antenna, rebuilt, faults and
+       record not applicable); setup +4.56 ps at SS, hold +0.67 ps at FF,
+       port skew 31.1 ps at FF, IR drop 1.17%
 
 Port skew of the top's core_clk port registers is 23.6 ps at SS, 26.1 ps at
-TT and 31.1 ps at FF against 32 ps, with no register over. The clocks check
-failed its item ``pending/port_skew/func/*/core_clk`` alone, since
-``signoff/pending`` still listed the miss of release 1.4; the row is now
-taken out, and no whole run of the top has been made since, so the top is
-not signed off in this release. Slack passes in both modes at SS, TT and FF:
-setup +4.56 ps at SS, hold +13.0, +9.7 and +0.67 ps in func and +13.0,
-+10.9 and +0.98 ps in shift at SS, TT and FF. IR drop is 1.01% on VDD and
-1.17% on VSS, power 425.6 mW on the workload at TT, mutants 29 of 30 and 19
-of 20, coverage 99.9% of lines and 99.5% of branches, and levels reads the
-partition's run ``port_s11a`` as PASS. An earlier whole run of the top on
-the layouts of ``c836399`` (run ``top_s11a``) had failed levels, since the
-partition's GDS was new to sign-off, and port skew at every corner (33.1,
-36.2 and 39.3 ps); the record gives both mends.
+TT and 31.1 ps at FF against 32 ps, with no register over. Slack passes in
+both modes at SS, TT and FF: setup +4.56 ps at SS, hold +13.0, +9.7 and
++0.67 ps in func and +13.0, +10.9 and +0.98 ps in shift at SS, TT and FF.
+IR drop is 1.01% on VDD and 1.17% on VSS, power 425.6 mW on the workload at
+TT, mutants 29 of 30 and 19 of 20 (the survivors are design review rows M1
+and M3), coverage 99.9% of lines and 99.5% of branches, and levels reads the
+partition's run ``port_s12a`` as PASS.
 
 The project's own scripts ran on the same layouts (run ``scripts_s11b``).
 Flat timing across both levels passes (func setup +6.97 and +125.61 ps, hold
@@ -69,11 +72,8 @@ skew), the lane script, the SLVT share (20.2% of the top, 12.2% of the
 cluster) and utilization (68.3% and 63.0%). The equivalence of the top's
 final netlist to the RTL passes, the hand-off views of both levels are built
 and read back with PASS, xprop passes, and the scan check fails on the
-chains' balance alone (3,998 to 4,874 flops). The partition's sign-off drew
-a mutant that no bench run tells apart from the design (the ``no_buffer``
-drop event stuck at 0 in ``rtl/stat_events.sv``); it has no better test
-yet. No ``make signoff`` from a clean checkout and no ``signoff run
---release`` were made for this release.
+chains' balance alone (3,998 to 4,874 flops). No ``make signoff`` from a
+clean checkout and no ``signoff run --release`` were made for this release.
 
 Release 1.4
 -----------
@@ -368,27 +368,31 @@ review.
    * - Item
      - Figure
      - Run
-   * - Port skew of the top's core_clk port registers at TT and FF
-     - 33.7 ps at TT and 38.3 ps at FF against 32 ps, at the gated egress
-       output registers of channel 0
-     - sign-off of the layouts of ``7764fb2`` (run ``top_s10a``)
-   * - Flow check setup at an egress capture register
-     - -1.4 ps on the flow's own extraction, met in sign-off
-     - ``make ci-checks`` on the layouts of ``7764fb2`` (run ``check_s10_top``)
    * - Scan chain balance
-     - 3,998 to 4,874 flops in the top's 32 chains; three stitches in equal bands
-       broke timing
-     - ``make ingress_cluster.scan``; record "Top, clock path thresholds and
-       chains of equal length"
+     - 3,998 to 4,874 flops in the top's 32 chains, since the top's own flops
+       join the chain of the nearest partition; three stitches in equal
+       bands broke timing
+     - ``make ingress_cluster.scan`` on the layouts of ``67ca0ab`` (run
+       ``scripts_s11b``); record "Top, clock path thresholds and chains of
+       equal length"
+   * - Flow check setup and shift hold of the top
+     - func setup -0.8 ps at the output port ``eg4_rdata[138]`` on the
+       flow's own extraction, met in sign-off; shift hold +0.1 ps
+     - ``make ci-checks`` on the layouts of ``67ca0ab`` (run
+       ``check_s11_top``)
    * - Unconstrained endpoints of the flow check
      - 12 in func and 5 in shift, each named in its row (``cfg_clk_out``, the
        AXI address bits 1:0 and the cfg_clk scan inputs behind the top's
        lockup latches)
-     - ``make ci-checks`` on the layouts of ``7764fb2`` (run ``check_s10_top``)
+     - ``make ci-checks`` on the layouts of ``67ca0ab`` (run ``check_s11_top``)
    * - Global-route overflow of the top
-     - 190 tracks on 183 gcell edges, cleared by detailed routing with no
-       marker; at ``d24fc7e`` 188 tracks, located in the route SRAM band
-     - route stage of ``7764fb2``
+     - 214 tracks on 207 gcell edges, cleared by detailed routing with no
+       marker
+     - route stage of ``67ca0ab`` (run ``top_s11a``)
+   * - Port skew margin at FF
+     - 31.1 ps against 32 ps at ``u_channel0.eg_rdata[83]``; the timing ECO
+       reaches it through a scale fitted to one layout's sign-off arrivals
+     - sign-off of the layouts of ``67ca0ab`` (run ``top_s12a``)
    * - Capture branches on RVT under an SLVT tree
      - the egress capture registers keep the thinnest margins of the top
      - design review row V4
@@ -409,4 +413,11 @@ lookup is not seen at the pins. The least marker spacing
 bench runs. Two statements were settled by reading the RTL and not by a run:
 a one-word slip of one lane can count two realignments, and a lookup that
 shares another's result may return it 7 cycles after its request, one less
-than the interface page states.
+than the interface page states. Outside the fixed set of packets sent while
+``credit_init`` is 1, the bench holds ``COUNT`` no_buffer only to at least
+its own tally and allows more once a reset has lost a packet. That set does
+not meet four outstanding lookups (no_buffer ranked ahead of no_room), and
+does not check events 0 and 7. ``stat_event`` is not seen at the top's pins,
+so no run watches its pulses directly. All eight ports draw from one random
+source, so the random traffic that a run offers depends on the simulator and
+its process order.

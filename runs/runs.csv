@@ -133,3 +133,5 @@ top_slack10,67ca0ab,ingress_cluster,signoff,4.6,0.0,0.7,,,,,signoff run --only s
 scripts_s11b,67ca0ab,ingress_cluster,signoff,7.0,0.0,1.2,,,165830,,project's own scripts on the layouts of top_s11c: make signoff-scripts PASS; flat func setup +6.97 ps hold +2.43 ps (FF); shift hold +1.23 ps (FF); core_clk skew 110.4 ps insertion 643.5 ps; every lane 26.7 ps or less; SLVT 20.2% of the top and 12.2% of the cluster; utilization 68.3% and 63.0%; equivalence of the top PASS; scan check fails on chain balance alone (3998 to 4874 flops); xprop PASS
 check_s11_top,67ca0ab,ingress_cluster,check,-0.8,,7.2,214,0,,,make ci-checks on the layouts of top_s11c: both levels pass; the top's own extraction reads func setup -0.8 ps at output port eg4_rdata[138] from u_channel4 eg_rdata[138] which sign-off reads met (row flow_ingress_cluster_setup); shift hold +0.1 ps; 12 unconstrained endpoints in func and 5 in shift as listed
 top_s11c,67ca0ab,ingress_cluster,signoff,4.6,0.0,0.7,214,0,165830,21134,ECO and final again with the last capture trim swapping the nearest pad up the chain not yet on SLVT (11 pads; ECO ends at setup +3.7 ps hold +1.2 ps); whole sign-off (signoff run -j 10 --record): SIGNOFF FAIL on one item with 28 checks passed; clocks meets every limit (port_skew 23.6 ps at SS 26.1 ps at TT and 31.1 ps at FF against 32 ps) and fails only its pending row for port skew which nothing failed under; the row is taken out and no whole run has been made since; record top_route_port_skew_fast_corner
+port_s12a,8e73f2a,ingress_port,signoff,23.7,0.0,12.0,,0,47092,9309,whole sign-off of the partition (signoff run -j 12 --record) with reset_rx counting the drops of a fixed set of packets sent while credit_init is 1 and the partition's bench list equal to the top's: SIGNOFF PASS with 27 checks; IR drop 0.55%; lines 100% of 598 and branches 100% of 263; mutants 30 of 30 (the no_buffer survivor of port_s11a caught by reset_rx) and 20 of 20; record signoff_bench_credit_init_drops
+top_s12a,8e73f2a,ingress_cluster,signoff,4.6,0.0,0.7,214,0,165830,21134,whole sign-off of the top on the layouts of 67ca0ab (signoff run -j 12 --record) after port_s12a and without the stale pending row for port skew: SIGNOFF PASS with 29 checks; port skew 23.6 ps at SS 26.1 ps at TT and 31.1 ps at FF against 32 ps; setup +4.56 ps; hold +0.67 ps (func FF) and +0.98 ps (shift FF); IR drop 1.17%; 425.6 mW; mutants 29 of 30 and 19 of 20 (design review rows M1 and M3); levels reads port_s12a as PASS; record signoff_bench_credit_init_drops

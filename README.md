@@ -14,24 +14,21 @@ holds the route lookup and insertion, the AXI4-Lite slave and all 32 SRAMs.
 **Release 1.5 (`67ca0ab`) lays the top out again through its timing ECO,
 and the core_clk port skew that release 1.4 missed is now met at every
 corner: 23.6, 26.1 and 31.1 ps at SS, TT and FF against 32 ps (run
-`top_s11c`). The partition passes its whole sign-off (run `port_s11a`). The
-top's whole sign-off passes 28 checks and fails one item: the pending row
-for port skew, under which nothing failed any more, and which has since been
-taken out of `signoff/pending`. No whole run of the top has been made
-without that row, so the top is not signed off. The scan chains stay
-unbalanced.** The partition's whole run in the checkout (`signoff run -j 8
---record`, run `port_s11a`, on the partition of release 1.3 laid out again
-with the same figures) ends in SIGNOFF PASS with 27 checks: setup +23.7 ps
-and hold +12.0 ps, IR drop 0.55%, coverage 100%, mutants 29 of 30 and 20 of
-20. The top's whole run (`signoff run -j 10 --record`, run `top_s11c`)
-passes slack at every corner and mode (setup +4.56 ps at SS; hold +0.67 ps
-at FF in func and +0.98 ps at FF in shift), and electrical, LVS, routing,
-DRC, IR drop (1.01% on VDD, 1.17% on VSS), power (425.6 mW on the workload
-at TT), gate-level simulation, mutants, RTL, equivalence, levels and goals;
-its clocks check meets every limit and fails on the stale pending row alone.
-Flat timing across both levels, the clocks, lanes, SLVT share and
-utilization scripts (run `scripts_s11b`), the equivalence of the top's final
-netlist and the hand-off views pass on the same layouts.
+`top_s12a`). Both levels are signed off: the whole sign-off of each ends in
+SIGNOFF PASS (runs `port_s12a` and `top_s12a`, at `8e73f2a`, whose bench
+counts the drops of packets sent while `credit_init` is 1 exactly and runs
+the partition's sign-off with the same phases as the top's). The scan chains
+stay unbalanced.** The partition's whole run (`signoff run -j 12 --record`,
+run `port_s12a`) passes 27 checks: setup +23.7 ps and hold +12.0 ps, IR
+drop 0.55%, coverage 100%, mutants 30 of 30 and 20 of 20. The top's whole
+run (`signoff run -j 12 --record`, run `top_s12a`) passes 29 checks:
+slack at every corner and mode (setup +4.56 ps at SS; hold +0.67 ps at FF in
+func and +0.98 ps at FF in shift), clocks, electrical, LVS, routing, DRC, IR
+drop (1.01% on VDD, 1.17% on VSS), power (425.6 mW on the workload at TT),
+gate-level simulation, mutants, RTL, equivalence, levels and goals. Flat
+timing across both levels, the clocks, lanes, SLVT share and utilization
+scripts (run `scripts_s11b`), the equivalence of the top's final netlist and
+the hand-off views pass on the same layouts.
 
 Release 1.3 repairs four faults of release 1.2 in the RTL (a `PORT_LID` write
 in flight at `rst_n` that survived the reset, deskew FIFO overflows with the
@@ -60,16 +57,16 @@ clock from its own `core_clk` pin (review row F15, flat shift hold).
 Figures at SS (0.63 V, 100 C) unless marked. "Sign-off" figures come from the
 `signoff` command on the routed layout with extracted parasitics; "flow"
 figures are the flow's own estimates. Commits and runs are named in
-`runs/runs.csv` and `runs/signoff.csv`; the layouts are those of `67ca0ab` (the partition's as laid out at `c836399`, unchanged since).
+`runs/runs.csv` and `runs/signoff.csv`; the layouts are those of `67ca0ab` (the partition's as laid out at `c836399`, unchanged since), judged by sign-off at `8e73f2a`.
 
 | Target | Limit | Partition (`ingress_port`) | Top (`ingress_cluster`) |
 |---|---|---|---|
-| Period, core_clk | 640 ps | met: setup +23.7 ps, hold +12.0 ps over both modes and corners (sign-off, `port_s11a`) | met: setup +4.56 ps at SS; hold +0.67 ps at FF in func, +0.98 ps at FF in shift (sign-off, `top_s11c`) |
+| Period, core_clk | 640 ps | met: setup +23.7 ps, hold +12.0 ps over both modes and corners (sign-off, `port_s12a`) | met: setup +4.56 ps at SS; hold +0.67 ps at FF in func, +0.98 ps at FF in shift (sign-off, `top_s12a`) |
 | Flat timing across both levels | setup and hold met | | met: func setup +7.0 / +125.6 ps, hold +11.9 / +2.4 ps; shift setup +275.0 / +418.1 ps, hold +15.9 / +1.2 ps at SS / FF (`make signoff-flat`, `scripts_s11b`) |
-| Cells | about 37,000 / 32,000 of its own | 33,879 synthesized, 47,092 placed (sign-off, `port_s11a`) | 165,830 own cells placed with the partitions' 47,092 each (`make signoff-slvt`, `scripts_s11b`) |
+| Cells | about 37,000 / 32,000 of its own | 33,879 synthesized, 47,092 placed (sign-off, `port_s12a`) | 165,830 own cells placed with the partitions' 47,092 each (`make signoff-slvt`, `scripts_s11b`) |
 | `DESKEW_DEPTH` | 4 to 20 | 8 (placed count nearest 37,000 in the record "Port partition, cells against deskew depth") | |
 | Line rate, 128-byte packets | line rate: every packet offered is delivered; figure 99.9% or more, the measuring window's edges aside | every packet delivered, figure 99.96% (bench run `workload`, which fails on any packet lost; sign-off bench check) | same bench |
-| core_clk insertion and skew | 650 ps, 120 ps across both levels | 238.6 ps of latency (sign-off, `port_s9b`) | insertion 643.5 ps, skew 110.4 ps at SS, counting the 96 egress capture registers clocked early on purpose: met (`make signoff-clocks`, `scripts_s11b`); sign-off's port skew at the top's port registers: 23.6 ps at SS, 26.1 ps at TT and 31.1 ps at FF against 32 ps: met (`top_s11c`) |
+| core_clk insertion and skew | 650 ps, 120 ps across both levels | 238.6 ps of latency (sign-off, `port_s12a`) | insertion 643.5 ps, skew 110.4 ps at SS, counting the 96 egress capture registers clocked early on purpose: met (`make signoff-clocks`, `scripts_s11b`); sign-off's port skew at the top's port registers: 23.6 ps at SS, 26.1 ps at TT and 31.1 ps at FF against 32 ps: met (`top_s12a`) |
 | cfg_clk insertion | 765 ps or less | | 605.7 ps at SS (`make signoff-clocks`, `scripts_s11b`): met |
 | rx_clk insertion / skew | 380 ps / 60 ps a port | | 226.6 ps, skew 2.4 ps at SS (same run): met |
 | Per-lane capture budget | 40 ps in a lane, 80 ps across a port | | every lane 26.7 ps or less and every port 27.4 ps or less at SS: met (`runs/lane_budget.rpt`, `scripts_s11b`) |
@@ -77,13 +74,13 @@ figures are the flow's own estimates. Commits and runs are named in
 | Utilization | 68% / 62%, within 2 points | 68.3% (`make signoff-utilization`, `scripts_s11b`) | 63.0% (same run): met |
 | Die area at RTL freeze | 14,100 / 322,800 um2 | 14,086.7 um2 (sign-off goals check) | 322,737 um2 (812.592 x 397.17 um) |
 | Channels between partitions | 12 um or less | | 4.32 um |
-| Static IR drop | 0.75% / 1.75% per rail | 0.52% on VDD, 0.55% on VSS (sign-off, `port_s11a`) | 1.01% on VDD, 1.17% on VSS (sign-off, `top_s11c`): met |
-| Routing | M1-M6 / M1-M7, no markers | 0 markers, DRC and LVS pass (sign-off, `port_s11a`) | routing, DRC and LVS pass (sign-off, `top_s11c`): met |
-| Coverage | 90% lines and branches | 100% lines and branches (sign-off, `port_s11a`) | 99.9% of lines, 99.5% of branches (sign-off, `top_s11c`) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20 caught (sign-off, `port_s11a`) | 29 of 30 and 19 of 20 caught (sign-off, `top_s11c`) |
+| Static IR drop | 0.75% / 1.75% per rail | 0.52% on VDD, 0.55% on VSS (sign-off, `port_s12a`) | 1.01% on VDD, 1.17% on VSS (sign-off, `top_s12a`): met |
+| Routing | M1-M6 / M1-M7, no markers | 0 markers, DRC and LVS pass (sign-off, `port_s12a`) | routing, DRC and LVS pass (sign-off, `top_s12a`): met |
+| Coverage | 90% lines and branches | 100% lines and branches (sign-off, `port_s12a`) | 99.9% of lines, 99.5% of branches (sign-off, `top_s12a`) |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 caught (sign-off, `port_s12a`) | 29 of 30 and 19 of 20 caught (sign-off, `top_s12a`) |
 | Scan chains | lengths within 1% | 4 chains | 32 chains of 3,998 to 4,874 flops, each shifting a pattern through (`make ingress_cluster.scan`, `scripts_s11b`): not balanced |
 
-The partition's die is 92.016 x 153.09 um (14,086.7 um2, run `port_s11a`). The top's die is 812.592 x 397.17 um
+The partition's die is 92.016 x 153.09 um (14,086.7 um2, run `port_s12a`). The top's die is 812.592 x 397.17 um
 (322,737 um2, 2.05:1), with 4.32 um channels between the partitions.
 
 ## Using the repository
@@ -140,10 +137,6 @@ clock-pin slew script is needed.
 
 ## What is open
 
-- The top's whole sign-off (`top_s11c`) failed its clocks check on one
-  item, the pending row for port skew, which no longer had anything under
-  it; the row is gone from `signoff/pending`, and a whole run of the top
-  without it is still to be made. Port skew at FF keeps 0.9 ps to its limit.
 - Scan: the top's 32 chains hold 3,998 to 4,874 flops, since the top's own flops
   join the chain of the nearest partition; all shift a pattern through.
   Three stitches in equal bands were tried in earlier layouts and each broke
@@ -159,19 +152,14 @@ clock-pin slew script is needed.
   and 5 in shift, each named in `signoff/pending` (`cfg_clk_out`, the AXI
   address bits 1:0 and the cfg_clk scan inputs behind the top's lockup
   latches).
-- Margins: the egress capture registers keep the thinnest setup and hold
-  margins of the top, and their branches run on RVT under an SLVT tree
-  (design review row V4). The port skew's margin at FF rests on a scale
-  fitted to one layout's sign-off arrivals (record
-  `top_route_port_skew_fast_corner`).
+- Margins: port skew at FF keeps 0.9 ps to its limit, and the timing ECO
+  reaches it through a scale fitted to one layout's sign-off arrivals
+  (record `top_route_port_skew_fast_corner`). The egress capture registers
+  keep the thinnest setup and hold margins of the top, and their branches
+  run on RVT under an SLVT tree (design review row V4).
 - One mutant that no bench run catches, the event counters' carry into byte
   2, needs 65,536 drops on one counter; the design review (row M1) gives the
   numbers. Two others are equivalent under legal use (rows M2 and M3).
-- The partition's sign-off (`port_s11a`) drew a mutant that no bench run
-  caught: the `no_buffer` drop event (`end_events[5]` in
-  `rtl/stat_events.sv`) stuck at 0. The `reset_rx` run has since gained a
-  fixed set of packets sent while `credit_init` is 1, and a copy of the RTL
-  with that mutant fails it. No sign-off run has confirmed this yet.
 - The bench's known gaps are listed in the release note.
 
 ## Documents
